@@ -1,0 +1,302 @@
+Henfield-DPP interface
+======================
+
+Henfield-DPP takes two multiplexed 14-bit ADC buses, four detector channels on each,
+and turns every channel's preamplifier staircase into 48-bit pulse events that leave
+through an 8-bit host link. This document gives what you see at the pins and in the
+registers, fully enough to write a testbench from. Internal names are given only where
+a figure depends on them.
+
+Ports
+-----
+
+All inputs are sampled on the rising edge of the clock named in the table.
+
+============================  ====  ==========  ==============================================
+Port                          Dir   Clock       Function
+============================  ====  ==========  ==============================================
+``clk_core``                  in    (clock)     Core clock, 120 MHz; scan clock in test mode
+``rst_n``                     in    async       Chip reset, active low
+``sync``                      in    async       Timestamp load, rising edge
+``test_mode``                 in    static      0 in operation, 1 for scan
+``scan_en``                   in    static      0 in operation; scan shift enable in test mode
+``clk_adc``                   in    (clock)     ADC forwarded clock, 60 MHz
+``adc_a_data[13:0]``          in    clk_adc     Bus A sample, unsigned
+``adc_a_frame``               in    clk_adc     1 with the bus A sample of slot 0
+``adc_b_data[13:0]``          in    clk_adc     Bus B sample, unsigned
+``adc_b_frame``               in    clk_adc     1 with the bus B sample of slot 0
+``clk_host``                  in    (clock)     Host link clock, 40 MHz
+``host_cmd[4:0]``             in    clk_host    Bit 4 nibble valid, bits 3:0 nibble
+``host_evt_ready``            in    clk_host    Host accepts the byte on ``host_evt_data``
+``host_evt_data[7:0]``        out   clk_host    Event byte
+``host_evt_valid``            out   clk_host    ``host_evt_data`` holds a byte
+============================  ====  ==========  ==============================================
+
+``clk_core`` and ``clk_adc`` come from one oscillator, so their rates are exactly 2:1,
+while their phase is unknown. ``clk_host`` is unrelated to both.
+
+ADC buses
+---------
+
+Each bus carries its four channels in turn, one sample per ``clk_adc`` cycle, slots
+0, 1, 2, 3, 0, ... The frame bit is 1 with the sample of slot 0 and 0 otherwise. Bus A
+slot *s* is channel *s*, and bus B slot *s* is channel 4 + *s*. The two buses need not
+be aligned to each other.
+
+Each bus keeps its own slot counter.
+
+* After ``rst_n``, a front-end reset, or a restart of the capture logic, a bus is
+  unaligned and its samples are discarded. The first sample with the frame bit set
+  aligns the bus and is taken as slot 0.
+* An aligned bus counts a frame error (``FRAME_ERR_A`` or ``FRAME_ERR_B``) for every
+  sample whose frame bit disagrees with its slot: a 1 outside slot 0, or a 0 in slot 0.
+  Each such sample still counts as a sample of the slot that the counter gives it.
+* The bus realigns only when the frame bit has been 1 at one other slot position on
+  three frames in a row (three such samples, four ``clk_adc`` cycles apart). The third
+  of them becomes slot 0. That sample and the next three samples of the bus are
+  discarded, and the first sample of each of the bus's channels after them is a
+  priming sample (see below). A frame bit at the expected position, or a different
+  wrong position, restarts the count of three.
+
+The capture logic of both buses stops while no channel is enabled (``CHAN_EN`` = 0), and
+restarts unaligned when a channel is enabled again.
+
+Host command link
+-----------------
+
+``host_cmd[4]`` is the nibble-valid bit. A packet is a run of consecutive ``clk_host``
+cycles with bit 4 set, and it must start after at least one cycle with bit 4 clear.
+The first nibble is the opcode, the rest follow most significant nibble first. A packet
+takes effect when bit 4 falls after it, and only if its length is exactly the one in
+the table. A packet of another length, or with an unknown opcode, is dropped whole and
+counted in ``CMD_ERR``.
+
+======  =========  ==============================================================
+Opcode  Nibbles    Content after the opcode
+======  =========  ==============================================================
+0x1     7          Register write: address (2 nibbles), data (4 nibbles)
+0x2     2          Run control: flags (1 nibble), see below
+0x3     8          Timestamp preset: 28 bits, of which bits 26:0 are used
+0x4     3          Register read: address (2 nibbles); the value returns as a record
+======  =========  ==============================================================
+
+Run-control flags: bit 0 front-end reset, bit 1 datapath reset, bit 2 link reset,
+bit 3 clear status counters. Several flags may be set in one packet.
+
+A register write, preset or read reaches the core about 10 ``clk_host`` cycles after
+bit 4 falls. Packets take effect in the order sent.
+
+Event link
+----------
+
+Each event or record leaves as six bytes, most significant byte first. A byte is
+transferred on each rising edge of ``clk_host`` at which ``host_evt_valid`` and
+``host_evt_ready`` are both 1. While ``host_evt_valid`` is 1 and ``host_evt_ready`` is 0,
+``host_evt_data`` holds its value. ``host_evt_valid`` may stay high from one event to
+the next, so the link can move one byte in every ``clk_host`` cycle.
+
+Pulse event (bit 47 = 0):
+
+=======  =========  ==========================================================
+Bits     Field      Meaning
+=======  =========  ==========================================================
+47       kind       0
+46:44    channel    Channel number, 0 to 7
+43       pileup     A second step was seen while the peak was being tracked
+42:27    energy     Peak height, unsigned (see Peak capture)
+26:0     timestamp  Timestamp of the trigger sample
+=======  =========  ==========================================================
+
+Register record (bit 47 = 1), the answer to a register read:
+
+=======  =========  ==========================================================
+Bits     Field      Meaning
+=======  =========  ==========================================================
+47       kind       1
+46:40               0
+39:32    address    The address that was read
+31:16    data       The register's value, unused bits 0
+15:0                0
+=======  =========  ==========================================================
+
+Events and records share one FIFO of 256 entries. A pulse event that finds the FIFO full
+is dropped and counted in ``DROPS``. A record waits until there is room, so it is never
+lost, and it is written in a cycle in which no pulse event is written. A record leaves
+after every event that was already in the FIFO when the read reached the core.
+
+Registers
+---------
+
+Addresses are 8 bits and registers 16 bits. A write to a read-only or unused address
+is ignored, and a read of an unused address returns 0. Configuration registers are
+cleared to their reset values by ``rst_n`` alone.
+
+=======  ===============  ======  =========  ================================================
+Address  Name             Access  Reset      Content
+=======  ===============  ======  =========  ================================================
+0x00     ``CHAN_EN``      rw      0x0000     Bits 7:0: channel enables
+0x01     ``RESET_THR``    rw      0x07D0     Bits 13:0: reset threshold *R*
+0x02     ``HOLDOFF``      rw      0x0040     Bits 15:0: blanking after a reset, in samples
+0x03     ``TRIG``         rw      0x00C8     Bits 15:0: peak trigger level
+0x04     ``STEP_THR``     rw      0x0040     Bits 9:0: step threshold *S*
+0x05     ``SHAPE``        rw      0x2492     Bits 3p+2:3p: shift *k*\ :sub:`p` of pole *p*
+0x06     ``SLOPE_SHIFT``  rw      0x0006     Bits 3:0: slope tracking shift *m*
+0x07     ``REFIT_MIN``    rw      0x0020     Bits 7:0: least differences for a refit
+0x10     ``DROPS``        ro      0          Pulse events dropped at a full FIFO
+0x11     ``FRAME_ERR_A``  ro      0          Frame errors on bus A
+0x12     ``FRAME_ERR_B``  ro      0          Frame errors on bus B
+0x13     ``MISSING``      ro      0          Sample pairs missing at the sequencer
+0x14     ``CMD_ERR``      ro      0          Command packets dropped
+0x18     ``ID``           ro      0x4450     Device code
+0x19     ``POLES``        ro      0x0004     Number of shaper poles
+0x20+c   ``SLOPE[c]``     ro      0          Bits 31:16 of channel *c*'s slope
+=======  ===============  ======  =========  ================================================
+
+The status counters (0x10 to 0x14) are 16 bits, saturate at 0xFFFF, and are cleared by
+``rst_n`` and by the clear-counters flag. A clear and an increment in one cycle leave 0.
+``SLOPE[c]`` is sampled at an unspecified cycle while the read is served.
+
+Sample processing
+-----------------
+
+Every enabled channel's samples pass through the steps below, in sample order. All
+arithmetic is two's complement, ``>>>`` is an arithmetic shift right (rounding toward
+minus infinity), and ``sat32`` clamps to the signed 32-bit range. Channel state is
+named per channel: ``x_prev``, ``slope`` (signed 32 bits), ``blank`` (a count of
+samples), the pole states ``y[p]`` (signed 32 bits), and the peak state ``tracking``,
+``peak``, ``pile`` and ``trigger_ts``.
+
+A **priming sample** is the first sample of a channel after any of these: ``rst_n``, a
+datapath reset, the channel's enable rising, a realignment of its bus (see ADC buses),
+or a missing pair at the sequencer (which primes all eight channels). A priming
+sample sets ``x_prev = x``, ``y[p] = 0`` for every pole, ``blank = 0``, ``tracking = 0``,
+and cancels any pending refit. It makes no event. ``slope`` is cleared to 0 by ``rst_n``,
+by a datapath reset and by the channel's enable rising, and is kept otherwise.
+
+For every other sample *x* (14 bits, unsigned):
+
+1. Difference: ``d = x - x_prev``; then ``x_prev = x``.
+2. Reset detection: the sample is a **reset sample** if ``blank == 0`` and ``d <= -R``.
+3. Blanking: a reset sample is **blanked**, sets ``blank = B`` with
+   ``B = max(HOLDOFF, 64)``, and starts a refit (below). Any other sample that arrives
+   with ``blank > 0`` is blanked and decrements ``blank``. So the reset sample and the
+   *B* samples after it are blanked.
+4. Slope subtraction: ``e = sat32((d <<< 16) - slope)`` for a sample that is not
+   blanked, and ``e = 0`` for a blanked sample.
+5. Slope tracking, for a sample that is not blanked and has ``-S < (e >>> 16) < S``:
+   ``slope = slope + (e >>> m)``.
+6. Refit result: on the last blanked sample (the one that brings ``blank`` to 0), a
+   pending refit result replaces ``slope``, so the next sample is the first to use it.
+7. Shaper: with ``u[0] = e`` and for each pole *p* in turn,
+   ``y[p] = sat32(y[p] - (y[p] >>> k_p) + (u[p] >>> k_p))`` and ``u[p+1] = y[p]``.
+   A blanked sample passes ``u[0] = 0``, so each pole decays toward the baseline.
+8. Peak capture, on ``v = clamp(y[last] >>> 14, 0, 65535)``, described below.
+
+Refit. The history keeps each channel's raw samples in pairs, and pairs are counted
+from the channel's last priming sample, which is the first sample of the first pair.
+Let *k* be the number of the channel's samples from its priming sample up to, but not
+including, the reset sample. The refit uses the most recent *n* complete pairs before
+the reset sample, with *n* the smaller of 128 and ``floor(k / 2)``; when *k* is odd the
+sample just before the reset sample is the first of an unfinished pair and is left
+out. Over the 2\ *n* samples of those pairs, in time order *s*\ :sub:`0` ..
+*s*\ :sub:`2n-1`, it forms the 2\ *n* - 1 differences ``s[i+1] - s[i]`` and keeps those
+with ``-S < diff < S``. With *c* kept differences of sum *Σ*: if ``c >= REFIT_MIN`` and
+*c* > 0, the result is ``sign(Σ) * floor(|Σ| * 65536 / c)``, else there is no result and
+``slope`` stays as tracked. A reset sample while ``blank > 0`` is not possible (step 2),
+so refits of one channel never overlap.
+
+Peak capture. ``tracking`` is cleared by a blanked sample, which ends any peak without an
+event. Otherwise:
+
+* If ``tracking == 0`` and ``v > TRIG``: ``tracking = 1``, ``peak = v``, ``pile = 0``,
+  ``trigger_ts`` = this sample's timestamp.
+* If ``tracking == 1`` and ``v >= peak``: ``peak = v``; and if ``(e >>> 16) > S``,
+  ``pile = 1``.
+* If ``tracking == 1`` and ``v < peak``: a pulse event {channel, ``pile``, ``peak``,
+  ``trigger_ts``} is made and ``tracking = 0``. (The step test of the previous item also
+  applies to this sample before the event is made.)
+
+The timestamp is a 27-bit counter of ``clk_core`` cycles. A sample's timestamp is the
+count in the cycle in which the sequencer issued it, so successive samples of one
+channel are exactly 8 apart, and the eight channels of one frame take eight successive
+counts. The counter wraps. On a rising edge of ``sync`` (synchronized, so 2 to 3 core
+cycles late) it loads the preset value. A preset packet only writes the preset value;
+a ``sync`` edge in the same cycle loads the value held before that write.
+
+Events leave in the order of the samples that end their peaks.
+
+Sequencer
+---------
+
+The core reads one FIFO entry, one sample of each bus, every two core cycles, and issues
+the bus A sample in the first cycle and the bus B sample in the second. When both buses
+are aligned and in step, the channel order is 0, 4, 1, 5, 2, 6, 3, 7. A channel is issued
+exactly every 8 core cycles. After ``rst_n``, a datapath reset, or a missing pair, the
+reader waits until the FIFO holds three entries before it reads again. A read cycle that
+finds the FIFO empty is a missing pair: it counts in ``MISSING`` and primes all
+channels. Samples of disabled channels and discarded samples are read and dropped.
+
+Resets
+------
+
+``rst_n`` clears everything. It is asserted asynchronously and released into each clock
+domain through a synchronizer, and it must stay low for at least 200 ns with all three
+clocks running. The core is ready for commands 16 ``clk_host`` cycles after ``rst_n``
+rises.
+
+A run-control packet starts one or more domain resets. Each is a pulse of 32
+``clk_core`` cycles, timed by a counter that only ``rst_n`` clears, and passed to its
+clock domain through a synchronizer.
+
+==============  ===========  =====================================================
+Reset           Domain       What it clears
+==============  ===========  =====================================================
+Front end       ``clk_adc``  Bus alignment and slot counters; the input FIFO's
+                             writer stops while it lasts
+Datapath        ``clk_core`` Sequencer, every channel's state, history counts and
+                             refits; the input FIFO's reader drains, and no event
+                             is written
+Link            ``clk_host`` Event serializer; the event FIFO's reader drains, so
+                             every event waiting in it is discarded
+==============  ===========  =====================================================
+
+Configuration registers and status counters are kept through a domain reset. While a
+domain reset lasts, its port accepts nothing: ``host_evt_valid`` is 0 during a link
+reset, and ADC samples that arrive during a front-end or datapath reset are dropped.
+Command packets are served by logic on ``rst_n`` alone, but a packet whose first nibble
+arrives while a domain reset is in progress, or within 1 µs after the run-control packet
+that started it, is dropped whole and counted in ``CMD_ERR``. Hold ``host_cmd[4]`` low
+for 1 µs after a run-control packet.
+
+Where requests meet
+-------------------
+
+================================================  =============================================
+Case                                              Outcome
+================================================  =============================================
+Pulse event and record in one cycle               The pulse event is written, the record waits
+Pulse event at a full FIFO                        Dropped, ``DROPS`` counts
+Counter clear and increment in one cycle          The counter reads 0
+Two register writes to one address                Applied in packet order
+Register write, then read of that address         The read returns the written value
+Preset packet and ``sync`` edge in one cycle      The counter loads the old preset
+Refit result and slope tracking on one sample     Cannot happen: the result lands on a
+                                                  blanked sample, which is never tracked
+Eight refits at once                              All finish before their blanking ends,
+                                                  since blanking lasts at least 64 samples
+History write and refit read on one SRAM          The write goes first; the read waits a cycle
+Event FIFO write and read on one address          Cannot happen: an entry is read only after
+                                                  its write pointer has crossed
+Reset sample while blanked                        Not a reset sample; treated as blanked
+Priming sample while blanked                      Blanking and the pending refit are cancelled
+================================================  =============================================
+
+Test mode
+---------
+
+With ``test_mode`` = 1, every flip-flop is clocked from ``clk_core``, the reset
+synchronizers pass ``rst_n`` straight through, and every clock gate is opened by
+``scan_en``. Eight scan chains shift in on ``adc_a_data[3:0]`` (chains 0 to 3) and
+``adc_b_data[3:0]`` (chains 4 to 7) and shift out on ``host_evt_data[7:0]`` (chain *i*
+on bit *i*), one bit per ``clk_core`` cycle while ``scan_en`` = 1, at up to 20 MHz.
+Keep ``test_mode`` and ``scan_en`` at 0 in operation.

@@ -1,0 +1,18 @@
+// Test clock mux
+
+module dpp_clock_mux (
+    input  logic func_clk,
+    input  logic test_clk,
+    input  logic test_mode,
+    output logic clk_out
+);
+
+    // Kit cell, so that the constraints can name its pins
+    sg13g2_mux2_2 u_cell (
+        .A0(func_clk),
+        .A1(test_clk),
+        .S (test_mode),
+        .X (clk_out)
+    );
+
+endmodule
