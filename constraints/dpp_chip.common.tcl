@@ -1,0 +1,19 @@
+# Board and margins for every mode
+
+# Propagate clocks once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Model board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# Derate cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Bound rst_n and sync to one core period. They change at any time and enter only through
+# synchronizers, and hold is cut because no clock launches them.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n sync}]
+set_false_path -hold -from [get_ports {rst_n sync}]
