@@ -21,7 +21,13 @@ module dpp_reset_sync (
         end
     end
 
-    // The tester drives the reset pin directly in test mode
-    assign rst_n_out = test_mode ? rst_n : stage2;
+    // Bypass in test mode through a kit mux, so that synthesis cannot
+    // fold rst_n into the flops' reset beside the synchronizer
+    sg13g2_mux2_1 u_bypass (
+        .A0(stage2),
+        .A1(rst_n),
+        .S (test_mode),
+        .X (rst_n_out)
+    );
 
 endmodule

@@ -1,0 +1,262 @@
+// Baseline slope tracking and refit
+
+module dpp_baseline (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                scan_en,
+    input  logic                s_valid,
+    input  logic [2:0]          s_channel,
+    input  logic                n_valid,
+    input  logic                in_valid,
+    input  logic [2:0]          in_channel,
+    input  logic signed [14:0]  in_difference,
+    input  logic                in_prime,
+    input  logic                in_fresh,
+    input  logic                in_blanked,
+    input  logic                in_last,
+    input  logic [26:0]         in_timestamp,
+    input  logic [9:0]          cfg_step_thr,
+    input  logic [3:0]          cfg_slope_shift,
+    input  logic [7:0]          reader_busy,
+    input  logic [7:0]          job_ready,
+    input  logic [7:0][18:0]    job_sum,
+    input  logic [7:0][7:0]     job_count,
+    input  logic [2:0]          slope_rd_channel,
+    output logic                out_valid,
+    output logic [2:0]          out_channel,
+    output logic signed [31:0]  out_residual,
+    output logic                out_prime,
+    output logic                out_blanked,
+    output logic                out_step,
+    output logic [26:0]         out_timestamp,
+    output logic [7:0]          job_take,
+    output logic [7:0]          refit_cancel,
+    output logic [15:0]         slope_rd_data
+);
+
+    localparam logic signed [32:0] MAX_32 = 33'sh0_7FFF_FFFF;
+    localparam logic signed [32:0] MIN_32 = -33'sh0_8000_0000;
+
+    logic               unit_enable;
+    logic               unit_clk;
+    logic               sample_ahead;
+    logic               ahead_clk;
+    logic               stage_clk;
+    logic [7:0]         bank_enable;
+    logic [7:0]         bank_clk;
+    logic signed [31:0] slope [8];
+    logic signed [31:0] slope_ahead;
+    logic signed [32:0] raw;
+    logic signed [31:0] residual;
+    logic signed [31:0] slope_used;
+    logic               fresh;
+    logic               last;
+    logic signed [15:0] residual_high;
+    logic signed [15:0] step_limit;
+    logic               track;
+    logic signed [31:0] slope_next;
+    logic [7:0]         result_onehot;
+    logic signed [31:0] result;
+    logic [7:0]         pending_valid;
+    logic signed [31:0] pending_value [8];
+
+    // Register the look-ahead enables
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            unit_enable  <= 1'b0;
+            sample_ahead <= 1'b0;
+            bank_enable  <= '0;
+        end else begin
+            unit_enable  <= n_valid | s_valid | in_valid;
+            sample_ahead <= n_valid;
+            for (int c = 0; c < 8; c++) begin
+                bank_enable[c] <= in_valid && (in_channel == 3'(c));
+            end
+        end
+    end
+
+    dpp_clock_gate u_unit_gate (
+        .clk        (clk),
+        .enable     (unit_enable),
+        .test_enable(scan_en),
+        .gated_clk  (unit_clk)
+    );
+
+    dpp_clock_gate u_ahead_gate (
+        .clk        (unit_clk),
+        .enable     (sample_ahead),
+        .test_enable(scan_en),
+        .gated_clk  (ahead_clk)
+    );
+
+    dpp_clock_gate u_stage_gate (
+        .clk        (unit_clk),
+        .enable     (in_valid),
+        .test_enable(scan_en),
+        .gated_clk  (stage_clk)
+    );
+
+    // Prefetch the slope
+    always_ff @(posedge ahead_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slope_ahead <= '0;
+        end else begin
+            slope_ahead <= slope[s_channel];
+        end
+    end
+
+    // Subtract the slope
+    assign raw = 33'($signed({in_difference, 16'd0})) - 33'(slope_ahead);
+
+    always_comb begin
+        if (in_blanked) begin
+            residual = '0;
+        end else if (raw > MAX_32) begin
+            residual = MAX_32[31:0];
+        end else if (raw < MIN_32) begin
+            residual = MIN_32[31:0];
+        end else begin
+            residual = raw[31:0];
+        end
+    end
+
+    // Pass the valid and channel on the unit clock
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid   <= 1'b0;
+            out_channel <= '0;
+        end else begin
+            out_valid   <= in_valid;
+            out_channel <= in_channel;
+        end
+    end
+
+    // Load the stage data
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_residual  <= '0;
+            slope_used    <= '0;
+            out_prime     <= 1'b0;
+            fresh         <= 1'b0;
+            out_blanked   <= 1'b0;
+            last          <= 1'b0;
+            out_timestamp <= '0;
+        end else begin
+            out_residual  <= residual;
+            slope_used    <= slope_ahead;
+            out_prime     <= in_prime;
+            fresh         <= in_fresh;
+            out_blanked   <= in_blanked;
+            last          <= in_last;
+            out_timestamp <= in_timestamp;
+        end
+    end
+
+    // Track the slope
+    assign residual_high = out_residual[31:16];
+    assign step_limit    = {6'd0, cfg_step_thr};
+    assign track         = !out_prime && !out_blanked && (residual_high > -step_limit) && (residual_high < step_limit);
+    assign out_step      = residual_high > step_limit;
+
+    always_comb begin
+        if (fresh) begin
+            slope_next = '0;
+        end else if (track) begin
+            slope_next = slope_used + (out_residual >>> cfg_slope_shift);
+        end else if (last && pending_valid[out_channel]) begin
+            slope_next = pending_value[out_channel];
+        end else begin
+            slope_next = slope_used;
+        end
+    end
+
+    for (genvar c = 0; c < 8; c++) begin : gen_bank
+        dpp_clock_gate u_bank_gate (
+            .clk        (unit_clk),
+            .enable     (bank_enable[c]),
+            .test_enable(scan_en),
+            .gated_clk  (bank_clk[c])
+        );
+
+        logic signed [31:0] entry;
+
+        always_ff @(posedge bank_clk[c] or negedge rst_n) begin
+            if (!rst_n) begin
+                entry <= '0;
+            end else begin
+                entry <= slope_next;
+            end
+        end
+
+        assign slope[c] = entry;
+    end
+
+    // End the refit on a priming or last blanked sample
+    assign refit_cancel = (out_prime || last) ? bank_enable : '0;
+
+    dpp_divider u_divider (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .wake         (|reader_busy),
+        .job_ready    (job_ready),
+        .job_sum      (job_sum),
+        .job_count    (job_count),
+        .cancel       (refit_cancel),
+        .job_take     (job_take),
+        .result_onehot(result_onehot),
+        .result       (result)
+    );
+
+    // Hold each refit result until the last blanked sample.
+    // Blanking lasts at least 512 cycles, so every result is in well before it is applied.
+    for (genvar c = 0; c < 8; c++) begin : gen_pending
+        logic               value_clk;
+        logic               flag_clk;
+        logic signed [31:0] value;
+        logic               flag;
+
+        dpp_clock_gate u_value_gate (
+            .clk        (clk),
+            .enable     (result_onehot[c]),
+            .test_enable(scan_en),
+            .gated_clk  (value_clk)
+        );
+
+        dpp_clock_gate u_flag_gate (
+            .clk        (clk),
+            .enable     (result_onehot[c] | bank_enable[c]),
+            .test_enable(scan_en),
+            .gated_clk  (flag_clk)
+        );
+
+        always_ff @(posedge value_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= '0;
+            end else begin
+                value <= result;
+            end
+        end
+
+        always_ff @(posedge flag_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                flag <= 1'b0;
+            end else begin
+                flag <= !refit_cancel[c] && (result_onehot[c] || flag);
+            end
+        end
+
+        assign pending_value[c] = value;
+        assign pending_valid[c] = flag;
+    end
+
+    // Serve the slope register read
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slope_rd_data <= '0;
+        end else begin
+            slope_rd_data <= slope[slope_rd_channel][31:16];
+        end
+    end
+
+endmodule

@@ -1,0 +1,300 @@
+// Sample history and refit readers
+
+module dpp_history (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
+    input  logic               s_valid,
+    input  logic [2:0]         s_channel,
+    input  logic               in_valid,
+    input  logic [2:0]         in_channel,
+    input  logic [13:0]        in_sample,
+    input  logic               in_prime,
+    input  logic               in_reset,
+    input  logic [9:0]         cfg_step_thr,
+    input  logic [7:0]         cfg_refit_min,
+    input  logic [7:0]         refit_cancel,
+    input  logic [7:0]         job_take,
+    output logic [7:0]         reader_busy,
+    output logic [7:0]         job_ready,
+    output logic [7:0][18:0]   job_sum,
+    output logic [7:0][7:0]    job_count
+);
+
+    localparam logic [7:0] MAX_PAIRS = 8'd128;
+
+    logic [7:0]  bank_enable;
+    logic [7:0]  bank_clk;
+    logic        stage_clk;
+    logic        phase   [8];
+    logic [13:0] first   [8];
+    logic [7:0]  pairs   [8];
+    logic [8:0]  pointer [8];
+    logic        phase_now;
+    logic [13:0] first_now;
+    logic [7:0]  pairs_now;
+    logic [8:0]  pointer_now;
+    logic        phase_next;
+    logic [13:0] first_next;
+    logic [7:0]  pairs_next;
+    logic [7:0]  write_onehot;
+    logic [7:0]  start_onehot;
+    logic [27:0] write_word;
+    logic [7:0]  start_count;
+    logic [8:0]  start_address;
+    logic signed [14:0] step_limit;
+
+    // Register the slot enables
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_enable <= '0;
+        end else begin
+            for (int c = 0; c < 8; c++) begin
+                bank_enable[c] <= s_valid && (s_channel == 3'(c));
+            end
+        end
+    end
+
+    // Pair the samples
+    assign phase_now   = phase[in_channel];
+    assign first_now   = first[in_channel];
+    assign pairs_now   = pairs[in_channel];
+    assign pointer_now = pointer[in_channel];
+
+    always_comb begin
+        phase_next = 1'b1;
+        first_next = in_sample;
+        pairs_next = pairs_now;
+        if (in_prime) begin
+            pairs_next = '0;
+        end else if (phase_now) begin
+            phase_next = 1'b0;
+            first_next = first_now;
+            pairs_next = (pairs_now == MAX_PAIRS) ? MAX_PAIRS : pairs_now + 8'd1;
+        end
+    end
+
+    for (genvar c = 0; c < 8; c++) begin : gen_bank
+        dpp_clock_gate u_bank_gate (
+            .clk        (clk),
+            .enable     (bank_enable[c]),
+            .test_enable(scan_en),
+            .gated_clk  (bank_clk[c])
+        );
+
+        logic        entry_phase;
+        logic [13:0] entry_first;
+        logic [7:0]  entry_pairs;
+
+        always_ff @(posedge bank_clk[c] or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_phase <= 1'b0;
+                entry_first <= '0;
+                entry_pairs <= '0;
+            end else begin
+                entry_phase <= phase_next;
+                entry_first <= first_next;
+                entry_pairs <= pairs_next;
+            end
+        end
+
+        assign phase[c] = entry_phase;
+        assign first[c] = entry_first;
+        assign pairs[c] = entry_pairs;
+    end
+
+    // Register the write and refit requests
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_onehot <= '0;
+            start_onehot <= '0;
+        end else begin
+            for (int c = 0; c < 8; c++) begin
+                write_onehot[c] <= in_valid && !in_prime && phase_now && (in_channel == 3'(c));
+                start_onehot[c] <= in_reset && (in_channel == 3'(c));
+            end
+        end
+    end
+
+    dpp_clock_gate u_stage_gate (
+        .clk        (clk),
+        .enable     (in_valid),
+        .test_enable(scan_en),
+        .gated_clk  (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_word    <= '0;
+            start_count   <= '0;
+            start_address <= '0;
+        end else begin
+            write_word    <= {first_now, in_sample};
+            start_count   <= pairs_now;
+            start_address <= pointer_now - 9'(pairs_now);
+        end
+    end
+
+    assign step_limit = {5'd0, cfg_step_thr};
+
+    for (genvar i = 0; i < 8; i++) begin : gen_channel
+        logic               pointer_clk;
+        logic               reader_clk;
+        logic               busy;
+        logic               ready;
+        logic [8:0]         address;
+        logic [7:0]         remaining;
+        logic               issued;
+        logic               arrived;
+        logic               first_word;
+        logic [13:0]        last_second;
+        logic               kept_valid;
+        logic signed [11:0] kept_sum;
+        logic [1:0]         kept_number;
+        logic signed [18:0] sum;
+        logic [7:0]         count;
+        logic               issue;
+        logic               sram_enable;
+        logic [8:0]         sram_address;
+        logic [31:0]        read_data;
+        logic [13:0]        word_first;
+        logic [13:0]        word_second;
+        logic signed [14:0] pair_difference;
+        logic signed [14:0] gap_difference;
+        logic               keep_pair;
+        logic               keep_gap;
+        logic               drained;
+
+        // Advance the write pointer
+        dpp_clock_gate u_pointer_gate (
+            .clk        (clk),
+            .enable     (write_onehot[i]),
+            .test_enable(scan_en),
+            .gated_clk  (pointer_clk)
+        );
+
+        logic [8:0] write_address;
+
+        always_ff @(posedge pointer_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                write_address <= '0;
+            end else begin
+                write_address <= write_address + 9'd1;
+            end
+        end
+
+        assign pointer[i] = write_address;
+
+        // Give the port to a write, so a read waits a cycle
+        assign issue        = busy && !ready && (remaining != '0) && !write_onehot[i];
+        assign sram_enable  = write_onehot[i] | issue;
+        assign sram_address = write_onehot[i] ? write_address : address;
+
+        dpp_sram_history u_sram (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .enable     (sram_enable),
+            .write      (write_onehot[i]),
+            .address    (sram_address),
+            .write_data ({4'd0, write_word}),
+            .test_enable(scan_en),
+            .read_data  (read_data)
+        );
+
+        // Form the differences inside the word and from the previous word
+        assign word_first  = read_data[27:14];
+        assign word_second = read_data[13:0];
+        assign pair_difference = $signed({1'b0, word_second}) - $signed({1'b0, word_first});
+        assign gap_difference  = $signed({1'b0, word_first}) - $signed({1'b0, last_second});
+        assign keep_pair       = (pair_difference > -step_limit) && (pair_difference < step_limit);
+        assign keep_gap        = !first_word && (gap_difference > -step_limit) && (gap_difference < step_limit);
+        assign drained         = (remaining == '0) && !issued && !arrived && !kept_valid;
+
+        // Run the refit reader
+        dpp_clock_gate u_reader_gate (
+            .clk        (clk),
+            .enable     (busy | start_onehot[i]),
+            .test_enable(scan_en),
+            .gated_clk  (reader_clk)
+        );
+
+        always_ff @(posedge reader_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                busy        <= 1'b0;
+                ready       <= 1'b0;
+                address     <= '0;
+                remaining   <= '0;
+                issued      <= 1'b0;
+                arrived     <= 1'b0;
+                first_word  <= 1'b0;
+                last_second <= '0;
+                kept_valid  <= 1'b0;
+                kept_sum    <= '0;
+                kept_number <= '0;
+                sum         <= '0;
+                count       <= '0;
+            end else if (refit_cancel[i]) begin
+                busy       <= 1'b0;
+                ready      <= 1'b0;
+                issued     <= 1'b0;
+                arrived    <= 1'b0;
+                kept_valid <= 1'b0;
+            end else if (start_onehot[i]) begin
+                busy       <= 1'b1;
+                ready      <= 1'b0;
+                address    <= start_address;
+                remaining  <= start_count;
+                issued     <= 1'b0;
+                arrived    <= 1'b0;
+                first_word <= 1'b1;
+                kept_valid <= 1'b0;
+                sum        <= '0;
+                count      <= '0;
+            end else begin
+                issued     <= issue;
+                arrived    <= issued;
+                kept_valid <= arrived;
+
+                // Step the read address
+                if (issue) begin
+                    address   <= address + 9'd1;
+                    remaining <= remaining - 8'd1;
+                end
+
+                // Keep the small differences
+                if (arrived) begin
+                    kept_sum    <= (keep_pair ? 12'(pair_difference) : 12'sd0) + (keep_gap ? 12'(gap_difference) : 12'sd0);
+                    kept_number <= {1'b0, keep_pair} + {1'b0, keep_gap};
+                    last_second <= word_second;
+                    first_word  <= 1'b0;
+                end
+
+                // Accumulate the kept differences
+                if (kept_valid) begin
+                    sum   <= sum + 19'(kept_sum);
+                    count <= count + 8'(kept_number);
+                end
+
+                // Hand the sum over to the divider
+                if (ready) begin
+                    if (job_take[i]) begin
+                        ready <= 1'b0;
+                        busy  <= 1'b0;
+                    end
+                end else if (drained) begin
+                    if ((count >= cfg_refit_min) && (count != '0)) begin
+                        ready <= 1'b1;
+                    end else begin
+                        busy <= 1'b0;
+                    end
+                end
+            end
+        end
+
+        assign reader_busy[i] = busy;
+        assign job_ready[i]   = ready;
+        assign job_sum[i]     = sum;
+        assign job_count[i]   = count;
+    end
+
+endmodule
