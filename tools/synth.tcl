@@ -26,6 +26,9 @@ foreach {match cells} [regexp -all -inline -line {^\s*export\s+DONT_USE_CELLS\s*
 puts "synth: dont_use $dont_use"
 set_dont_use $dont_use
 
+# Free the scan clock gate, which the library marks dont-use but the RTL instantiates
+unset_dont_use sg13g2_slgcp_1
+
 # Keep every register under its source name
 set_register_policy keep
 set_keep_registers
