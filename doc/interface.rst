@@ -148,7 +148,7 @@ Address  Name             Access  Reset      Content
 0x13     ``MISSING``      ro      0          Sample pairs missing at the sequencer
 0x14     ``CMD_ERR``      ro      0          Command packets dropped
 0x18     ``ID``           ro      0x4450     Device code
-0x19     ``POLES``        ro      0x0004     Number of shaper poles
+0x19     ``POLES``        ro      0x0005     Number of shaper poles
 0x20+c   ``SLOPE[c]``     ro      0          Bits 31:16 of channel *c*'s slope
 =======  ===============  ======  =========  ================================================
 

@@ -1,0 +1,166 @@
+Floorplan and power grid
+========================
+
+The chip is one flat level, ``dpp_chip``, on a square die of 2,454 um. The square core
+of 1,723.68 um holds the ten SRAM macros, the standard cells and a keep-out in its
+northeast corner. An 80-pad ring surrounds the core, and a TopMetal1 and TopMetal2 ring
+between the two carries the core supply from the five VDD and five VSS pads.
+
+Outline
+-------
+
+The core side follows from a utilization of 53%, taken as the standard-cell area
+(without fill, decap and taps) plus the SRAM area over the core area less the keep-out.
+The keep-out is a square of a quarter of the core side, so it takes 1/16 of the core
+and the side *S* is
+
+.. math::
+
+   S = \sqrt{\frac{16\,(A_\mathrm{cells} + A_\mathrm{SRAM})}{15 \cdot 0.53}}
+
+The ten SRAMs take 830,292 um2. The synthesized netlist holds 22,061 cells of
+444,377 um2. Every flop is counted at the size of the scan flop that will replace it
+(117,152 um2 more), and 8% of the cell area is added for the clock tree and repair,
+which gives 597,080 um2 and *S* = 1,694.9 um. This is rounded up to 57 steps of
+30.24 um (eight rows of 3.78 um and 63 sites of 0.48 um), so the core is 1,723.68 um
+and the planned utilization is 51.2%. You can print the same numbers for any netlist
+with ``scripts/core_size.tcl`` (set ``NETLIST``, and ``ALLOWANCE_PCT`` to change the
+8%). The frozen side stays in the settings until the outline is released.
+
+The die adds, on each side, the pad ring depth of 320 um (70 um seal-ring space, a
+70 um bond pad and the 180 um pad) and 45 um for the core ring, and is rounded up to a
+whole micron: 2,454 um. Twenty pads of 80 um between two 180 um corners need at least
+2,260 um with the 1 um filler between every two pads, so the core and not the pad ring
+sets the die. The core origin is placed at 362.88 um, a multiple of 3.36 um, so the
+rows line up with the Metal1 and Metal2 tracks.
+
+Pad ring
+--------
+
+The pads follow the pad and supply map exactly. Each side is read from the map's table
+and placed from the corner named in its heading, and a missing, extra or unknown pad
+stops the stage. Signal pads are found through the port on their ``pad`` pin, and the
+supply pads of each kind are taken in name order.
+
+Each side has 1,814 um between its corners, so every pad sits in a slot of 90.7 um.
+Pad positions are rounded to whole microns, which leaves gaps of 10 um or 11 um that
+the I/O fillers close. No two pads abut, because some supply pads break the design rules
+when they touch another pad. The ``sg13g2_Corner`` cells fill the corners, and a
+``bondpad_70x70`` is placed 70 um outside every pad, 5 um in from its left edge.
+
+The pad ring rails (``vdd``, ``vss``, ``iovdd``, ``iovss``) are joined by abutment and
+connected to VDD, VSS, IOVDD and IOVSS. IOVDD and IOVSS feed the pad ring alone.
+
+Macros
+------
+
+Every macro has a 10 um halo, and the standard-cell rows are cut back to it. All SRAM
+pins are on one long edge, which faces south in R0 and north in MX. Positions below are
+the lower-left corners, relative to the core origin, as the stage places them.
+
+==============  ===========  ===============  ==============  ===========
+Row             Orientation  Lower edge (um)  West column     East column
+==============  ===========  ===============  ==============  ===========
+1 (north)       R0           1,512.00         channel 3       channel 7
+2               MX           1,251.18         channel 2       channel 6
+3               R0           1,039.50         channel 1       channel 5
+4 (south)       MX           778.68           channel 0       channel 4
+==============  ===========  ===============  ==============  ===========
+
+The history block is two columns of 416.64 um with a 20.16 um gap, 20.16 um clear of the
+west core edge and 20.34 um below the north edge. Rows 1 and 2 turn their pins into
+one shared channel of 69.48 um, rows 3 and 4 into another, and rows 2 and 3 stand back
+to back 20.34 um apart. The west column holds bus A's channels 0 to 3 and the east column
+bus B's 4 to 7, so each column is on the side of its ADC bus. Channel 0 and 4, the
+first pair in the sequencer's order, sit in the south row nearest the front end, and
+the channel number rises to the north. Each wrapper's capture flops belong in the
+channel in front of its read-data pins.
+
+The event FIFO pair stands against the east core edge (20.05 um clear), south of the
+history block's band, beside the host logic and the east pads. ``u_sram_low`` faces
+south (R0) at a lower edge of 601.02 um and ``u_sram_high`` faces north (MX) at
+393.12 um, both at 1,000.80 um, around one shared channel of 70.93 um.
+
+The northeast keep-out is 430.92 um square. It carries a placement blockage and
+routing blockages on Metal1 to Metal4, and no row enters it (the row whose rail runs
+along its south edge is trimmed as well). The grid crosses it on TopMetal1 and
+TopMetal2, and signals can cross it on Metal5.
+
+Power grid
+----------
+
+=============  ==========  ===========  ===========  =====================================
+Layer          Direction   Width (um)   Pitch (um)   Use
+=============  ==========  ===========  ===========  =====================================
+Metal1         horizontal  0.44         3.78         Standard-cell rails
+Metal5         horizontal  2.0          15           Over each SRAM, across its Metal4 pins
+TopMetal1      vertical    4.0          60           Core straps, VDD and VSS 30 um apart
+TopMetal2      horizontal  4.0          60           Core straps, VDD and VSS 30 um apart
+TopMetal1/2    ring        10.0         15           Core ring, 10 um outside the core
+=============  ==========  ===========  ===========  =====================================
+
+Over each SRAM the Metal5 straps connect to ``VDD!`` and ``VDDARRAY!`` (both on VDD)
+and to ``VSS!`` on Metal4, and are joined to the TopMetal1 straps above. Signals are
+routed on Metal1 to Metal5 only.
+
+TopMetal2 lines of 5 um or more must keep 5 um apart wherever they run side by side
+for over 50 um (TM2.bR). The ring lines are 10 um wide and 5 um apart, and the core
+straps stay below 5 um, so the rule holds without a spacing table in the technology
+LEF.
+
+Each VDD and VSS pad is joined to its own ring line by one 10 um strap, drawn from the
+supply rail inside the pad to the ring, with a via where the strap meets the ring line.
+The part of each strap over its pad is a pin of the net, so the supply enters at the
+five pads of each net and nowhere else.
+
+IR drop
+-------
+
+Static drop must stay within 1.6% of 1.2 V at full-load power. The grid is sized for
+80 mW, the top of the 30 mW to 80 mW estimate, spread over the cells by area, with the
+five pad pins of each net as the sources. With the synthesized netlist spread evenly
+over the core, the result is:
+
+=======  ==============  ==========  =======
+Net      Worst drop      Share       Limit
+=======  ==============  ==========  =======
+VDD      5.72 mV         0.48%       1.6%
+VSS      4.70 mV         0.39%       1.6%
+=======  ==============  ==========  =======
+
+The drop grows linearly with power, so the grid meets the limit up to about 260 mW.
+At 300 mW the VDD drop is 1.79% and the estimate fails, as it should. Note that the
+estimate leaves out the pads' own current and the real placement, and that the
+sign-off run repeats it with the workload's power.
+
+Running the stage
+-----------------
+
+The floorplan stage reads the synthesized netlist and writes ``floorplan.odb`` and
+``floorplan.def`` to ``build/floorplan`` (or ``RESULTS_DIR``). The scripts are plain
+OpenROAD Tcl and the router runs them; tools/README.rst gives the command for each step.
+
+================================  ==================================================
+Script                            Purpose
+================================  ==================================================
+``flow/floorplan.tcl``            Outline, pad ring, macros, keep-out and grid
+``flow/pad_ring.tcl``             Pad placement from the pad and supply map
+``flow/pdn.tcl``                  Supply nets, grid, ring and pad feeds
+``flow/floorplan_settings.tcl``   Sizes, margins and grid settings
+``scripts/core_size.tcl``         Core side from a netlist
+``scripts/ir_estimate.tcl``       Static drop at full load (``DATABASE``, ``REPORT_DIR``)
+``scripts/check_floorplan.py``    Floorplan rules, with ``--self-test``
+``scripts/floorplan_picture.py``  Picture of the floorplan (``DEF``, ``IMAGE``)
+================================  ==================================================
+
+Run the check with ``openroad -python -exit scripts/check_floorplan.py
+build/floorplan/floorplan.def --self-test``. It holds every macro clear of the other
+macros' halos and of the keep-out, checks each channel to within 4 um of its width,
+the macro orientations and channel order, the pads on their sides in the map's order,
+a filler between every two pads, utilization against 53%, and the TopMetal2 rule.
+The self-test then spoils a copy of the floorplan five ways (an SRAM in its
+neighbour's halo, a turned SRAM, two swapped pads, the FIFO pair off the east edge and
+an SRAM in the keep-out) and passes only if each one fails.
+
+The picture is drawn with KLayout from the DEF, because OpenROAD's ``save_image``
+wrote no file for a design read from a DEF.

@@ -1,0 +1,142 @@
+Henfield-DPP specification
+==========================
+
+Henfield-DPP is an eight-channel digital pulse processor for transistor-reset
+preamplifier X-ray detectors, built as one IHP SG13G2 chip with an 80-pad ring. Two
+external ADCs deliver four channels each at 60 MHz. One interleaved pipeline at 120 MHz
+takes a sample every core cycle, so each channel returns every 8 cycles (15 MSPS per
+channel), and turns each channel's staircase into 48-bit pulse events. The events leave
+through an 8-bit host link at 40 MHz. What you see at the pins and registers is in the
+Henfield-DPP interface document; the pad order is in the pad and supply map.
+
+Units
+-----
+
+The chip is one flat level, ``dpp_chip``, holding the pad ring and the core ``dpp_core``.
+Every unit is one module.
+
+========================  ===========  ============================================================
+Unit                      Domain       Job
+========================  ===========  ============================================================
+``dpp_adc_rx``            adc          Captures both buses, one slot counter per bus, frame checks
+``dpp_cdc_fifo``          adc, host    Dual-clock FIFO with Gray pointers, for samples and commands
+``dpp_sequencer``         core         Reads one entry every two cycles, issues A then B, priming
+``dpp_datapath``          core         Holds the channel pipeline below
+``dpp_differentiator``    core         ``d = x - x_prev`` and the reset compare
+``dpp_reset_detector``    core         Holdoff and blanking per channel
+``dpp_baseline``          core         Slope tracking and subtraction, refit results, divider
+``dpp_history``           core         History SRAMs and the eight refit readers
+``dpp_shaper``            core         ``POLES`` cascaded first-order poles (``dpp_pole``)
+``dpp_peak``              core         Peak capture and pileup flag
+``dpp_event_builder``     core         48-bit pulse events
+``dpp_event_fifo``        core, host   Two 256x32 two-port SRAMs, drop and count when full
+``dpp_host_tx``           host         Six bytes per event on the valid/ready link
+``dpp_cmd_rx``            host         Packets from ``host_cmd``
+``dpp_regs``              core         Registers, counters, run control, register records
+``dpp_timestamp``         core         27-bit timestamp, loaded on ``sync``
+========================  ===========  ============================================================
+
+Wrappers hold every kit cell that the RTL names: ``dpp_sram_history``,
+``dpp_sram_event``, ``dpp_clock_gate`` (``sg13g2_slgcp_1``), ``dpp_clock_mux``,
+``dpp_sync``, ``dpp_reset_sync`` and ``dpp_scan_out``.
+
+Pipeline
+--------
+
+Cycles count from a sample's registered arrival at stage S0.
+
+=========  ===================================================================
+Stage      Work
+=========  ===================================================================
+S0         Difference and reset compare
+S1         Holdoff, blanking, slope subtraction and tracking
+S2 ..      Pole *p* at S(1 + *p*): prefetched state, one 32-bit add and saturation
+S(2+P)     Peak capture
+S(3+P)     Event build
+=========  ===================================================================
+
+Each pole's update ``y = sat(A + (u >>> k))`` uses ``A = y - (y >>> k)``, computed a cycle
+earlier from the state that was prefetched with the look-ahead channel number. A reset
+or priming sample carries its flag through the poles, and each pole writes its seed in
+place of the update, so the last of at most five poles is seeded by the end of S6. That
+is within 7 cycles of arrival and before the channel's next sample at S0 + 8. No two
+samples of one channel are ever inside the poles together.
+
+``POLES`` may be 3 to 5 and moves the area most. The measured count per unit and the
+choice of ``POLES`` are in the runs table.
+
+Memories
+--------
+
+Each channel has a 512x32 single-port history SRAM holding its last 1,024 raw samples,
+two to a word. The channel writes one word per pair, that is once every 16 core cycles,
+at its own word pointer. On a reset sample the channel's own refit reader reads back the
+complete pairs before the reset, at most 128 words, in cycles in which its SRAM is not
+written, and sums the differences that carry no step. One shared divider turns each sum
+into a slope. With resets at most once per 1,024 samples, each SRAM is enabled on
+1/16 + 128/8,192 = 7.8% of cycles at full load, and never while its channel is
+disabled.
+
+The event FIFO holds 256 events of 48 bits in two 256x32 two-port SRAMs side by side,
+written on ``clk_core`` and read on ``clk_host``. Both wrappers register the read data
+at the SRAM's pins. The 512x32 memory gives read data about 6.4 ns after its clock at
+the slow corner, which leaves about 1 ns of an 8.333 ns cycle for the capture flops'
+wires and setup.
+
+Clocks
+------
+
+=============  =========  ==========  ============  ==========================================
+Clock          Mode       Period      Setup margin  Reaches
+=============  =========  ==========  ============  ==========================================
+``clk_core``   func       8.333 ns    0.25 ns       Pipeline, history, event FIFO write side
+``clk_adc``    func       16.666 ns   0.50 ns       Capture and input FIFO write side
+``clk_host``   func       25.0 ns     0.75 ns       Commands, event FIFO read side, link
+``clk_core``   shift      50.0 ns     1.50 ns       Every flip-flop, through the test muxes
+=============  =========  ==========  ============  ==========================================
+
+The setup margin is 3% of each period and the hold margin 50 ps. The three clocks are
+asynchronous in phase. ``clk_core`` and ``clk_adc`` share one oscillator, so their rates
+are exactly 2:1 and the input FIFO neither fills nor empties once the sequencer runs.
+
+Clock gating has three levels, each with registered enables. Unit gates near the root
+open in the cycles in which an enabled channel's sample enters the unit, decided one
+cycle ahead. Stage gates on pipeline data registers open on their slot's valid. Bank
+gates on each channel's state entry open one cycle ahead of its slot. Configuration
+registers are gated by their write strobe, FIFO storage per entry, the host side by link
+activity, and the ``clk_adc`` side stops while no channel is enabled. The timestamp, the
+sequencer and the synchronizers run freely.
+
+The host clock's insertion delay from its pad must stay within 3.5 ns. The event outputs
+must be valid 12 ns after ``clk_host`` at its pad, and the 30 mA output pad takes about
+4.1 ns into 10 pF at the slow corner, which leaves about 4 ns for the clock-to-output
+path inside the core.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously in every domain and is released through one reset
+synchronizer per domain. The three domain resets of the run-control packet are pulses
+of 32 core cycles, timed in ``dpp_regs`` by a counter that only ``rst_n`` clears, and
+passed to their domains through reset synchronizers. The FIFOs' pointers, pointer
+synchronizers and storage are cleared by ``rst_n`` alone, so a Gray pointer never jumps.
+A domain reset stops its side's writer, and a reader in reset drains. No domain reset
+waits on another clock.
+
+Floorplan
+---------
+
+The core is square, with a keep-out in its northeast corner, a quarter of the core side
+each way, held for a fuse bank of the next revision. No cells go there and no routing
+below Metal5. Utilization is defined as standard-cell area (without fill, decap or taps)
+plus SRAM area, over the core area less the keep-out, and the outline is set for 53%.
+The derivation of the outline and the macro positions is in the floorplan document.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbp_1``) on one of eight chains of
+balanced length, stitched by location after the first global placement. The chains enter
+on ``adc_a_data[3:0]`` and ``adc_b_data[3:0]`` and leave on ``host_evt_data[7:0]`` under
+``test_mode``. Clock gates are opened by ``scan_en``. No chain ends on a synchronizer's
+first stage. A lockup latch is placed where a chain passes between clock trees.

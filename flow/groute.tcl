@@ -1,0 +1,31 @@
+# Global route
+
+source [file join [file dirname [info script]] layout_setup.tcl]
+load_stage $::env(RESULTS_DIR)/cts.odb 1
+
+# Route globally
+# Metal2 and Metal3 are held back for pin access, which halves detailed routing on this kit.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/groute_congestion.rpt
+
+# Repair antennas with diodes
+estimate_parasitics -global_routing
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+check_antennas -report_file $::env(REPORTS_DIR)/groute_antennas.rpt
+
+# Repair timing on the global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -case_ports
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/groute_congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage groute
+save_stage groute

@@ -1,0 +1,64 @@
+# Layout settings by stage
+
+# Take a value from the environment, else the default here
+proc setting {name value} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        set ::env($name) $value
+    }
+}
+
+# Session
+setting THREADS 4
+setting CORNERS "slow typ fast"
+setting RESULTS_DIR build/pnr/results
+setting REPORTS_DIR build/pnr/reports
+setting SDC_FILE constraints/dpp_chip.func.sdc
+setting STAGE_HOOKS ""
+setting DONT_USE "sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2"
+
+# Placement
+setting FLOORPLAN_ODB $::env(RESULTS_DIR)/floorplan.odb
+setting PLACE_DENSITY 0.60
+setting PLACE_SEED 1
+setting PLACE_PAD_LEFT 0
+setting PLACE_PAD_RIGHT 0
+setting SCAN_STITCH_TCL ""
+
+# Clock tree
+# IHP's Liberty caps fanout at 8, clock buffers included.
+setting CTS_CLUSTER_SIZE 8
+setting CTS_BUF_DISTANCE 160
+setting CTS_MAX_SKEW 0.20
+setting CTS_SMALL_CLOCK 10
+setting CTS_BUFFER sg13g2_buf_4
+setting HOST_CLOCK_PORT clk_host
+setting HOST_OUTPUTS {host_evt_data* host_evt_valid}
+setting HOST_LATENCY_LIMIT 3.5
+setting SETUP_SLACK_MARGIN 0.0
+# Hold into the SRAMs needs about 0.1 ns more than the flops.
+setting HOLD_SLACK_MARGIN 0.1
+
+# Global route
+setting ROUTING_LAYERS Metal2-Metal5
+setting LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+setting ANTENNA_DIODE sg13g2_antennanp
+setting ANTENNA_MARGIN 10
+
+# Detailed route
+setting DETAILED_ROUTE_BOTTOM Metal1
+setting DETAILED_ROUTE_TOP Metal5
+setting ROUTE_SEED 0
+# Decap cells break Metal1 spacing (M1.b) next to the rails, so fill only.
+setting FILL_CELLS "sg13g2_fill_2 sg13g2_fill_1"
+
+# Finish
+setting FINISH_ODB $::env(RESULTS_DIR)/droute.odb
+# The kit's extraction rules are nominal only. The corner files scale their capacitance by the spread
+# of the kit's other rule sets.
+setting RC_SPREAD {slow 1.12 typ 1.0 fast 0.88}
+
+# ECO
+setting ECO_ODB $::env(RESULTS_DIR)/final.odb
+# One file per corner, CORNER standing for its name
+setting ECO_SPEF $::env(RESULTS_DIR)/final_CORNER.spef
+setting ECO_ANTENNA_ROUNDS 3
