@@ -55,8 +55,10 @@ Each bus keeps its own slot counter.
   three frames in a row (three such samples, four ``clk_adc`` cycles apart). The third
   of them becomes slot 0. That sample and the next three samples of the bus are
   discarded, and the first sample of each of the bus's channels after them is a
-  priming sample (see below). A frame bit at the expected position, or a different
-  wrong position, restarts the count of three.
+  priming sample (see below). The count of three restarts on a frame bit of 1 in slot 0,
+  on a 1 at a different wrong position, or on a 0 at the position being counted. A 0 in
+  slot 0 does not restart it. The sample that realigns the bus also counts as a frame
+  error, because the bus is still aligned on the old count when it arrives.
 
 The capture logic of both buses stops while no channel is enabled (``CHAN_EN`` = 0), and
 restarts unaligned when a channel is enabled again.
@@ -256,8 +258,11 @@ Front end       ``clk_adc``  Bus alignment and slot counters; the input FIFO's
 Datapath        ``clk_core`` Sequencer, every channel's state, history counts and
                              refits; the input FIFO's reader drains, and no event
                              is written
-Link            ``clk_host`` Event serializer; the event FIFO's reader drains, so
-                             every event waiting in it is discarded
+Link            ``clk_host`` Event serializer; the event FIFO's reader discards,
+                             one per ``clk_host`` cycle, every entry written
+                             before the reset ends, and ``host_evt_valid``
+                             stays 0 until it has done so (at most 256
+                             ``clk_host`` cycles after the reset)
 ==============  ===========  =====================================================
 
 Configuration registers and status counters are kept through a domain reset. While a

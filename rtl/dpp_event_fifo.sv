@@ -49,7 +49,11 @@ module dpp_event_fifo (
     logic [8:0]  read_binary;
     logic [8:0]  write_gray_at_reader;
     logic        read_empty;
-    logic        read_drain;
+    logic        link_reset_seen;
+    logic        drain_clk;
+    logic [8:0]  drain_target;
+    logic        draining;
+    logic        drain_step;
     logic        sram_read;
     logic        fetch;
     logic [31:0] low_data;
@@ -149,17 +153,53 @@ module dpp_event_fifo (
         .sync_out(read_gray_at_writer)
     );
 
-    // Read pointer in Gray code only, stepped by reads, or by a drain during a link reset
+    // Bring the link reset into the reader as data
+    dpp_sync u_link_reset_sync (
+        .clk     (read_clk),
+        .rst_n   (read_rst_n),
+        .async_in(!link_rst_n),
+        .sync_out(link_reset_seen)
+    );
+
+    // Hold the last write pointer seen during the link reset
+    dpp_clock_gate u_drain_gate (
+        .clk        (read_clk),
+        .enable     (link_reset_seen),
+        .test_enable(test_enable),
+        .gated_clk  (drain_clk)
+    );
+
+    always_ff @(posedge drain_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            drain_target <= '0;
+        end else begin
+            drain_target <= write_gray_at_reader;
+        end
+    end
+
+    // Keep draining after the reset until the target is reached. The pointer moves one
+    // step per cycle so that the writer always sees a clean Gray code.
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            draining <= 1'b0;
+        end else if (link_reset_seen) begin
+            draining <= 1'b1;
+        end else if (read_gray == drain_target) begin
+            draining <= 1'b0;
+        end
+    end
+
+    // Step the Gray read pointer on reads and on the drain
     assign read_binary    = gray_to_binary(read_gray);
     assign read_empty     = read_gray == write_gray_at_reader;
-    assign read_drain     = !link_rst_n;
-    assign read_available = !read_empty && link_rst_n;
+    assign read_available = !read_empty && link_rst_n && !draining;
     assign sram_read      = read_request && read_available;
+    assign drain_step     = link_reset_seen || (draining && read_gray != drain_target);
 
     always_ff @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             read_gray <= '0;
-        end else if ((sram_read || read_drain) && !read_empty) begin
+        end else if ((sram_read || drain_step) && !read_empty) begin
             read_gray <= binary_to_gray(read_binary + 9'd1);
         end
     end
