@@ -16,14 +16,6 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Close the scan data pins, which only scan shift uses. scan_en is held at 0 above, so every
-# scan flop loads D, and the chains and their lockup latches carry nothing in operation. Scan
-# flops exist only once the layout has inserted them.
-set scan_data_pins [get_pins -quiet */SCD]
-if {[llength $scan_data_pins] > 0} {
-    set_false_path -to $scan_data_pins
-}
-
 # Add board and margins
 source [file join [file dirname [info script]] dpp_chip.common.tcl]
 

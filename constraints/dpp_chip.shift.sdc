@@ -11,6 +11,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # and host clock pins reach nothing.
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold rst_n high, as the tester does while it shifts. In test mode rst_n passes the reset
+# synchronizers straight to every flop, and a reset in the middle of a shift is no test step.
+set_case_analysis 1 [get_ports rst_n]
+
 # Add board and margins
 source [file join [file dirname [info script]] dpp_chip.common.tcl]
 

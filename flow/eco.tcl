@@ -1,6 +1,12 @@
 # Timing ECO on the routed layout
 
 source [file join [file dirname [info script]] layout_setup.tcl]
+
+# Load under the shift constraints first. The functional mode closes the scan data pins, so
+# shift hold is seen only here, and the functional constraints read later replace every
+# clock, case and port delay that the two modes share.
+set functional_sdc $::env(SDC_FILE)
+set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
 load_stage $::env(ECO_ODB) 1
 set block [ord::get_db_block]
 
@@ -10,7 +16,7 @@ foreach corner $::env(CORNERS) {
     puts "layout: eco: parasitics $spef"
     read_spef -corner $corner $spef
 }
-report_stage eco_before
+report_stage eco_shift_before
 
 # Record every cell as it stands
 remove_fillers
@@ -19,8 +25,17 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair within an incremental global route
+# Repair shift hold within an incremental global route
 global_route -start_incremental
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)
+report_stage eco_shift_after
+
+# Return to the functional constraints
+set ::env(SDC_FILE) $functional_sdc
+constrain 1
+report_stage eco_before
+
+# Repair the functional mode
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -123,4 +123,28 @@ connect_by_abutment
 # Put a bond pad outside each pad
 set all_pads [concat {*}[dict values $side_pads]]
 place_bondpad -bond $io_bondpad_master -offset [list 5.0 [expr {-$io_bondpad_size}]] $all_pads
+
+# Move signal ports down to Metal5 of their bond pads. Signals keep to Metal1 to Metal5, and
+# the bond pad's pin covers every layer from Metal2 up, so the port lies on its Metal5 shape.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set rects {}
+        foreach box [$bpin getBoxes] {
+            lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach rect $rects {
+            odb::dbBox_create $pin $port_layer {*}$rect
+        }
+        $pin setPlacementStatus FIRM
+        incr moved
+    }
+}
+puts "pad ring: $moved signal ports on Metal5"
 remove_io_rows

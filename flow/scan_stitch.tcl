@@ -159,28 +159,35 @@ if {$flop_count < $chain_count} {
 }
 puts "scan_stitch: $flop_count scan flops on [dict size $trees] clock trees"
 
-# Order each tree, largest first, and join them into one sequence
-set tree_order [lsort -decreasing -integer -index 1 [lmap {tree flops} $trees {list $tree [llength $flops]}]]
-set sequence {}
+# Order each tree and cut it into one slice per chain. Every chain starts on the ADC tree, so
+# that its scan input from an ADC pin meets a flop of that pin's own clock in operation, then
+# runs through the core tree and ends on the host tree.
+set tree_rank [list u_core.u_adc_clock_mux.u_cell u_pad_clk_core u_core.u_host_clock_mux.u_cell]
+set tree_order [lsort -integer -index 1 [lmap {tree flops} $trees {
+  set rank [lsearch -exact $tree_rank [lindex $tree 0]]
+  if {$rank < 0} {
+    error "scan_stitch: clock tree [lindex $tree 0] has no place in the chain order"
+  }
+  list $tree $rank
+}]]
+set pieces [lrepeat $chain_count {}]
 foreach item $tree_order {
   set tree [lindex $item 0]
-  puts "scan_stitch:   [format %6d [lindex $item 1]] flops on [lindex $tree 0]"
-  foreach inst [scan::serpentine [dict get $trees $tree] $positions] {
-    lappend sequence $inst
-    dict set tree_of $inst $tree
+  set flops [scan::serpentine [dict get $trees $tree] $positions]
+  set count [llength $flops]
+  puts "scan_stitch:   [format %6d $count] flops on [lindex $tree 0]"
+  set start 0
+  for {set piece 0} {$piece < $chain_count} {incr piece} {
+    set length [expr {$count / $chain_count + ($piece < $count % $chain_count)}]
+    foreach inst [lrange $flops $start [expr {$start + $length - 1}]] {
+      dict set tree_of $inst $tree
+    }
+    lset pieces $piece [concat [lindex $pieces $piece] [lrange $flops $start [expr {$start + $length - 1}]]]
+    incr start $length
   }
 }
 
-# Cut the sequence into balanced pieces
-set pieces {}
-set start 0
-for {set piece 0} {$piece < $chain_count} {incr piece} {
-  set length [expr {$flop_count / $chain_count + ($piece < $flop_count % $chain_count)}]
-  lappend pieces [lrange $sequence $start [expr {$start + $length - 1}]]
-  incr start $length
-}
-
-# Give each chain the piece and direction with the shortest ends
+# Give each chain the piece with the shortest ends, kept in tree order
 set cost [dict create]
 for {set piece 0} {$piece < $chain_count} {incr piece} {
   set first [dict get $positions [lindex $pieces $piece 0]]
@@ -189,9 +196,8 @@ for {set piece 0} {$piece < $chain_count} {incr piece} {
     set in [lindex $scan_in_places $chain]
     set out [lindex $scan_out_places $chain]
     set forward [expr {[scan::distance $in $first] + [scan::distance $last $out]}]
-    set backward [expr {[scan::distance $in $last] + [scan::distance $first $out]}]
-    dict set cost $piece $chain [expr {min($forward, $backward)}]
-    dict set reversed $piece $chain [expr {$backward < $forward}]
+    dict set cost $piece $chain $forward
+    dict set reversed $piece $chain 0
   }
 }
 

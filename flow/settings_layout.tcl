@@ -13,6 +13,7 @@ setting CORNERS "slow typ fast"
 setting RESULTS_DIR build/pnr/results
 setting REPORTS_DIR build/pnr/reports
 setting SDC_FILE constraints/dpp_chip.func.sdc
+setting SHIFT_SDC_FILE constraints/dpp_chip.shift.sdc
 setting STAGE_HOOKS ""
 setting DONT_USE "sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2"
 
@@ -37,6 +38,8 @@ setting HOST_LATENCY_LIMIT 3.5
 setting SETUP_SLACK_MARGIN 0.0
 # Hold into the SRAMs needs about 0.1 ns more than the flops.
 setting HOLD_SLACK_MARGIN 0.1
+# Scan shift paths end on flops alone, so a smaller margin serves.
+setting SHIFT_HOLD_SLACK_MARGIN 0.05
 
 # Global route
 setting ROUTING_LAYERS Metal2-Metal5

@@ -5,7 +5,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dpp_chip.synth.v"
-def = "build/finish/dpp_chip.def"
+def = "build/finish/final.def"
 gds = "build/gds/dpp_chip.gds"
 
 # Pad views beside the kit's cells
@@ -56,19 +56,18 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops and chains are added in layout, and compared in operation with both test pins low"
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of a chain segment for half a cycle where a chain passes between clock trees in scan shift"
+
 # Chip reset
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted at once and released through a reset synchronizer in each domain"
-
-# In shift the reset synchronizers pass rst_n straight to every flop
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are bypassed and the tester holds rst_n high while the clock runs"
 
 # Domain resets from the run-control counter
 [[crossing]]
