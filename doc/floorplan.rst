@@ -49,7 +49,11 @@ when they touch another pad. The ``sg13g2_Corner`` cells fill the corners, and a
 ``bondpad_70x70`` is placed 70 um outside every pad, 5 um in from its left edge.
 
 The pad ring rails (``vdd``, ``vss``, ``iovdd``, ``iovss``) are joined by abutment and
-connected to VDD, VSS, IOVDD and IOVSS. IOVDD and IOVSS feed the pad ring alone.
+connected to VDD, VSS, IOVDD and IOVSS. IOVDD and IOVSS feed the pad ring alone and have
+no grid of their own. Their rails run through every pad, filler and corner cell, and in
+the drawn cells they close into whole rings on Metal3 to TopMetal1 (TopMetal2 is broken
+at some pads). Bond pad placement makes a TopMetal2 pin of the net on the bond pad of
+each of their nine pads, and these pins are where the two nets are fed.
 
 Macros
 ------
@@ -104,14 +108,38 @@ and to ``VSS!`` on Metal4, and are joined to the TopMetal1 straps above. Signals
 routed on Metal1 to Metal5 only.
 
 TopMetal2 lines of 5 um or more must keep 5 um apart wherever they run side by side
-for over 50 um (TM2.bR). The ring lines are 10 um wide and 5 um apart, and the core
-straps stay below 5 um, so the rule holds without a spacing table in the technology
-LEF.
+for over 50 um (TM2.bR). The ring lines are 10 um wide and 5 um apart, the core
+straps stay below 5 um, and the pad straps keep 5 um from every other grid shape, so the
+rule holds without a spacing table in the technology LEF.
 
-Each VDD and VSS pad is joined to its own ring line by one 10 um strap, drawn from the
-supply rail inside the pad to the ring, with a via where the strap meets the ring line.
-The part of each strap over its pad is a pin of the net, so the supply enters at the
-five pads of each net and nowhere else.
+Pad straps
+~~~~~~~~~~
+
+VDD is the outer ring line and VSS the inner one. Inside every pad the ``vdd`` rail
+(TopMetal1, 140 um to 158 um from the outer edge of the pad) lies outside the ``vss``
+rail (160 um to 178 um). Each VDD and VSS pad is joined to its own ring line by one
+10 um strap. Wherever a strap passes a rail or ring line of the other net, it does so on
+the other TopMetal layer, so vias are placed only where a strap meets its own net:
+
+=======  ============  ==========  ==================================================
+Net      Sides         Strap       TopVia2 arrays
+=======  ============  ==========  ==================================================
+VDD      west, east    TopMetal2   On the outer ring line
+VDD      south, north  TopMetal2   None, because the strap runs into the ring line
+VSS      west, east    TopMetal2   On the pad's ``vss`` rail and on the inner ring line
+VSS      south, north  TopMetal1   On the inner ring line
+=======  ============  ==========  ==================================================
+
+A VDD strap starts on the pad's own TopMetal2 ``vdd`` pin. The via arrays follow the
+``viagen67`` rule of the technology LEF (0.9 um cuts at a 1.96 um pitch), so a 10 um by
+10 um crossing holds 5 by 5 cuts. Each strap is placed as near the middle of its pad
+as it can be while keeping 5 um from every other VDD and VSS shape on its layer. This
+keeps its via arrays away from those of the core straps, and the stage log gives the
+offset of each strap. If no such place exists within the pad, the stage stops.
+
+The part of each strap over its pad is a pin of the net, so the core supply enters at
+the five pads of each net. Note that the grid builder warns that the grid is cut off
+from the pads, because it checks the grid before the straps are drawn.
 
 IR drop
 -------
@@ -124,12 +152,12 @@ over the core, the result is:
 =======  ==============  ==========  =======
 Net      Worst drop      Share       Limit
 =======  ==============  ==========  =======
-VDD      5.72 mV         0.48%       1.6%
-VSS      4.70 mV         0.39%       1.6%
+VDD      4.87 mV         0.41%       1.6%
+VSS      4.64 mV         0.39%       1.6%
 =======  ==============  ==========  =======
 
-The drop grows linearly with power, so the grid meets the limit up to about 260 mW.
-At 300 mW the VDD drop is 1.79% and the estimate fails, as it should. Note that the
+The drop grows linearly with power, so the grid meets the limit up to about 310 mW.
+At 350 mW the VDD drop is 1.78% and the estimate fails, as it should. Note that the
 estimate leaves out the pads' own current and the real placement, and that the
 sign-off run repeats it with the workload's power.
 

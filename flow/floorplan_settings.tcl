@@ -60,6 +60,8 @@ set tm2_strap_pitch 60.0
 set sram_strap_width 2.0
 set sram_strap_pitch 15.0
 set sram_grid_halo 2.0
+set pad_strap_width 10.0
+set pad_strap_clearance 5.0
 set supply_voltage 1.2
 set ir_limit_pct 1.6
 set full_load_mw 80.0

@@ -15,7 +15,9 @@ setting REPORTS_DIR build/pnr/reports
 setting SDC_FILE constraints/dpp_chip.func.sdc
 setting SHIFT_SDC_FILE constraints/dpp_chip.shift.sdc
 setting STAGE_HOOKS ""
-setting DONT_USE "sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2"
+# The output pin of sg13g2_dlygate4sd2_1 lies so near its VDD rail that the router left Metal1
+# spacing markers on two of them, so hold repair uses the other delay cells.
+setting DONT_USE "sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd2_1"
 
 # Placement
 setting FLOORPLAN_ODB $::env(RESULTS_DIR)/floorplan.odb
