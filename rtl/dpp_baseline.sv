@@ -22,6 +22,7 @@ module dpp_baseline (
     input  logic [7:0][18:0]    job_sum,
     input  logic [7:0][7:0]     job_count,
     input  logic [2:0]          slope_rd_channel,
+    input  logic                slope_rd_enable,
     output logic                out_valid,
     output logic [2:0]          out_channel,
     output logic signed [31:0]  out_residual,
@@ -42,6 +43,7 @@ module dpp_baseline (
     logic               sample_ahead;
     logic               ahead_clk;
     logic               stage_clk;
+    logic               read_clk;
     logic [7:0]         bank_enable;
     logic [7:0]         bank_clk;
     logic signed [31:0] slope [8];
@@ -65,13 +67,9 @@ module dpp_baseline (
         if (!rst_n) begin
             unit_enable  <= 1'b0;
             sample_ahead <= 1'b0;
-            bank_enable  <= '0;
         end else begin
             unit_enable  <= n_valid | s_valid | in_valid;
             sample_ahead <= n_valid;
-            for (int c = 0; c < 8; c++) begin
-                bank_enable[c] <= in_valid && (in_channel == 3'(c));
-            end
         end
     end
 
@@ -81,6 +79,18 @@ module dpp_baseline (
         .test_enable(scan_en),
         .gated_clk  (unit_clk)
     );
+
+    // The bank enables run on the unit clock. The unit gate already opens in the cycle
+    // that sets one and in the cycle that clears it, so they stay exact.
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_enable <= '0;
+        end else begin
+            for (int c = 0; c < 8; c++) begin
+                bank_enable[c] <= in_valid && (in_channel == 3'(c));
+            end
+        end
+    end
 
     dpp_clock_gate u_ahead_gate (
         .clk        (unit_clk),
@@ -250,8 +260,16 @@ module dpp_baseline (
         assign pending_valid[c] = flag;
     end
 
-    // Serve the slope register read
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Serve the slope register read. The gate opens while the register block waits for
+    // the value, which is longer than the one cycle that the read register needs.
+    dpp_clock_gate u_read_gate (
+        .clk        (clk),
+        .enable     (slope_rd_enable),
+        .test_enable(scan_en),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             slope_rd_data <= '0;
         end else begin

@@ -61,6 +61,7 @@ module dpp_core #(
     logic        preset_write;
     logic [26:0] preset_value;
     logic [2:0]  slope_rd_channel;
+    logic        slope_rd_enable;
     logic [15:0] slope_rd_data;
 
     logic        n_valid;
@@ -188,6 +189,7 @@ module dpp_core #(
         .rst_n         (datapath_rst_n),
         .chan_en       (chan_en),
         .capture_enable(capture_enable),
+        .test_enable   (scan_en),
         .entry_data    (entry_data),
         .entry_empty   (entry_empty),
         .entry_level   (entry_level),
@@ -236,6 +238,7 @@ module dpp_core #(
         .cfg_slope_shift (cfg_slope_shift),
         .cfg_refit_min   (cfg_refit_min),
         .slope_rd_channel(slope_rd_channel),
+        .slope_rd_enable (slope_rd_enable),
         .slope_rd_data   (slope_rd_data),
         .evt_valid       (evt_valid),
         .evt_data        (evt_data)
@@ -297,6 +300,7 @@ module dpp_core #(
         .frame_error_b   (frame_error_b),
         .missing_pair    (missing_pair),
         .slope_rd_channel(slope_rd_channel),
+        .slope_rd_enable (slope_rd_enable),
         .slope_rd_data   (slope_rd_data),
         .frontend_reset  (frontend_reset),
         .datapath_reset  (datapath_reset),

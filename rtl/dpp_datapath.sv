@@ -22,6 +22,7 @@ module dpp_datapath #(
     input  logic [3:0]  cfg_slope_shift,
     input  logic [7:0]  cfg_refit_min,
     input  logic [2:0]  slope_rd_channel,
+    input  logic        slope_rd_enable,
     output logic [15:0] slope_rd_data,
     output logic        evt_valid,
     output logic [47:0] evt_data
@@ -136,6 +137,7 @@ module dpp_datapath #(
         .job_sum         (job_sum),
         .job_count       (job_count),
         .slope_rd_channel(slope_rd_channel),
+        .slope_rd_enable (slope_rd_enable),
         .out_valid       (slope_valid),
         .out_channel     (slope_channel),
         .out_residual    (slope_residual),
@@ -154,6 +156,7 @@ module dpp_datapath #(
         .scan_en      (scan_en),
         .s_valid      (s_valid),
         .s_channel    (s_channel),
+        .n_valid      (n_valid),
         .in_valid     (front_valid),
         .in_channel   (front_channel),
         .in_sample    (front_sample),

@@ -41,6 +41,7 @@ module dpp_event_fifo (
     logic        write_full;
     logic        write_accept;
     logic        stage_clk;
+    logic        publish_clk;
     logic        sram_write;
     logic [7:0]  sram_address;
     logic [47:0] sram_data;
@@ -68,21 +69,15 @@ module dpp_event_fifo (
 
     always_ff @(posedge write_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
-            write_binary <= '0;
-            write_gray   <= '0;
-            drop_event   <= 1'b0;
-            sram_write   <= 1'b0;
+            drop_event <= 1'b0;
+            sram_write <= 1'b0;
         end else begin
             drop_event <= event_valid && write_full;
             sram_write <= write_accept;
-            if (write_accept) begin
-                write_binary <= write_binary + 9'd1;
-                write_gray   <= binary_to_gray(write_binary + 9'd1);
-            end
         end
     end
 
-    // Register the SRAM write
+    // Register the SRAM write and step the write pointer
     dpp_clock_gate u_stage_gate (
         .clk        (write_clk),
         .enable     (event_valid || record_valid),
@@ -100,8 +95,26 @@ module dpp_event_fifo (
         end
     end
 
-    // Publish the pointer in the cycle the SRAM takes the write
-    always_ff @(posedge write_clk or negedge write_rst_n) begin
+    always_ff @(posedge stage_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            write_binary <= '0;
+            write_gray   <= '0;
+        end else if (write_accept) begin
+            write_binary <= write_binary + 9'd1;
+            write_gray   <= binary_to_gray(write_binary + 9'd1);
+        end
+    end
+
+    // Publish the pointer in the cycle the SRAM takes the write. The pointer moves only
+    // in the cycle before, so the gate opens on the registered write.
+    dpp_clock_gate u_publish_gate (
+        .clk        (write_clk),
+        .enable     (sram_write),
+        .test_enable(test_enable),
+        .gated_clk  (publish_clk)
+    );
+
+    always_ff @(posedge publish_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
             write_gray_published <= '0;
         end else begin

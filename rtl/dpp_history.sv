@@ -6,6 +6,7 @@ module dpp_history (
     input  logic               scan_en,
     input  logic               s_valid,
     input  logic [2:0]         s_channel,
+    input  logic               n_valid,
     input  logic               in_valid,
     input  logic [2:0]         in_channel,
     input  logic [13:0]        in_sample,
@@ -23,6 +24,8 @@ module dpp_history (
 
     localparam logic [7:0] MAX_PAIRS = 8'd128;
 
+    logic        unit_enable;
+    logic        unit_clk;
     logic [7:0]  bank_enable;
     logic [7:0]  bank_clk;
     logic        stage_clk;
@@ -44,8 +47,25 @@ module dpp_history (
     logic [8:0]  start_address;
     logic signed [14:0] step_limit;
 
-    // Register the slot enables
+    // Open the unit clock from the look-ahead
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            unit_enable <= 1'b0;
+        end else begin
+            unit_enable <= n_valid | s_valid | in_valid;
+        end
+    end
+
+    dpp_clock_gate u_unit_gate (
+        .clk        (clk),
+        .enable     (unit_enable),
+        .test_enable(scan_en),
+        .gated_clk  (unit_clk)
+    );
+
+    // Register the slot enables. They run on the unit clock, which opens in the cycle that
+    // sets one and in the cycle that clears it.
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_enable <= '0;
         end else begin
@@ -104,7 +124,7 @@ module dpp_history (
     end
 
     // Register the write and refit requests
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_onehot <= '0;
             start_onehot <= '0;

@@ -30,6 +30,7 @@ module dpp_regs #(
     input  logic        missing_pair,
 
     output logic [2:0]  slope_rd_channel,
+    output logic        slope_rd_enable,
     input  logic [15:0] slope_rd_data,
 
     output logic        frontend_reset,
@@ -232,6 +233,14 @@ module dpp_regs #(
     // Domain reset pulses of 32 cycles: front end, datapath, link
     logic [2:0] pulse;
     logic [2:0] pulse_next;
+    logic       pulse_clk;
+
+    dpp_clock_gate u_pulse_gate (
+        .clk        (clk),
+        .enable     (run_strobe || pulse != 3'b000),
+        .test_enable(test_enable),
+        .gated_clk  (pulse_clk)
+    );
 
     for (genvar i = 0; i < 3; i++) begin : gen_pulse
         logic [4:0] length;
@@ -249,7 +258,7 @@ module dpp_regs #(
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge pulse_clk or negedge rst_n) begin
             if (!rst_n) begin
                 pulse[i] <= 1'b0;
                 length   <= 5'd0;
@@ -275,6 +284,7 @@ module dpp_regs #(
     // Register read
     assign read_address     = payload[7:0];
     assign slope_rd_channel = payload[2:0];
+    assign slope_rd_enable  = read_waiting;
 
     always_comb begin
         read_result = 16'h0000;

@@ -35,13 +35,9 @@ module dpp_reset_detector (
         if (!rst_n) begin
             unit_enable  <= 1'b0;
             sample_ahead <= 1'b0;
-            bank_enable  <= '0;
         end else begin
             unit_enable  <= n_valid | s_valid;
             sample_ahead <= n_valid;
-            for (int c = 0; c < 8; c++) begin
-                bank_enable[c] <= s_valid && (s_channel == 3'(c));
-            end
         end
     end
 
@@ -51,6 +47,18 @@ module dpp_reset_detector (
         .test_enable(scan_en),
         .gated_clk  (unit_clk)
     );
+
+    // The bank enables run on the unit clock. The unit gate already opens in the cycle
+    // that sets one and in the cycle that clears it, so they stay exact.
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_enable <= '0;
+        end else begin
+            for (int c = 0; c < 8; c++) begin
+                bank_enable[c] <= s_valid && (s_channel == 3'(c));
+            end
+        end
+    end
 
     dpp_clock_gate u_stage_gate (
         .clk        (unit_clk),

@@ -5,6 +5,7 @@ module dpp_sequencer (
     input  logic        rst_n,
     input  logic [7:0]  chan_en,
     input  logic        capture_enable,
+    input  logic        test_enable,
 
     input  logic [37:0] entry_data,
     input  logic        entry_empty,
@@ -44,6 +45,9 @@ module dpp_sequencer (
     logic [7:0]  fresh_next;
     logic        prime;
     logic        prime_fresh;
+    logic        read_clk;
+    logic        issue_clk;
+    logic        sample_clk;
 
     // Entry lanes are {valid, slot[1:0], first, frame_error, sample[13:0]}, bus A low.
     // The frame error is taken off the lane here, since it is counted at the read.
@@ -79,20 +83,39 @@ module dpp_sequencer (
     // Read state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            waiting   <= 1'b1;
-            second    <= 1'b0;
-            held_lane <= '0;
+            waiting <= 1'b1;
+            second  <= 1'b0;
         end else if (!capture_enable) begin
-            waiting   <= 1'b1;
-            second    <= 1'b0;
+            waiting <= 1'b1;
+            second  <= 1'b0;
         end else if (waiting) begin
-            waiting   <= entry_level < 4'd3;
+            waiting <= entry_level < 4'd3;
         end else if (second) begin
-            second    <= 1'b0;
+            second  <= 1'b0;
         end else if (entry_empty) begin
-            waiting   <= 1'b1;
+            waiting <= 1'b1;
         end else begin
-            second    <= 1'b1;
+            second  <= 1'b1;
+        end
+    end
+
+    // The data registers below are gated although the sequencer runs freely. Their
+    // enables come from the read state flops, and the state that must stay exact
+    // (read state, priming flags, valids and channels) stays on the free clock.
+
+    // Hold bus B of the entry. A read of an empty FIFO loads a stale lane, which is
+    // never used because the second cycle does not follow.
+    dpp_clock_gate u_read_gate (
+        .clk        (clk),
+        .enable     (read_cycle),
+        .test_enable(test_enable),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_lane <= '0;
+        end else begin
             held_lane <= {entry_data[37:34], entry_data[32:19]};
         end
     end
@@ -121,25 +144,53 @@ module dpp_sequencer (
         if (!rst_n) begin
             n_valid   <= 1'b0;
             n_channel <= 3'd0;
-            n_sample  <= '0;
-            n_prime   <= 1'b0;
-            n_fresh   <= 1'b0;
             s_valid   <= 1'b0;
             s_channel <= 3'd0;
-            s_sample  <= '0;
-            s_prime   <= 1'b0;
-            s_fresh   <= 1'b0;
         end else begin
             n_valid   <= issue;
             n_channel <= channel;
-            n_sample  <= lane[13:0];
-            n_prime   <= prime;
-            n_fresh   <= prime_fresh;
             s_valid   <= n_valid;
             s_channel <= n_channel;
-            s_sample  <= n_sample;
-            s_prime   <= n_prime;
-            s_fresh   <= n_fresh;
+        end
+    end
+
+    // Load sample data only on an issue, so that the datapath inputs stay still for
+    // disabled channels. The data is stale while its valid is low.
+    dpp_clock_gate u_issue_gate (
+        .clk        (clk),
+        .enable     (second || read_cycle),
+        .test_enable(test_enable),
+        .gated_clk  (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            n_sample <= '0;
+            n_prime  <= 1'b0;
+            n_fresh  <= 1'b0;
+        end else if (issue) begin
+            n_sample <= lane[13:0];
+            n_prime  <= prime;
+            n_fresh  <= prime_fresh;
+        end
+    end
+
+    dpp_clock_gate u_sample_gate (
+        .clk        (clk),
+        .enable     (n_valid),
+        .test_enable(test_enable),
+        .gated_clk  (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s_sample <= '0;
+            s_prime  <= 1'b0;
+            s_fresh  <= 1'b0;
+        end else begin
+            s_sample <= n_sample;
+            s_prime  <= n_prime;
+            s_fresh  <= n_fresh;
         end
     end
 

@@ -14,6 +14,10 @@ module dpp_timestamp (
     logic        sync_previous;
     logic        preset_clk;
     logic [26:0] preset;
+    logic        load;
+    logic [3:0]  count_low;
+    logic [22:0] count_high;
+    logic        high_clk;
 
     // Detect the rising edge of sync
     dpp_sync u_sync (
@@ -47,15 +51,39 @@ module dpp_timestamp (
         end
     end
 
-    // Count, or load at a sync edge
+    // Load at a sync edge
+    assign load = sync_level && !sync_previous;
+
+    // Count the low nibble on every cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= '0;
-        end else if (sync_level && !sync_previous) begin
-            count <= preset;
+            count_low <= '0;
+        end else if (load) begin
+            count_low <= preset[3:0];
         end else begin
-            count <= count + 1'b1;
+            count_low <= count_low + 1'b1;
         end
     end
+
+    // Step the upper bits only on a carry out of the low nibble, so that they
+    // can sit behind a gate and clock once in 16 cycles
+    dpp_clock_gate u_high_gate (
+        .clk        (clk),
+        .enable     (load || &count_low),
+        .test_enable(test_enable),
+        .gated_clk  (high_clk)
+    );
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_high <= '0;
+        end else if (load) begin
+            count_high <= preset[26:4];
+        end else begin
+            count_high <= count_high + 1'b1;
+        end
+    end
+
+    assign count = {count_high, count_low};
 
 endmodule
