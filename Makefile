@@ -209,11 +209,13 @@ equiv-broken:
 views: finish gds
 	@echo "== views: collecting into $(HANDOFF_DIR)"
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	@for pattern in gds/$(DESIGN).gds finish/final.lef 'finish/$(DESIGN)_*.lib' finish/final.v \
-	    'finish/final_*.spef' finish/final.sdc; do \
-	    found=$$(ls $(BUILD)/$$pattern 2>/dev/null); \
-	    if [ -z "$$found" ]; then echo "views: no $(BUILD)/$$pattern" >&2; exit 1; fi; \
-	    cp $$found $(HANDOFF_DIR)/ && echo "views: $$found"; \
+	@set -e; for pair in gds/$(DESIGN).gds:$(DESIGN).gds finish/final.lef:$(DESIGN).lef finish/final.v:$(DESIGN).v \
+	    $(foreach corner,$(CORNERS),finish/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib finish/final_$(corner).spef:$(DESIGN)_$(corner).spef) \
+	    $(foreach sdc,$(SDC_FILES),$(sdc):$(notdir $(sdc))); do \
+	    source=$${pair%%:*}; target=$${pair#*:}; \
+	    case $$source in constraints/*) ;; *) source=$(BUILD)/$$source ;; esac; \
+	    if [ ! -s $$source ]; then echo "views: no $$source" >&2; exit 1; fi; \
+	    cp $$source $(HANDOFF_DIR)/$$target && echo "views: $(HANDOFF_DIR)/$$target"; \
 	done
 
 # Own checks

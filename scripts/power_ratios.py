@@ -137,12 +137,29 @@ def measure(args, work, name, test):
     return {"window": (start, end), "standard": standard, "macro": power["Macro"], "pad": power["Pad"]}
 
 
+def copy_logic(source, target):
+    # Drop bond pads, pad fillers and corners, which have no model and no logic
+    physical = re.compile(r"^\s*(bondpad_\w+|sg13g2_Filler\w*|sg13g2_Corner)\s")
+    dropped = 0
+    with open(source) as text, open(target, "w") as out:
+        skipping = False
+        for line in text:
+            if not skipping and physical.match(line):
+                skipping = True
+                dropped += 1
+            if not skipping:
+                out.write(line)
+            elif line.rstrip().endswith(");"):
+                skipping = False
+    print(f"{LABEL}: netlist {source}, {dropped} physical-only instances left out", flush=True)
+
+
 def check(args, work, runs):
     # Keep one copy of the netlist for the simulations and the reports
     work.mkdir(parents=True, exist_ok=True)
     snapshot = work / "netlist.v"
     if Path(args.netlist).resolve() != snapshot.resolve():
-        shutil.copyfile(args.netlist, snapshot)
+        copy_logic(Path(args.netlist), snapshot)
     args.netlist_name = args.netlist_name if hasattr(args, "netlist_name") else args.netlist
     args.netlist = str(snapshot)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
