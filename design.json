@@ -72,7 +72,8 @@
       "+test=refit",
       "+test=single",
       "+test=backpressure",
-      "+test=adc_stop"
+      "+test=adc_stop",
+      "+test=extremes"
     ]
   },
   "spec": "doc/interface.rst",

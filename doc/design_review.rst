@@ -125,3 +125,14 @@ or run that covers the fix. Bench runs are the top-level testbench's runs (``+te
      - Each channel pairs its samples from its priming sample and keeps its own word
        pointer.
      - Bench run ``refit`` against the model's refit results.
+   * - R13
+     - On the first synthesized netlist idle power was 16.3% and two-channel power
+       40.3% of full load. The sequencer's sample registers, the timestamp counter and
+       several control registers ran freely and toggled in every workload.
+     - high
+     - The sequencer's sample registers load only for issued samples behind gates,
+       while its read state stays on the free clock. The timestamp's upper 23 bits step
+       behind a gate once in 16 cycles. Bank enables, the slope read, event FIFO
+       pointers and reset counters moved behind gates.
+     - Power of the three workloads on the final netlist (scripts/power_ratios.py),
+       gated-flop share, all bench runs.
