@@ -204,8 +204,9 @@ out. Over the 2\ *n* samples of those pairs, in time order *s*\ :sub:`0` ..
 *s*\ :sub:`2n-1`, it forms the 2\ *n* - 1 differences ``s[i+1] - s[i]`` and keeps those
 with ``-S < diff < S``. With *c* kept differences of sum *Σ*: if ``c >= REFIT_MIN`` and
 *c* > 0, the result is ``sign(Σ) * floor(|Σ| * 65536 / c)``, else there is no result and
-``slope`` stays as tracked. ``REFIT_MIN`` and ``STEP_THR`` are taken as they stand when
-the reset sample arrives. A reset sample while ``blank > 0`` is not possible (step 2),
+``slope`` stays as tracked. A refit uses the ``REFIT_MIN`` and ``STEP_THR`` that stand
+when the reset sample arrives, or later values written within 64 samples of it: do not
+change them while a refit runs. A reset sample while ``blank > 0`` is not possible (step 2),
 so refits of one channel never overlap.
 
 Peak capture. ``tracking`` is cleared by a blanked sample, which ends any peak without an
