@@ -90,8 +90,8 @@ SIM_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_s
 
 # Signoff and own checks
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-# Coverage is held from RTL freeze on: set RTL_FREEZE to 1 then
-RTL_FREEZE     := 0
+# Coverage is held from RTL freeze on, which the outline has passed
+RTL_FREEZE     := 1
 comma          := ,
 CI_CHECKS      := lock,design,bench,mutants$(if $(filter 1,$(RTL_FREEZE)),$(comma)coverage)
 CHECK_FLOORPLAN := scripts/check_floorplan.py
