@@ -66,7 +66,7 @@ GDS_FILE   := $(BUILD)/gds/$(DESIGN).gds
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) THREADS=$(PNR_THREADS) SDC_FILE=$(SDC_FUNC) \
              STAGE_HOOKS="$(PNR_HOOKS)" QT_QPA_PLATFORM=offscreen
-LAYOUT_INPUTS = $(wildcard $(FLOW_DIR)/*settings*.tcl $(FLOW_DIR)/layout_setup.tcl) $(PNR_HOOKS) $(SDC_FILES) tools/tools.mk
+LAYOUT_INPUTS = $(wildcard $(FLOW_DIR)/*settings*.tcl $(FLOW_DIR)/layout_setup.tcl) $(PNR_HOOKS) $(SDC_FILES) $(wildcard constraints/*.tcl) tools/tools.mk
 
 stage_env  = $(LAYOUT_ENV) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports
 run_layout = env $(call stage_env,$(1)) $(2) $(PNR_RUN) -log $(BUILD)/$(1)/$(notdir $(basename $(3))).log $(3)
@@ -136,7 +136,7 @@ synth:
 	@echo "== synth: $(DESIGN) at the slow corner"
 	@test -f $(SDC_FUNC) || { echo "synth: $(SDC_FUNC) does not exist yet" >&2; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
-	@$(STAMP) --stage synth --inputs $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk design.json \
+	@$(STAMP) --stage synth --inputs $(RTL_FILES) $(SDC_FUNC) $(wildcard constraints/*.tcl) $(SYNTH_SCRIPT) tools/tools.mk design.json \
 	    --settings '$(SYNTH_ENV)' --outputs $(SYNTH_NETLIST) $(SYNTH_DIR)/$(DESIGN).ref.v \
 	    -- env $(SYNTH_ENV) $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@tail -n 1 $(SYNTH_DIR)/reports/units.txt
