@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack figures are at the slow
+corner from the flow's own reports, except where the sign-off run is named. Area is
+standard cells and SRAMs. Runs with a record are described in the files beside this one.
+
+===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
+Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
+===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
+01   First synthesis, 5 poles        synthesis   0.24 est.  0         n/a        n/a       n/a    1,274,000
+02   First layout                    placement   -1.425     -5.306    -0.670     0         n/a    n/a
+02   Scan data pins closed           finish      0.463      0         0.138      0         81     1,492,349
+03   Chains by clock, shift hold     finish      0.015      0         0.123      0         83     1,492,000
+04   Supply straps, delay cell       finish      0.180      0         0.120      0         0      1,487,000
+05   Power gating in the RTL         finish      0.059      0         0.128      0         0      1,487,105
+05   Same, sign-off timing group     sign-off    0.166      0         0.084      0         0      1,487,105
+===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
+
+Overflow is the global router's count of edges over capacity with no free track left.
+The sign-off figures of the latest full run are in ``signoff.csv``.
