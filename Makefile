@@ -103,6 +103,8 @@ HANDOFF_DIR     := $(BUILD)/handoff
 picture: gds
 	GDS=$(GDS_FILE) IMAGE=doc/layout.png $(PYTHON_EXE) scripts/layout_picture.py
 
+
+.PHONY: check-power check-gating check-history-enable check-tm2 check-output-states check-selftests
 .PHONY: picture help model sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
         $(STAGES) placed-checks views check-floorplan check-scan check-scan-shift checks \
         signoff early ci stamp-selftest signoff-functional clean
@@ -239,7 +241,40 @@ check-scan-shift: placed-checks
 	python3 $(SCAN_SHIFT) --netlist $(BUILD)/checks/$(DESIGN).place.v --chains $(BUILD)/place/chains.txt \
 	    --work $(BUILD)/checks/scan_shift --simulator "sh $(CURDIR)/$(SIM_NETLIST)"
 
-checks: check-floorplan check-scan check-scan-shift
+FINAL_NETLIST := $(BUILD)/finish/final.v
+NETLIST_SIM   := --simulator "sh $(CURDIR)/$(SIM_NETLIST)"
+
+check-power: finish
+	@echo "== check-power: idle and two-channel against full load"
+	python3 scripts/power_ratios.py $(NETLIST_SIM) --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC) \
+	    --spef $(BUILD)/finish/final_typ.spef --work $(BUILD)/targets/power --out $(BUILD)/targets/power.txt --jobs 3
+
+check-gating: finish
+	@echo "== check-gating: flops behind clock gates"
+	python3 scripts/gated_flops.py $(FINAL_NETLIST)
+
+check-history-enable:
+	@echo "== check-history-enable: SRAM enable duty"
+	python3 scripts/history_enable.py $(NETLIST_SIM)
+
+check-tm2: gds
+	@echo "== check-tm2: TopMetal2 spacing"
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(GDS_FILE)
+
+check-output-states: synth
+	@echo "== check-output-states: four-state outputs after reset"
+	python3 scripts/output_states.py $(NETLIST_SIM) --netlist $(SYNTH_NETLIST)
+
+# Each own check must fail on its bad input
+check-selftests:
+	@echo "== check-selftests"
+	env $(LAYOUT_ENV) openroad -python -no_splash -exit $(CHECK_FLOORPLAN) $(BUILD)/floorplan/floorplan.def --self-test
+	python3 $(CHECK_SCAN) $(BUILD)/place/place.def --self-test
+	python3 scripts/gated_flops.py --self-test
+	$(PYTHON_EXE) scripts/tm2_spacing.py --self-test
+
+checks: check-floorplan check-scan check-scan-shift check-power check-gating check-history-enable \
+        check-tm2 check-output-states
 
 # Full signoff from a clean build
 signoff:
