@@ -6,6 +6,7 @@ import os
 import re
 import shlex
 import subprocess
+import sys
 from pathlib import Path
 
 SCRIPTS = Path(__file__).resolve().parent
@@ -122,3 +123,19 @@ def probe_values(lines, key):
         if len(words) >= 2 and words[0] == "PROBE" and words[1] == key:
             found.append(words[2:])
     return found
+
+
+def finish(label, misses, self_test, fault):
+    # Print the misses and end: a self-test passes only when its planted fault is caught
+    for miss in misses:
+        print(f"{label}: miss: {miss}")
+    if self_test:
+        if misses:
+            print(f"{label}: self-test PASS, {fault} were caught")
+            sys.exit(0)
+        print(f"{label}: self-test FAIL, {fault} passed")
+        sys.exit(1)
+    if misses:
+        print(f"{label}: FAIL")
+        sys.exit(1)
+    print(f"{label}: PASS")

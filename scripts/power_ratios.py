@@ -227,18 +227,7 @@ def main():
         print(f"{LABEL}: FAIL, cannot run: {error}")
         sys.exit(1)
 
-    for miss in misses:
-        print(f"{LABEL}: miss: {miss}")
-    if args.self_test:
-        if misses:
-            print(f"{LABEL}: self-test PASS, the swapped runs were caught")
-            sys.exit(0)
-        print(f"{LABEL}: self-test FAIL, the swapped runs passed")
-        sys.exit(1)
-    if misses:
-        print(f"{LABEL}: FAIL")
-        sys.exit(1)
-    print(f"{LABEL}: PASS")
+    bench_probe.finish(LABEL, misses, args.self_test, "the swapped runs")
 
 
 if __name__ == "__main__":
