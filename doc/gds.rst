@@ -1,0 +1,109 @@
+Stream-out, seal ring and fill
+==============================
+
+The mask data of ``dpp_chip`` is one GDS file with a single top cell, ``dpp_chip``. It
+holds the routed design, the kit's drawn cells, pads and SRAMs, the seal ring and the
+fill. You make it from the finished layout with ``make gds``, which runs
+``flow/gds.py`` in KLayout and writes ``build/gds/dpp_chip.gds``. The run takes about
+three and a half minutes on four threads and prints each step as it goes.
+
+Steps
+-----
+
+The script reads ``build/finish/final.def`` with the platform's LEF files and layer map,
+and then replaces each abstract by the drawn cell from the kit's GDS. It stops with an
+error if a placed cell has no drawing or was lost in the merge. The I/O library keeps its
+cells under a gallery cell, which is pruned so that the pads stay.
+
+The seal ring is the kit's ``sealring`` PCell with an edge box of 25 um, so it is
+2,404 um square on the 2,454 um die. Its shapes are placed in the top cell itself,
+because sign-off accepts extra shapes only there. Pins are written on datatype 2 by the
+layer map, which is what the kit's decks read, so no pin copy is needed.
+
+Fill is drawn as plain boxes in the top cell on the filler datatype (22) of each layer.
+The file is written without time stamps, so the same DEF gives the same bytes.
+
+Fill
+----
+
+Fill is placed on fixed grids tied to the die origin. On each layer the largest pattern
+is placed first, and each later pattern fills what is left at 0.8 um from the earlier
+ones. A site is kept only if it lies at least 2 um inside the seal ring and touches no
+keep-out. The die is worked in tiles of 200 um on four threads. Each tile reads 12 um
+beyond its edges and keeps only the part of a site inside itself, so a site on a tile
+edge is drawn only when both tiles keep it.
+
+=================  ====================================  ==============  ===========
+Layer              Pattern (um)                          Pitch (um)      Coverage
+=================  ====================================  ==============  ===========
+GatPoly (5/22)     4.9 x 4.9, then 2.2 x 2.2             5.8, then 3.0   71%, 54%
+Activ (1/22)       4.5 x 4.5, then 1.8 x 1.8, centred    5.8, then 3.0   60%, 36%
+                   under the GatPoly squares
+Metal1 to Metal5   4.5 x 4.5, then 2.0 x 2.0             5.3, then 2.8   72%, 51%
+Metal1             4.0 x 2.0 between the cell rails      4.8 x 3.78      44%
+Metal2, Metal4     1.0 x 3.2 strips                      1.6 x 4.0       50%
+Metal1, 3, 5       3.2 x 1.0 strips                      4.0 x 1.6       50%
+=================  ====================================  ==============  ===========
+
+The GatPoly square extends 0.2 um past its Activ square on every side, which covers the
+0.18 um end cap that the kit asks of GatPoly filler over Activ filler (GFil.j).
+The Metal1 row pattern starts 0.89 um above each row edge, so that it keeps 0.67 um from
+both 0.44 um rails. TopMetal1 and TopMetal2 need no fill, because the pads and the core
+ring already exceed their global minimum of 25%.
+
+The keep-outs and their margins are listed below. A margin is taken from the keep-out to
+the fill shape.
+
+================================  ===================  ============  ==============================
+Keep-out                          Layers               Margin (um)   Rule it covers
+================================  ===================  ============  ==============================
+Every placed cell, pad and SRAM   Activ, GatPoly       1.5           AFil.c, AFil.d, AFil.i, GFil.d
+Pads, bond pads and SRAMs         Metal1 to Metal5     1.0           no fill over a macro or pad
+Wires, pins and cell metal        same layer           0.6           MFil.c (0.42)
+Northeast keep-out                Metal1 to Metal4     0.6           routing blockage
+================================  ===================  ============  ==============================
+
+Device layers never lie over a cell, because sign-off rejects them there. Metal fill may
+pass over standard cells at its spacing. The northeast keep-out is held for the fuse bank
+of a later revision and is blocked for routing below Metal5. Fill is not routing, but
+metal fill is kept out of Metal1 to Metal4 there too, so that the area is left as the
+floorplan describes it. Activ, GatPoly and Metal5 fill do enter it, which keeps the
+density windows over the northeast corner above their minimum.
+
+Density
+-------
+
+The table gives the global density of the finished layout, drawn shapes and fill
+together, against the kit's limits. Every 800 um window also meets the local limits of
+Activ and Metal1 to Metal5. Metal2 has the least margin, because its fill keeps out of
+the northeast keep-out and the window over it is the lowest.
+
+==========  =======  =========  ============
+Layer       Drawn    With fill  Limit
+==========  =======  =========  ============
+Activ       29.2%    38.8%      35% to 55%
+GatPoly     9.6%     21.0%      15% or more
+Metal1      27.3%    43.4%      35% to 60%
+Metal2      18.6%    35.7%      35% to 60%
+Metal3      35.1%    52.1%      35% to 60%
+Metal4      34.8%    54.3%      35% to 60%
+Metal5      31.7%    55.1%      35% to 60%
+TopMetal1   34.6%    34.6%      25% or more
+TopMetal2   28.4%    28.4%      25% or more
+==========  =======  =========  ============
+
+Checks
+------
+
+You can run the kit's density deck on its own in a few minutes:
+
+.. code-block:: sh
+
+   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+       --path=build/gds/dpp_chip.gds --topcell=dpp_chip --run_dir=build/gds/density \
+       --density_only --density_thr=4
+
+The main deck runs with ``--mp=4 --density_thr=1 --disable_extra_rules --no_density``
+in place of ``--density_only`` and takes about 35 minutes. Note that ``--density_thr``
+also sets the threads of each of the ``--mp`` processes, which otherwise take every core. Sign-off runs both decks on the same file, so these runs are only
+for a quick look after a change to the fill.
