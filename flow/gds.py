@@ -153,7 +153,8 @@ def fill(name, layers, clearance, extra, patterns, spacing):
     """Fill the area inside the seal ring, one pattern after another.
 
     A pattern is (pitch_x, pitch_y, offset_y, [(layer, box), ...]) in um, with its boxes
-    drawn relative to each site of a grid tied to the die origin. A site is kept when its
+    drawn relative to each site of a grid tied to the die origin, and optionally a region
+    that this pattern alone keeps out of. A site is kept when its
     outline lies inside the seal ring and clear of the given layers by the clearance, of
     the extra region, and of earlier patterns by the spacing. The die is worked in tiles.
     """
@@ -192,8 +193,9 @@ def fill(name, layers, clearance, extra, patterns, spacing):
 
     bbox = inside.bbox()
     outputs = []
-    for number, (pitch_x, pitch_y, offset_y, shapes) in enumerate(patterns):
+    for number, (pitch_x, pitch_y, offset_y, shapes, *apart) in enumerate(patterns):
         pitch_x, pitch_y, offset_y = um(pitch_x), um(pitch_y), um(offset_y)
+        region_input(f"apart{number}", apart[0] if apart else pya.Region())
         boxes = [(target, pya.Box(um(x1), um(y1), um(x2), um(y2))) for target, (x1, y1, x2, y2) in shapes]
         outline = pya.Box()
         for _, box in boxes:
@@ -210,7 +212,7 @@ def fill(name, layers, clearance, extra, patterns, spacing):
         kept = pya.Region()
         processor.output(f"kept{number}", kept)
         outputs.append((kept, outline, boxes))
-        script += (f"var kept{number}_here = sites{number}.inside(room).not_interacting(blocked);"
+        script += (f"var kept{number}_here = sites{number}.inside(room).not_interacting(blocked + apart{number});"
                    f" _output(kept{number}, kept{number}_here);"
                    f" blocked = blocked + kept{number}_here.sized(spacing);")
 
@@ -257,35 +259,44 @@ for target, area in added.items():
     progress(f"filler {target[0]}/{target[1]} adds {100.0 * area / die_area:.1f}% of the die")
 
 # Fill Metal1 to Metal5
-# The northeast keep-out is held for a later fuse bank and carries routing blockages on
-# Metal1 to Metal4, so metal fill stays out of those layers there as well.
+# The northeast keep-out holds no cells or wires, so it takes only the first, regular
+# pattern. Fill is no routing, and this keeps the density windows over the corner inside
+# both bounds: the keep-out alone otherwise drops Metal2 below its minimum, and the finer
+# patterns there push Metal5 above its maximum. The keep-out is read from the DEF.
 def_text = open(def_file).read()
 def_units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
-routing_blockages = {}
-for layer_name, *corners in re.findall(r"- LAYER (\w+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text):
+keepout = pya.Region()
+for corners in re.findall(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text):
     x1, y1, x2, y2 = (um(int(value) / def_units) for value in corners)
-    routing_blockages.setdefault(layer_name, pya.Region()).insert(pya.Box(x1, y1, x2, y2))
+    keepout.insert(pya.Box(x1, y1, x2, y2))
+if keepout.is_empty():
+    raise SystemExit("gds: the DEF has no placement blockage for the keep-out")
 row_origin = min(int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+)", def_text, re.M)) / def_units
-progress(f"keep-out blockages on {' '.join(sorted(routing_blockages))}, rows from {row_origin} um")
+progress(f"keep-out {keepout.bbox()}, rows from {row_origin} um")
 metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 vertical = ("Metal2", "Metal4")
 for name, number in metals.items():
     extra = blocks.sized(um(1.0))
-    if name in routing_blockages:
-        extra += routing_blockages[name].sized(um(0.6))
+    finer_apart = keepout.sized(um(0.6))
     patterns = [(5.3, 5.3, 0.0, [((number, 22), (0.0, 0.0, 4.5, 4.5))]),
-                (2.8, 2.8, 0.0, [((number, 22), (0.0, 0.0, 2.0, 2.0))])]
+                (2.8, 2.8, 0.0, [((number, 22), (0.0, 0.0, 2.0, 2.0))], finer_apart)]
 
     # Between the standard-cell rails only a 2 um strip is free, so a Metal1 pattern
     # follows the row pitch of 3.78 um from the lowest row.
     if number == 8:
-        patterns.append((4.8, 3.78, row_origin + 0.89, [((number, 22), (0.0, 0.0, 4.0, 2.0))]))
+        patterns.append((4.8, 3.78, row_origin + 0.89, [((number, 22), (0.0, 0.0, 4.0, 2.0))], finer_apart))
+
+    # Give Metal5 the regular pattern alone. Its pads, ring straps and the open band
+    # inside the pad ring carry so much metal that the finer patterns pushed the window
+    # over the northeast corner past the maximum of 75%.
+    if number == 67:
+        patterns = patterns[:1]
 
     # Add narrow strips along the routing direction, which fit between wires
-    if name in vertical:
-        patterns.append((1.6, 4.0, 0.0, [((number, 22), (0.0, 0.0, 1.0, 3.2))]))
+    elif name in vertical:
+        patterns.append((1.6, 4.0, 0.0, [((number, 22), (0.0, 0.0, 1.0, 3.2))], finer_apart))
     else:
-        patterns.append((4.0, 1.6, 0.0, [((number, 22), (0.0, 0.0, 3.2, 1.0))]))
+        patterns.append((4.0, 1.6, 0.0, [((number, 22), (0.0, 0.0, 3.2, 1.0))], finer_apart))
     added = fill(name, [(number, 0), (number, 2), (number, 23), (160, 0)], 0.6, extra, patterns, spacing=0.8)
     for target, area in added.items():
         progress(f"filler {target[0]}/{target[1]} adds {100.0 * area / die_area:.1f}% of the die")
