@@ -42,7 +42,7 @@ Activ (1/22)       4.5 x 4.5, then 1.8 x 1.8, centred    5.8, then 3.0   60%, 36
 Metal1 to Metal5   4.5 x 4.5, then 2.0 x 2.0             5.3, then 2.8   72%, 51%
 Metal1             4.0 x 2.0 between the cell rails      4.8 x 3.78      44%
 Metal2, Metal4     1.0 x 3.2 strips                      1.6 x 4.0       50%
-Metal1, 3, 5       3.2 x 1.0 strips                      4.0 x 1.6       50%
+Metal1, Metal3     3.2 x 1.0 strips                      4.0 x 1.6       50%
 =================  ====================================  ==============  ===========
 
 The GatPoly square extends 0.2 um past its Activ square on every side, which covers the
@@ -60,37 +60,38 @@ Keep-out                          Layers               Margin (um)   Rule it cov
 Every placed cell, pad and SRAM   Activ, GatPoly       1.5           AFil.c, AFil.d, AFil.i, GFil.d
 Pads, bond pads and SRAMs         Metal1 to Metal5     1.0           no fill over a macro or pad
 Wires, pins and cell metal        same layer           0.6           MFil.c (0.42)
-Northeast keep-out                Metal1 to Metal4     0.6           routing blockage
+Northeast keep-out                finer metal patterns 0.6           window density
 ================================  ===================  ============  ==============================
 
 Device layers never lie over a cell, because sign-off rejects them there. Metal fill may
-pass over standard cells at its spacing. The northeast keep-out is held for the fuse bank
-of a later revision and is blocked for routing below Metal5. Fill is not routing, but
-metal fill is kept out of Metal1 to Metal4 there too, so that the area is left as the
-floorplan describes it. Activ, GatPoly and Metal5 fill do enter it, which keeps the
-density windows over the northeast corner above their minimum.
+pass over standard cells at its spacing. The northeast keep-out holds no cells and no
+wires below Metal5. Fill is not routing, so the keep-out takes the regular 4.5 um pattern
+on every metal but none of the finer ones: without fill there the 800 um window over the
+corner fell to 24.7% on Metal2 (minimum 25%), and with every pattern it rose to 75.2% on
+Metal5 (maximum 75%). Metal5 takes the regular pattern alone everywhere, because its
+pads, straps and the open band inside the ring already carry much metal. The keep-out
+and the row origin are read from the layout's DEF.
 
 Density
 -------
 
 The table gives the global density of the finished layout, drawn shapes and fill
-together, against the kit's limits. Every 800 um window also meets the local limits of
-Activ and Metal1 to Metal5. Metal2 has the least margin, because its fill keeps out of
-the northeast keep-out and the window over it is the lowest.
+together, against the kit's limits, from the kit's density deck on the final layout.
+Every 800 um window also meets the local limits.
 
-==========  =======  =========  ============
-Layer       Drawn    With fill  Limit
-==========  =======  =========  ============
-Activ       29.2%    38.8%      35% to 55%
-GatPoly     9.6%     21.0%      15% or more
-Metal1      27.3%    43.4%      35% to 60%
-Metal2      18.6%    35.7%      35% to 60%
-Metal3      35.1%    52.1%      35% to 60%
-Metal4      34.8%    54.3%      35% to 60%
-Metal5      31.7%    55.1%      35% to 60%
-TopMetal1   34.6%    34.6%      25% or more
-TopMetal2   28.4%    28.4%      25% or more
-==========  =======  =========  ============
+==========  =========  ============
+Layer       With fill  Limit
+==========  =========  ============
+Activ       38.9%      35% to 55%
+GatPoly     21.0%      15% or more
+Metal1      45.4%      35% to 60%
+Metal2      38.0%      35% to 60%
+Metal3      54.3%      35% to 60%
+Metal4      56.6%      35% to 60%
+Metal5      51.7%      35% to 60%
+TopMetal1   34.5%      25% or more
+TopMetal2   28.4%      25% or more
+==========  =========  ============
 
 Checks
 ------
