@@ -27,6 +27,11 @@ and the planned utilization is 51.2%. You can print the same numbers for any net
 with ``scripts/core_size.tcl`` (set ``NETLIST``, and ``ALLOWANCE_PCT`` to change the
 8%). The frozen side stays in the settings until the outline is released.
 
+Scan, the clock tree, hold repair and tie cells came to more than the 8% allowance. The
+final layout holds 656,813 um2 of standard cells, so its utilization is
+(656,813 + 830,292) / (1,723.68\ :sup:`2` - 430.92\ :sup:`2`) = 53.4%, as measured by the
+sign-off run (run 05 of the runs table).
+
 The die adds, on each side, the pad ring depth of 320 um (70 um seal-ring space, a
 70 um bond pad and the 180 um pad) and 45 um for the core ring, and is rounded up to a
 whole micron: 2,454 um. Twenty pads of 80 um between two 180 um corners need at least
