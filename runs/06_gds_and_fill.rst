@@ -24,3 +24,7 @@ The sign-off run on the GDS of 19:04 then found two local windows of 800 um off 
 bounds near the northeast keep-out: Metal2 at 24.68% (minimum 25%) and Metal5 at 75.23%
 (maximum 75%). The fill script since reads the keep-out and the row origin from the
 layout's own DEF instead of fixed numbers.
+
+With that fill the kit's density deck passes, and the full sign-off run on this layout
+gives SIGNOFF PASS: drc 3 of 3 items and lvs 22 of 22, with the kit's extra rules left
+out as at a release.

@@ -15,7 +15,10 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
 04   Supply straps, delay cell       finish      0.180      0         0.120      0         0      1,487,000
 05   Power gating in the RTL         finish      0.059      0         0.128      0         0      1,487,105
 05   Same, sign-off timing group     sign-off    0.166      0         0.084      0         0      1,487,105
+06   Fill by DEF keep-out, full      sign-off    0.166      0         0.084      0         0      1,487,105
+     sign-off run
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
-The sign-off figures of the latest full run are in ``signoff.csv``.
+The sign-off figures of the latest full run are in ``signoff.csv``, and the verdict of
+each of its checks in ``signoff_excerpt.txt``.
