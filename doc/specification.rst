@@ -104,8 +104,10 @@ open in the cycles in which an enabled channel's sample enters the unit, decided
 cycle ahead. Stage gates on pipeline data registers open on their slot's valid. Bank
 gates on each channel's state entry open one cycle ahead of its slot. Configuration
 registers are gated by their write strobe, FIFO storage per entry, the host side by link
-activity, and the ``clk_adc`` side stops while no channel is enabled. The timestamp, the
-sequencer and the synchronizers run freely.
+activity, and the ``clk_adc`` side stops while no channel is enabled. The synchronizers,
+the sequencer's read state and channel flags, and the timestamp's low nibble run freely.
+The sequencer's sample registers load only for issued samples, and the timestamp's upper
+23 bits step behind a gate on each carry out of the low nibble (review item R13).
 
 The host clock's insertion delay from its pad must stay within 3.5 ns. The event outputs
 must be valid 12 ns after ``clk_host`` at its pad, and the 30 mA output pad takes about
