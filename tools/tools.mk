@@ -42,6 +42,7 @@ define equiv_check
 	mkdir -p $(EQUIV_ROOT)/$(1)/in
 	cp $(SYNTH_DIR)/$(DESIGN).ref.v $(SYNTH_DIR)/$(DESIGN).ref.v.boxes $(2) $(EQUIV_LIBS) $(EQUIV_ROOT)/$(1)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_ROOT)/$(1)/in/stages
+	python3 tools/hooks/pads_as_buffers.py $(EQUIV_ROOT)/$(1)/in/$(DESIGN).ref.v $(EQUIV_ROOT)/$(1)/in/$(notdir $(2))
 	sed -e 's|@DESIGN@|$(DESIGN)|g' \
 	    -e 's|@NETLIST@|$(notdir $(2))|' \
 	    -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'in/$(notdir $(lib))',)|" \
