@@ -30,8 +30,23 @@ Final routed, changes 1 and 2 (typical,      27.13        36.3%        11.6%
 extracted)
 ===========================================  ===========  ===========  ===========
 
-On the routed netlist the clock tree adds about 6 mW of clock power at full load, and
-the root of the tree up to the unit gates toggles in every workload. Two-channel power
-stays 1.3 points over its limit and is listed as open. Gating the root of the tree more
-finely, or gating the ADC capture registers per slot, are the remaining options. Neither
-was tried.
+On the routed netlist the clock tree adds about 6 mW of clock power at full load. A
+breakdown by instance of the two-channel run shows 1.75 mW in the buffers of the core
+tree's ungated part, which feeds 104 clock gates and 235 flops at the root in every
+workload. Of the root gates, 34 are in the history unit and 19 in the baseline.
+
+A fourth attempt changed only the tree: the tree builder was kept from the 16x buffer
+(and, first, from the 8x one as well). Without 8x buffers the host clock's insertion
+delay rose to 3.65 ns, over its 3.5 ns limit. Without the 16x buffer alone the tree
+took 1,994 buffers in place of 1,318, and power rose in every workload.
+
+==========================================  ===========  ===========  ===========
+Final routed netlist                        Full (mW)    Two-channel  Idle
+==========================================  ===========  ===========  ===========
+Tree from the full buffer list              27.13        36.3%        11.6%
+Tree without the 16x buffer                 28.31        37.5%        13.1%
+==========================================  ===========  ===========  ===========
+
+The change was not kept. Two-channel power stays 1.3 points over its limit and is
+listed as open. Moving the history and baseline gates behind their unit gates, so that
+fewer gates hang on the free-running root, is the remaining option and was not tried.
