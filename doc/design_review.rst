@@ -136,3 +136,21 @@ or run that covers the fix. Bench runs are the top-level testbench's runs (``+te
        pointers and reset counters moved behind gates.
      - Power of the three workloads on the final netlist (scripts/power_ratios.py),
        gated-flop share, all bench runs.
+   * - R14
+     - With one channel enabled each unit gate opens one cycle in eight. If a gate
+       opened only for the entering sample, the next stage, a pole's precomputed term,
+       the valid bits and a 137-cycle refit would get no clock edge in time.
+     - high
+     - Each unit gate's enable is registered from the look-ahead and stays open while a
+       sample is in any of the unit's stages. Valid bits and tags run on the unit clock,
+       and the refit readers and divider keep their own gates open while they work.
+     - Bench runs ``single`` and ``two_channel``, event by event against the model, and
+       ``refit`` with resets soon after an enable.
+   * - R15
+     - After the ``clk_adc`` side restarts, a frozen slot counter two slots off hands
+       another channel's samples to channel 0, and they stay in its refit history.
+     - medium
+     - The capture logic clears its alignment before its clock stops, so after a restart
+       or a front-end reset no sample is written until a frame bit sets the slot counter.
+       Each channel counts its history pairs from its last priming sample.
+     - Bench runs ``adc_stop`` and ``alignment``.

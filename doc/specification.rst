@@ -134,6 +134,12 @@ below Metal5. Utilization is defined as standard-cell area (without fill, decap 
 plus SRAM area, over the core area less the keep-out, and the outline is set for 53%.
 The derivation of the outline and the macro positions is in the floorplan document.
 
+The RTL is frozen, and the outline with it: a core of 1,723.68 um square (2,971,073 um2)
+on a die of 2,454 um square (6,022,116 um2). The final layout's 656,813 um2 of standard
+cells and 830,292 um2 of SRAM fill 53.4% of the core less the keep-out (run 06 of the
+runs table). A later RTL change needs a reason from a report, a review or a failing
+test.
+
 Test
 ----
 
