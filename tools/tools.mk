@@ -5,8 +5,9 @@ PNR   := laypnr
 SIM   := poppy
 EQUIV := eqcheck
 
+# Layout results depend on the thread count, so every recorded run uses these
 SYNTH_THREADS := 4
-PNR_THREADS   := 4
+PNR_THREADS   := 8
 EQUIV_THREADS := 4
 SIM_SEED      := 1
 
