@@ -11,6 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import bench_probe
+import power_breakdown
 from bench_probe import ROOT, CheckError
 
 LABEL = "power"
@@ -20,6 +21,7 @@ FULL_LOAD = "workload"
 LIMITS_PCT = {"idle": 15.0, "two_channel": 35.0}
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 MIN_ANNOTATED_PCT = 95.0
+CLOCK_PIN = "u_pad_clk_core/p2c"
 
 PROBE_BODY = """    string vcd_file;
 
@@ -112,7 +114,9 @@ def measure(args, work, name, test):
                        POWER_SDC=str(Path(args.sdc).resolve()),
                        POWER_SPEF=str(Path(args.spef).resolve()) if args.spef else "",
                        POWER_SCOPE=SCOPE,
-                       POWER_VCD=str(vcd))
+                       POWER_VCD=str(vcd),
+                       POWER_CLOCK_PIN=CLOCK_PIN,
+                       POWER_BREAKDOWN=str((work / name).resolve()) if args.breakdown else "")
     log_path = work / f"{name}.power.log"
     try:
         with open(log_path, "w") as log:
@@ -187,6 +191,8 @@ def check(args, work, runs):
              f"Every figure is an estimate: {CORNER} corner only, {parasitics}, and SRAM and pad power",
              "from their Liberty views. The ratio is standard-cell power against the full load."]
     table = "\n".join(rows) + "\n"
+    if args.breakdown:
+        table += "\n" + power_breakdown.table({name: str(work / name) for name in runs})
     print(table, end="", flush=True)
     return table, misses
 
@@ -203,6 +209,7 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build" / "targets" / "power.txt"))
     parser.add_argument("--jobs", type=int, default=2, help="workloads measured at once")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each power report")
+    parser.add_argument("--breakdown", action="store_true", help="add power by unit and clock-tree part")
     parser.add_argument("--keep-vcd", action="store_true", help="keep the activity dumps")
     parser.add_argument("--self-test", action="store_true",
                         help="measure the two-channel run as idle against the idle run as full load, "
@@ -223,7 +230,7 @@ def main():
             Path(args.out).parent.mkdir(parents=True, exist_ok=True)
             Path(args.out).write_text(table)
             print(f"{LABEL}: table written to {args.out}")
-    except CheckError as error:
+    except (CheckError, power_breakdown.BreakdownError) as error:
         print(f"{LABEL}: FAIL, cannot run: {error}")
         sys.exit(1)
 
