@@ -38,6 +38,9 @@ module dpp_baseline (
     localparam logic signed [32:0] MAX_32 = 33'sh0_7FFF_FFFF;
     localparam logic signed [32:0] MIN_32 = -33'sh0_8000_0000;
 
+    logic               baseline_enable;
+    logic               baseline_clk;
+    logic               divider_running;
     logic               unit_enable;
     logic               unit_clk;
     logic               sample_ahead;
@@ -73,8 +76,20 @@ module dpp_baseline (
         end
     end
 
-    dpp_clock_gate u_unit_gate (
+    // Gate the whole unit ahead of its own gates. The enable is the OR of every gate
+    // enable below it, so each of them still sees exactly the edges it asks for.
+    assign baseline_enable = unit_enable | (|bank_enable) | (|result_onehot) | divider_running
+                           | slope_rd_enable;
+
+    dpp_clock_gate u_baseline_gate (
         .clk        (clk),
+        .enable     (baseline_enable),
+        .test_enable(scan_en),
+        .gated_clk  (baseline_clk)
+    );
+
+    dpp_clock_gate u_unit_gate (
+        .clk        (baseline_clk),
         .enable     (unit_enable),
         .test_enable(scan_en),
         .gated_clk  (unit_clk)
@@ -206,6 +221,7 @@ module dpp_baseline (
 
     dpp_divider u_divider (
         .clk          (clk),
+        .unit_clk     (baseline_clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .wake         (|reader_busy),
@@ -213,6 +229,7 @@ module dpp_baseline (
         .job_sum      (job_sum),
         .job_count    (job_count),
         .cancel       (refit_cancel),
+        .running      (divider_running),
         .job_take     (job_take),
         .result_onehot(result_onehot),
         .result       (result)
@@ -227,14 +244,14 @@ module dpp_baseline (
         logic               flag;
 
         dpp_clock_gate u_value_gate (
-            .clk        (clk),
+            .clk        (baseline_clk),
             .enable     (result_onehot[c]),
             .test_enable(scan_en),
             .gated_clk  (value_clk)
         );
 
         dpp_clock_gate u_flag_gate (
-            .clk        (clk),
+            .clk        (baseline_clk),
             .enable     (result_onehot[c] | bank_enable[c]),
             .test_enable(scan_en),
             .gated_clk  (flag_clk)
@@ -263,7 +280,7 @@ module dpp_baseline (
     // Serve the slope register read. The gate opens while the register block waits for
     // the value, which is longer than the one cycle that the read register needs.
     dpp_clock_gate u_read_gate (
-        .clk        (clk),
+        .clk        (baseline_clk),
         .enable     (slope_rd_enable),
         .test_enable(scan_en),
         .gated_clk  (read_clk)

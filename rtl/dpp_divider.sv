@@ -2,6 +2,7 @@
 
 module dpp_divider (
     input  logic                    clk,
+    input  logic                    unit_clk,
     input  logic                    rst_n,
     input  logic                    scan_en,
     input  logic                    wake,
@@ -9,6 +10,7 @@ module dpp_divider (
     input  logic [7:0][18:0]        job_sum,
     input  logic [7:0][7:0]         job_count,
     input  logic [7:0]              cancel,
+    output logic                    running,
     output logic [7:0]              job_take,
     output logic [7:0]              result_onehot,
     output logic signed [31:0]      result
@@ -47,8 +49,10 @@ module dpp_divider (
         end
     end
 
+    assign running = active;
+
     dpp_clock_gate u_gate (
-        .clk        (clk),
+        .clk        (unit_clk),
         .enable     (active),
         .test_enable(scan_en),
         .gated_clk  (divider_clk)

@@ -24,8 +24,12 @@ module dpp_history (
 
     localparam logic [7:0] MAX_PAIRS = 8'd128;
 
+    logic        history_enable;
+    logic        history_clk;
     logic        unit_enable;
     logic        unit_clk;
+    logic [7:0]  reader_wake;
+    logic [7:0]  sram_active;
     logic [7:0]  bank_enable;
     logic [7:0]  bank_clk;
     logic        stage_clk;
@@ -56,8 +60,20 @@ module dpp_history (
         end
     end
 
-    dpp_clock_gate u_unit_gate (
+    // Gate the whole unit ahead of its own gates. The enable is the OR of every gate
+    // enable below it, so each of them still sees exactly the edges it asks for.
+    assign history_enable = unit_enable | in_valid | (|bank_enable) | (|write_onehot)
+                          | (|reader_wake) | (|sram_active);
+
+    dpp_clock_gate u_history_gate (
         .clk        (clk),
+        .enable     (history_enable),
+        .test_enable(scan_en),
+        .gated_clk  (history_clk)
+    );
+
+    dpp_clock_gate u_unit_gate (
+        .clk        (history_clk),
         .enable     (unit_enable),
         .test_enable(scan_en),
         .gated_clk  (unit_clk)
@@ -96,7 +112,7 @@ module dpp_history (
 
     for (genvar c = 0; c < 8; c++) begin : gen_bank
         dpp_clock_gate u_bank_gate (
-            .clk        (clk),
+            .clk        (history_clk),
             .enable     (bank_enable[c]),
             .test_enable(scan_en),
             .gated_clk  (bank_clk[c])
@@ -137,7 +153,7 @@ module dpp_history (
     end
 
     dpp_clock_gate u_stage_gate (
-        .clk        (clk),
+        .clk        (history_clk),
         .enable     (in_valid),
         .test_enable(scan_en),
         .gated_clk  (stage_clk)
@@ -187,7 +203,7 @@ module dpp_history (
 
         // Advance the write pointer
         dpp_clock_gate u_pointer_gate (
-            .clk        (clk),
+            .clk        (history_clk),
             .enable     (write_onehot[i]),
             .test_enable(scan_en),
             .gated_clk  (pointer_clk)
@@ -211,13 +227,14 @@ module dpp_history (
         assign sram_address = write_onehot[i] ? write_address : address;
 
         dpp_sram_history u_sram (
-            .clk        (clk),
+            .clk        (history_clk),
             .rst_n      (rst_n),
             .enable     (sram_enable),
             .write      (write_onehot[i]),
             .address    (sram_address),
             .write_data ({4'd0, write_word}),
             .test_enable(scan_en),
+            .active     (sram_active[i]),
             .read_data  (read_data)
         );
 
@@ -231,9 +248,11 @@ module dpp_history (
         assign drained         = (remaining == '0) && !issued && !arrived && !kept_valid;
 
         // Run the refit reader
+        assign reader_wake[i] = busy | start_onehot[i];
+
         dpp_clock_gate u_reader_gate (
-            .clk        (clk),
-            .enable     (busy | start_onehot[i]),
+            .clk        (history_clk),
+            .enable     (reader_wake[i]),
             .test_enable(scan_en),
             .gated_clk  (reader_clk)
         );

@@ -8,6 +8,7 @@ module dpp_sram_history (
     input  logic [8:0]  address,
     input  logic [31:0] write_data,
     input  logic        test_enable,
+    output logic        active,
     output logic [31:0] read_data
 );
 
@@ -43,6 +44,9 @@ module dpp_sram_history (
             read_pending <= enable & ~write;
         end
     end
+
+    // Ask for the clock while an access or a capture is due
+    assign active = enable | read_pending;
 
     dpp_clock_gate u_capture_gate (
         .clk        (clk),
