@@ -34,6 +34,9 @@ setting CTS_BUF_DISTANCE 160
 setting CTS_MAX_SKEW 0.20
 setting CTS_SMALL_CLOCK 10
 setting CTS_BUFFER sg13g2_buf_4
+setting CORE_CLOCK_PAD u_pad_clk_core
+setting CORE_TRUNK_UNIT u_core.u_datapath.
+setting CORE_TRUNK_SPREAD 6.0
 setting HOST_CLOCK_PORT clk_host
 setting HOST_OUTPUTS {host_evt_data* host_evt_valid}
 setting HOST_LATENCY_LIMIT 3.5
