@@ -38,6 +38,7 @@ module dpp_cdc_fifo #(
     endfunction
 
     logic [POINTER_BITS-1:0]     write_gray;
+    logic                        read_step_clk;
     logic [POINTER_BITS-1:0]     write_binary;
     logic [POINTER_BITS-1:0]     read_gray_at_writer;
     logic                        write_accept;
@@ -113,10 +114,17 @@ module dpp_cdc_fifo #(
     assign read_step   = (read_enable || read_drain) && !read_empty;
     assign read_data   = entries[read_binary[ADDRESS_BITS-1:0]];
 
-    always_ff @(posedge read_clk or negedge read_rst_n) begin
+    dpp_clock_gate u_read_gate (
+        .clk        (read_clk),
+        .enable     (read_step),
+        .test_enable(test_enable),
+        .gated_clk  (read_step_clk)
+    );
+
+    always_ff @(posedge read_step_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             read_gray <= '0;
-        end else if (read_step) begin
+        end else begin
             read_gray <= binary_to_gray(read_binary + 1'b1);
         end
     end

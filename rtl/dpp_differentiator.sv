@@ -28,6 +28,8 @@ module dpp_differentiator (
     logic        sample_ahead;
     logic        stage_clk;
     logic [7:0]  bank_enable;
+    logic        ahead_enable;
+    logic        ahead_clk;
     logic [7:0]  bank_clk;
     logic [13:0] previous [8];
     logic [13:0] previous_selected;
@@ -35,8 +37,19 @@ module dpp_differentiator (
     logic signed [14:0] fall;
     logic        drop;
 
+    // Clock the look-ahead enables only while a sample is ahead or one of them is set.
+    // Otherwise every one of them stays low, so the gate is exact.
+    assign ahead_enable = n_valid | s_valid | unit_enable | sample_ahead | (|bank_enable);
+
+    dpp_clock_gate u_ahead_gate (
+        .clk        (clk),
+        .enable     (ahead_enable),
+        .test_enable(scan_en),
+        .gated_clk  (ahead_clk)
+    );
+
     // Register the look-ahead enables
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge ahead_clk or negedge rst_n) begin
         if (!rst_n) begin
             unit_enable  <= 1'b0;
             sample_ahead <= 1'b0;

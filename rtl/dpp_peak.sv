@@ -41,9 +41,22 @@ module dpp_peak (
     logic [26:0] trigger_next;
     logic        pileup_seen;
     logic        finish;
+    logic        ahead_enable;
+    logic        ahead_clk;
+
+    // Clock the look-ahead enables only while a sample is ahead or one of them is set.
+    // Otherwise every one of them stays low, so the gate is exact.
+    assign ahead_enable = prefetch_valid | in_valid | unit_enable | (|bank_enable);
+
+    dpp_clock_gate u_ahead_gate (
+        .clk        (clk),
+        .enable     (ahead_enable),
+        .test_enable(scan_en),
+        .gated_clk  (ahead_clk)
+    );
 
     // Register the look-ahead enables
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge ahead_clk or negedge rst_n) begin
         if (!rst_n) begin
             unit_enable <= 1'b0;
             bank_enable <= '0;

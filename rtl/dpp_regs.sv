@@ -71,14 +71,28 @@ module dpp_regs #(
     logic        payload_clk;
     logic        result_clk;
     logic        read_capture;
+    logic        control_enable;
+    logic        control_clk;
 
     assign code          = command_data[29:27];
     assign write_address = command_data[23:16];
     assign read_busy     = read_start || read_waiting || record_valid;
     assign command_read  = !command_empty && !read_busy;
 
+    // Clock the strobes and the read sequence only while a command is taken or one of
+    // them is set. Otherwise no register below changes, so the gate is exact.
+    assign control_enable = command_read | read_busy | (|write_strobe) | run_strobe | error_strobe
+                          | preset_write;
+
+    dpp_clock_gate u_control_gate (
+        .clk        (clk),
+        .enable     (control_enable),
+        .test_enable(test_enable),
+        .gated_clk  (control_clk)
+    );
+
     // Decode one command per cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_strobe <= 8'h00;
             run_strobe   <= 1'b0;
@@ -311,7 +325,7 @@ module dpp_regs #(
     // Wait for the slope, then hold the record until the event FIFO takes it
     assign read_capture = read_waiting && read_wait_count == 3'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_waiting    <= 1'b0;
             read_wait_count <= 3'd0;

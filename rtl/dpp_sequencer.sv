@@ -48,6 +48,8 @@ module dpp_sequencer (
     logic        read_clk;
     logic        issue_clk;
     logic        sample_clk;
+    logic        state_enable;
+    logic        state_clk;
 
     // Entry lanes are {valid, slot[1:0], first, frame_error, sample[13:0]}, bus A low.
     // The frame error is taken off the lane here, since it is counted at the read.
@@ -100,8 +102,8 @@ module dpp_sequencer (
     end
 
     // The data registers below are gated although the sequencer runs freely. Their
-    // enables come from the read state flops, and the state that must stay exact
-    // (read state, priming flags, valids and channels) stays on the free clock.
+    // enables come from the read state flops, and the read state, valids and
+    // channels stay on the free clock.
 
     // Hold bus B of the entry. A read of an empty FIFO loads a stale lane, which is
     // never used because the second cycle does not follow.
@@ -120,8 +122,21 @@ module dpp_sequencer (
         end
     end
 
+    // Clock the channel state only while an enable changes, a sample is issued or read,
+    // a pair is missing, or a status pulse is high. Otherwise no register below
+    // changes, so the gate is exact.
+    assign state_enable = |(chan_en ^ chan_en_previous) | issue | missing | entry_read
+                        | frame_error_a | frame_error_b | missing_pair;
+
+    dpp_clock_gate u_state_gate (
+        .clk        (clk),
+        .enable     (state_enable),
+        .test_enable(test_enable),
+        .gated_clk  (state_clk)
+    );
+
     // Channel state and status pulses
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             primed           <= 8'h00;
             fresh            <= 8'hFF;
