@@ -166,6 +166,50 @@ At 350 mW the VDD drop is 1.78% and the estimate fails, as it should. Note that 
 estimate leaves out the pads' own current and the real placement, and that the
 sign-off run repeats it with the workload's power.
 
+Core clock tree
+---------------
+
+The free-running part of ``clk_core`` is a short trunk, and everything below a clock gate
+is built only where that gate's registers are. The clock enters at the north side's
+twelfth pad, between the history block and the keep-out. Samples flow from the ADC
+capture in the southwest through the sequencer, differentiator and reset detector to
+the baseline and history, then through the shaper poles, peak and event builder to the
+event FIFO and the host logic in the east. The units of that flow surround the middle
+of the core, so the trunk runs straight from the core edge below the pad to the
+centroid of the datapath flops, which the clock-tree stage computes from the placement.
+In the release layout it runs from (1363.0, 2086.0) um to (1271.8, 1118.8) um.
+
+Every gate that the root drives is moved, before the tree is built, to the trunk point
+nearest the centroid of its own sinks. Gates that share a point are set up to 24 um to
+either side of the trunk, and the cells are legalized. The tree builder then buffers the
+root over the trunk and builds each gated tree from its gate out to the unit, so that
+the long wires to a unit toggle only while its gate is open. Each unit (the history,
+the baseline, the differentiator, the reset detector, each pole and the peak) has a
+gate of its own ahead of its stage and bank gates. The enable of the history and
+baseline unit gates is the OR of every enable below them, so no lower gate loses an
+edge. Flops whose input can only change on a known condition (the sequencer's channel
+flags, the register block's strobes, the look-ahead enables, the FIFO read pointers)
+are gated on exactly that condition.
+
+The root is left with 40 gates, 69 flops (the synchronizers, the sequencer's read
+state, valids and channels, the timestamp's low count and the single look-ahead flops
+of some units) and four other sinks, reached by 51 buffers. The builder clusters at
+most eight sinks under a driver (the library's fanout limit), places buffers at most
+160 um apart, and keeps skew within 0.2 ns as it builds, and it balances every gated
+branch against the rest of the tree.
+
+A gate on the trunk sees its clock earlier than the flops that launch its enable, so
+each gate's enable setup is reported on its own. The figures below are from
+``make clock-report`` on the release layout, one corner to a session. Insertion delay is
+the latest arrival at a register or SRAM clock pin, counted from the clock edge at the
+board, so it includes the input pad. *Max from pad* leaves the pad out.
+
+.. include:: clock_table.rst
+
+The worst enable at the slow corner is the history unit's own gate, whose enable is the
+OR of 34 signals from its look-ahead, readers, banks, pointers and SRAM wrappers. The host clock's insertion
+delay from its pad is the figure that the specification limits to 3.5 ns.
+
 Running the stage
 -----------------
 
@@ -184,6 +228,9 @@ Script                            Purpose
 ``scripts/ir_estimate.tcl``       Static drop at full load (``DATABASE``, ``REPORT_DIR``)
 ``scripts/check_floorplan.py``    Floorplan rules, with ``--self-test``
 ``scripts/floorplan_picture.py``  Picture of the floorplan (``DEF``, ``IMAGE``)
+``flow/cts.tcl``                  Trunk, gate placement and clock trees
+``scripts/clock_report.tcl``      Insertion delay, skew and gate enables of one corner
+``scripts/clock_table.py``        Table of the three corners (``doc/clock_table.rst``)
 ================================  ==================================================
 
 Run the check with ``openroad -python -exit scripts/check_floorplan.py

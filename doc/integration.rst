@@ -2,67 +2,221 @@ Integration notes
 =================
 
 Henfield-DPP is delivered as a complete chip, ``dpp_chip``, with its pad ring, seal ring
-and fill. You integrate it on a board or in a package, not inside another die, so the
-hand-off views describe the chip at its bond pads.
+and fill. You place it in a package or on a board, not inside another die, so the
+hand-off views describe the chip at its bond pads. Pins, registers and packets are
+specified in the Henfield-DPP interface document, and the pad order and bond pad
+coordinates in the pad and supply map.
 
 Hand-off views
 --------------
 
-``make views`` rebuilds every view from a clean checkout and copies them to
-``build/handoff/``.
+``make views`` runs the layout through the finish and stream-out stages and copies every
+view to ``build/handoff/``. ``make signoff`` makes the same views from a clean build
+before it runs sign-off.
 
-===================================  ====================================================
-View                                 Content
-===================================  ====================================================
-``dpp_chip.gds``                     Final layout with seal ring and fill
-``dpp_chip.lef``                     Abstract of the die with its bond pads as pins
-``dpp_chip_slow.lib``                Timing view at 1.08 V, 125 C
-``dpp_chip_typ.lib``                 Timing view at 1.20 V, 25 C
-``dpp_chip_fast.lib``                Timing view at 1.32 V, -40 C
-``dpp_chip.v``                       Final netlist, with scan
-``dpp_chip_slow.spef`` (and typ,     Extracted parasitics at each corner
-fast)
-``dpp_chip.func.sdc``                Functional constraints
-``dpp_chip.shift.sdc``               Scan shift constraints
-===================================  ====================================================
+===========================  =============================================  ===========================================================
+File                         Content                                        How it is made
+===========================  =============================================  ===========================================================
+``dpp_chip.gds``             Mask data, one top cell, with seal ring and    Stream-out of the final DEF with the kit's drawn cells,
+                             fill                                           the kit's seal ring and the project's fill
+``dpp_chip.lef``             Abstract of the 2,454 um square die as a       Written from the final layout at the finish stage
+                             block, with its pins on the bond pads and the
+                             core supply pins on the pad straps
+``dpp_chip.v``               Final netlist with scan, fill cells left out   Written from the final layout at the finish stage
+``dpp_chip_CORNER.lib``      Timing models: ``slow`` at 1.08 V and 125 C,   Written from the final layout at the finish stage, one
+                             ``typ`` at 1.20 V and 25 C, ``fast`` at        corner per session, with that corner's SPEF and the
+                             1.32 V and -40 C                               functional constraints
+``dpp_chip_CORNER.spef``     Parasitics at the same three corners           One extraction with the kit's nominal rules, capacitance
+                                                                            scaled by 1.12 (slow), 1.0 (typ) and 0.88 (fast)
+``dpp_chip.func.sdc``        Functional constraints                         Copied from ``constraints/``
+``dpp_chip.shift.sdc``       Scan shift constraints                         Copied from ``constraints/``
+``dpp_chip.common.tcl``      Drivers, loads and derates that both SDC       Copied from ``constraints/``
+                             files read
+===========================  =============================================  ===========================================================
 
-Each timing view is written in a session with one corner loaded, so that the fast view
-carries the fast clock-to-output delays.
+Note these limits of the views:
 
-Supplies
---------
+* The timing models cover the functional mode only. Their writer leaves out path
+  exceptions with ``-through`` or ``-to``, so a model can be tighter than the chip.
+* The fast model takes the SRAMs at 1.32 V and -55 C, the kit's only fast SRAM corner.
+* Only capacitance differs between the three SPEF files. Resistance is nominal in all.
+* The netlist holds the bond pads, corner cells and pad fillers, which have no timing
+  model (224 instances in run 06).
+* Both SDC files read ``dpp_chip.common.tcl`` from their own folder, which sets the board
+  drivers and loads, the derates and the bounds on ``rst_n`` and ``sync``. ``make views``
+  copies it beside them.
 
-The core runs at 1.2 V from five VDD and five VSS pads, which are its only supply feeds.
-The I/O ring runs at 3.3 V from nine IOVDD and nine IOVSS pads. Bond every supply pad.
-The pad order is in the pad and supply map.
+The stream-out is described in the stream-out, seal ring and fill document.
+
+Supplies and power-up
+---------------------
+
+==========  ====  =======  ================  =================================================
+Net         Pads  Nominal  Timing corners    Feeds
+==========  ====  =======  ================  =================================================
+``VDD``     5     1.2 V    1.08 V to 1.32 V  Core grid, SRAMs and the pad ring's ``vdd`` rail
+``VSS``     5     0 V                        Core grid, SRAMs and the pad ring's ``vss`` rail
+``IOVDD``   9     3.3 V    3.0 V to 3.6 V    Pad ring only
+``IOVSS``   9     0 V                        Pad ring only
+==========  ====  =======  ================  =================================================
+
+Bond every supply pad. The five VDD and five VSS pads are the only way into the core
+grid, and each joins the core ring through its own strap. IOVDD and IOVSS have no
+connection to the core. The power of each workload is in the power and IR drop
+document.
+
+The chip has no power-on reset, so hold ``rst_n`` low while the supplies and clocks
+come up. No supply order, ramp rate or inrush current has been derived or analysed for
+this chip.
 
 Clocks and resets
 -----------------
 
-``clk_core`` and ``clk_adc`` must come from one oscillator, so that ``clk_adc`` runs at
-exactly half the core rate. Their phase is free. ``clk_host`` is independent. Hold
-``rst_n`` low for at least 200 ns with all three clocks running, and send no command for
-16 ``clk_host`` cycles after it rises.
+============  =====  ================  =========  ===========================================================
+Clock         Mode   Frequency         Period     Relation
+============  =====  ================  =========  ===========================================================
+``clk_core``  func   120 MHz           8.333 ns   Same oscillator as ``clk_adc``
+``clk_adc``   func   60 MHz            16.666 ns  Exactly half of ``clk_core``, any phase
+``clk_host``  func   40 MHz            25.0 ns    Independent
+``clk_core``  shift  20 MHz at most    50.0 ns    Clocks every flop, with ``clk_adc`` and ``clk_host`` unused
+============  =====  ================  =========  ===========================================================
+
+The constraints take every clock with a 50% duty cycle.
+
+=====================================  ==================================================================
+Event                                  Requirement
+=====================================  ==================================================================
+``rst_n`` low                          At least 200 ns, with all three clocks running
+First command after ``rst_n`` rises    At least 16 ``clk_host`` cycles later
+After a run-control packet             Hold ``host_cmd[4]`` low for 1 us
+``sync``                               A rising edge loads the timestamp 2 to 3 core cycles later. No
+                                       minimum width is specified, and the testbench holds it high for
+                                       five core cycles.
+=====================================  ==================================================================
+
+``rst_n`` asserts at once in every domain and is released through a synchronizer in each.
+``rst_n`` and ``sync`` are asynchronous at the pins, and the constraints bound their
+paths inside the chip to one core period. The domain resets of a run-control packet are
+described in the Henfield-DPP interface document (Resets).
 
 Pin timing
 ----------
 
-=================================  ===============================================
-Pins                               Board timing that the chip is closed against
-=================================  ===============================================
-``adc_a_*``, ``adc_b_*``           Valid 1.5 ns to 7.5 ns after ``clk_adc`` at its pad
-``host_cmd``, ``host_evt_ready``   Valid 2 ns to 10 ns after ``clk_host`` at its pad
-``host_evt_data``, ``valid``       Valid within 12 ns of ``clk_host`` at its pad, 10 pF
-``rst_n``, ``sync``                Asynchronous
-=================================  ===============================================
+Every requirement is taken at the chip's pads, against the rising edge of the named
+clock at its own pad. The constraints drive every input, clocks included, from a
+``sg13g2_buf_4``, load every output with 10 pF, and derate cell and net delays by 5% in
+both directions.
 
-Every input is closed against a board driver equal to ``sg13g2_buf_4``.
+Functional mode:
 
-Test
-----
+=========================================  ============  ===============================================================
+Pins                                       Clock         At the pads
+=========================================  ============  ===============================================================
+``adc_a_*``, ``adc_b_*``                   ``clk_adc``   Inputs change only from 1.5 ns to 7.5 ns after the edge
+``host_cmd``, ``host_evt_ready``           ``clk_host``  Inputs change only from 2.0 ns to 10.0 ns after the edge
+``host_evt_data``, ``host_evt_valid``      ``clk_host``  Outputs change no earlier than the edge and are valid 12 ns
+                                                         after it, into 10 pF
+``rst_n``, ``sync``                        none          Asynchronous
+``test_mode``, ``scan_en``                 none          Held at 0
+=========================================  ============  ===============================================================
 
-Scan needs ``test_mode`` = 1 and a clock on ``clk_core`` of at most 20 MHz. Hold
-``rst_n`` high while you shift. The eight chains enter on ``adc_a_data[3:0]`` and
-``adc_b_data[3:0]`` and leave on ``host_evt_data[7:0]``. Their lengths are in the chain
-report, ``build/place/chains.txt``. Each chain starts on the ADC clock's flops, passes the
-core's and ends on the host link's, with a lockup latch at each change of clock tree.
+Scan shift mode:
+
+=========================================  ============  ===============================================================
+Pins                                       Clock         At the pads
+=========================================  ============  ===============================================================
+Data inputs, ``scan_en``                   ``clk_core``  Inputs change only from 2 ns to 20 ns after the edge
+``host_evt_data``, ``host_evt_valid``      ``clk_core``  Outputs change no earlier than the edge and are valid 30 ns
+                                                         after it, into 10 pF
+``sync``                                   none          Asynchronous
+``test_mode``, ``rst_n``                   none          Held at 1
+=========================================  ============  ===============================================================
+
+``adc_a_*`` stands for ``adc_a_data`` and ``adc_a_frame``, and ``adc_b_*`` likewise. The
+data inputs are ``adc_a_*``, ``adc_b_*``, ``host_cmd`` and ``host_evt_ready``. In scan
+shift mode ``clk_adc`` and ``clk_host`` are unused.
+
+Note that 10 pF is above the output pad's Liberty ``max_capacitance``. Its delay tables
+reach 30 pF, and sign-off holds the load to their range.
+
+Scan test
+---------
+
+Every flip-flop is a scan flip-flop on one of eight chains. To test the chip:
+
+1. Set ``test_mode`` to 1 and keep it there. Every flop then runs from ``clk_core``
+   through the test clock muxes, ``clk_adc`` and ``clk_host`` reach nothing, and the
+   reset synchronizers pass ``rst_n`` straight through.
+2. Pulse ``rst_n`` low with ``clk_core`` running, then keep it high for the rest of the
+   test. The shift check holds it low for two ``clk_core`` cycles.
+3. Set ``scan_en`` to 1 to shift. It opens every clock gate. Drive each chain's bit on
+   its input pin and read its output pin, one bit per rising edge of ``clk_core`` at up
+   to 20 MHz. A bit that enters before edge *k* leaves after edge *k* + *L* - 1, where
+   *L* is the chain's length.
+
+======  ===================  ======================  =======  ==============
+Chain   Scan in              Scan out                Flops    Lockup latches
+======  ===================  ======================  =======  ==============
+0       ``adc_a_data[0]``    ``host_evt_data[0]``    738      2
+1       ``adc_a_data[1]``    ``host_evt_data[1]``    735      2
+2       ``adc_a_data[2]``    ``host_evt_data[2]``    735      2
+3       ``adc_a_data[3]``    ``host_evt_data[3]``    735      2
+4       ``adc_b_data[0]``    ``host_evt_data[4]``    737      2
+5       ``adc_b_data[1]``    ``host_evt_data[5]``    735      2
+6       ``adc_b_data[2]``    ``host_evt_data[6]``    735      2
+7       ``adc_b_data[3]``    ``host_evt_data[7]``    735      2
+======  ===================  ======================  =======  ==============
+
+The lengths are from run 06, as written by the placement stage to
+``build/place/chains.txt``. The chains are stitched by location after the first global
+placement. Each starts on flops of the ADC clock, passes those of the core clock and
+ends on those of the host clock, with a lockup latch at each change of clock tree, and
+none ends on the first stage of a synchronizer.
+
+``make check-scan-shift`` shifts a random stream through all eight chains of the placed
+netlist at 20 MHz and compares every bit that leaves. It has not been run on the final
+netlist. The shift constraints leave ``scan_en`` free, so capture cycles at 20 MHz are
+timed as well, but no test patterns exist and capture has not been simulated.
+
+Northeast keep-out
+------------------
+
+The northeast corner of the core is kept free for a fuse bank of the next revision.
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+Die frame           (1,655.64, 1,655.64) um to (2,086.56, 2,086.56) um
+Core frame          (1,292.76, 1,292.76) um to (1,723.68, 1,723.68) um
+Size                430.92 um square, a quarter of the core side
+==================  ==========================================================
+
+===============================  ====================================================================
+Layers                           Inside the keep-out
+===============================  ====================================================================
+Cells and rows                   None, because a placement blockage covers it and the rows stop at
+                                 its edge
+Activ, GatPoly                   Fill only
+Metal1 to Metal4                 Fill only, in the regular 4.5 um pattern. Routing blockages keep
+                                 wires out.
+Metal5                           Fill only, in the regular 4.5 um pattern. Signals may cross, but
+                                 none does in run 06.
+TopMetal1, TopVia2, TopMetal2    Core grid straps and their vias
+===============================  ====================================================================
+
+The fill takes the keep-out from the layout's DEF, as described in the stream-out, seal
+ring and fill document (Fill). The shapes listed above are those of the run 06 GDS.
+
+Open items
+----------
+
+The open items of the chip are listed in the project README (Open items). These concern
+the hand-off in particular:
+
+* ``make views`` does not copy ``dpp_chip.common.tcl`` beside the two SDC files.
+* No supply order or power-up behaviour has been analysed.
+* No scan test patterns exist, capture has not been simulated, and the shift check has
+  run on the placed netlist only.
+* No minimum width is specified for ``sync``.
+* Power is known at the typical corner only, and the I/O ring's IR drop and the grid's
+  current density are not analysed (power and IR drop document).

@@ -102,10 +102,14 @@ are exactly 2:1 and the input FIFO neither fills nor empties once the sequencer 
 Clock gating has three levels, each with registered enables. Unit gates near the root
 open in the cycles in which an enabled channel's sample enters the unit, decided one
 cycle ahead. Stage gates on pipeline data registers open on their slot's valid. Bank
-gates on each channel's state entry open one cycle ahead of its slot. Configuration
-registers are gated by their write strobe, FIFO storage per entry, the host side by link
-activity, and the ``clk_adc`` side stops while no channel is enabled. The synchronizers,
-the sequencer's read state and channel flags, and the timestamp's low nibble run freely.
+gates on each channel's state entry open one cycle ahead of its slot. The history and
+the baseline each have one more gate in front of all of theirs, whose enable is the OR
+of every enable below it. Configuration registers are gated by their write strobe, FIFO
+storage per entry, the host side by link activity, and the ``clk_adc`` side stops while
+no channel is enabled. The sequencer's channel flags, the register block's strobes, the
+look-ahead enables of the differentiator and peak, and the core-side FIFO read pointers
+are gated on exactly the conditions under which they can change. The synchronizers, the
+sequencer's read state, valids and channels, and the timestamp's low nibble run freely.
 The sequencer's sample registers load only for issued samples, and the timestamp's upper
 23 bits step behind a gate on each carry out of the low nibble (review item R13).
 

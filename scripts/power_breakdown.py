@@ -11,7 +11,7 @@ LABEL = "power-breakdown"
 ROW = re.compile(r"^\s*(-?[0-9.e+-]+)\s+(-?[0-9.e+-]+)\s+(-?[0-9.e+-]+)\s+(-?[0-9.e+-]+)\s+(\S+)\s*$")
 GATE_MASTER = re.compile(r"^sg13g2_(s?lgcp)_")
 FLOP_MASTER = re.compile(r"^sg13g2_(s?dfr|dfrbp|sdfrbp|sdfbbp|dll|dlh)")
-REPAIR = re.compile(r"^(rebuffer|hold|load_slew|fanout|max_cap|split|wire)\d*")
+REPAIR = re.compile(r"^(rebuffer|remap|hold|load_slew|fanout|max_cap|split|wire)\d*")
 
 
 class BreakdownError(Exception):
@@ -31,7 +31,7 @@ def unit_of(name):
     if name.startswith(("clkbuf", "clkload")):
         return "clock tree, other"
     if REPAIR.match(name):
-        return "repair buffers"
+        return "repair cells"
     if name.startswith(("ANTENNA", "FILLER", "TAP", "PHY")):
         return "physical"
     if name.startswith("scan_lockup"):
