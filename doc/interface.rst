@@ -126,6 +126,18 @@ is dropped and counted in ``DROPS``. A record waits until there is room, so it i
 lost, and it is written in a cycle in which no pulse event is written. A record leaves
 after every event that was already in the FIFO when the read reached the core.
 
+Command queue
+-------------
+
+Packets wait in a queue of four until the core takes them, one at a time. After a register
+read the core takes the next packet only once the read's record is in the event FIFO. While
+the FIFO is full, for example because you hold ``host_evt_ready`` at 0 and events keep
+arriving, a read therefore stops the queue. The next four packets wait behind the read and take effect in
+order once its record has been written. A packet that finds the queue full is dropped
+whole. All packets dropped before the queue has room again count once in ``CMD_ERR``, which
+then tells you that packets were lost but not how many. To lose none, send at most four
+packets after a read while the link is stalled.
+
 Registers
 ---------
 
@@ -252,20 +264,20 @@ A run-control packet starts one or more domain resets. Each is a pulse of 32
 ``clk_core`` cycles, timed by a counter that only ``rst_n`` clears, and passed to its
 clock domain through a synchronizer.
 
-==============  ===========  =====================================================
-Reset           Domain       What it clears
-==============  ===========  =====================================================
-Front end       ``clk_adc``  Bus alignment and slot counters; the input FIFO's
-                             writer stops while it lasts
-Datapath        ``clk_core`` Sequencer, every channel's state, history counts and
-                             refits; the input FIFO's reader drains, and no event
-                             is written
-Link            ``clk_host`` Event serializer; the event FIFO's reader discards,
-                             one per ``clk_host`` cycle, every entry written
-                             before the reset ends, and ``host_evt_valid``
-                             stays 0 until it has done so (at most 256
-                             ``clk_host`` cycles after the reset)
-==============  ===========  =====================================================
+==============  ============  =====================================================
+Reset           Domain        What it clears
+==============  ============  =====================================================
+Front end       ``clk_adc``   Bus alignment and slot counters; the input FIFO's
+                              writer stops while it lasts
+Datapath        ``clk_core``  Sequencer, every channel's state, history counts and
+                              refits; the input FIFO's reader drains, and no event
+                              is written
+Link            ``clk_host``  Event serializer; the event FIFO's reader discards,
+                              one per ``clk_host`` cycle, every entry written
+                              before the reset ends, and ``host_evt_valid``
+                              stays 0 until it has done so (at most 256
+                              ``clk_host`` cycles after the reset)
+==============  ============  =====================================================
 
 Configuration registers and status counters are kept through a domain reset. While a
 domain reset lasts, its port accepts nothing: ``host_evt_valid`` is 0 during a link
@@ -274,6 +286,25 @@ Command packets are served by logic on ``rst_n`` alone, but a packet whose first
 arrives while a domain reset is in progress, or within 1 µs after the run-control packet
 that started it, is dropped whole and counted in ``CMD_ERR``. Hold ``host_cmd[4]`` low
 for 1 µs after a run-control packet.
+
+Values after reset
+------------------
+
+No state from before ``rst_n`` reaches a pin after it. From the rise of ``rst_n`` you see
+the following.
+
+===============================  ==============================================================
+Observation                      Value
+===============================  ==============================================================
+``host_evt_valid``               0 until the first record or pulse event made after the reset
+First six bytes on the link      One whole record or pulse event made after the reset
+First read of a register         Its reset value in the register table, and 0 for ``SLOPE[c]``
+First event of a channel         Made from the samples after the channel is enabled, the first
+                                 of them a priming sample, with ``slope`` starting at 0
+===============================  ==============================================================
+
+After a datapath reset the last row holds for the samples after the reset, while the
+registers keep their values.
 
 Where requests meet
 -------------------
@@ -307,3 +338,8 @@ synchronizers pass ``rst_n`` straight through, and every clock gate is opened by
 ``adc_b_data[3:0]`` (chains 4 to 7) and shift out on ``host_evt_data[7:0]`` (chain *i*
 on bit *i*), one bit per ``clk_core`` cycle while ``scan_en`` = 1, at up to 20 MHz.
 Keep ``test_mode`` and ``scan_en`` at 0 in operation.
+
+With ``test_mode`` = 1 and ``scan_en`` = 0 the chip works as in operation, with ``clk_core``
+in place of all three clocks, and every response is cycle-exact. With the event FIFO empty
+and ``host_evt_ready`` = 1, the record of a register read starts (``host_evt_valid`` rises) at the 21st rising edge of ``clk_core``
+after the first edge that samples ``host_cmd[4]`` = 0 at the end of the read packet.
