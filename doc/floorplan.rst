@@ -6,6 +6,14 @@ of 1,723.68 um holds the ten SRAM macros, the standard cells and a keep-out in i
 northeast corner. An 80-pad ring surrounds the core, and a TopMetal1 and TopMetal2 ring
 between the two carries the core supply from the five VDD and five VSS pads.
 
+.. figure:: layout.png
+   :width: 100%
+   :alt: Placed and routed dpp_chip, cells coloured by unit
+
+   The placed and routed chip without fill, drawn from the final DEF by
+   ``make picture``. Standard cells are coloured by unit, the ten SRAMs are named and
+   the northeast keep-out is hatched.
+
 Outline
 -------
 
@@ -28,9 +36,9 @@ with ``scripts/core_size.tcl`` (set ``NETLIST``, and ``ALLOWANCE_PCT`` to change
 8%). The frozen side stays in the settings until the outline is released.
 
 Scan, the clock tree, hold repair and tie cells came to more than the 8% allowance. The
-final layout holds 656,813 um2 of standard cells, so its utilization is
-(656,813 + 830,292) / (1,723.68\ :sup:`2` - 430.92\ :sup:`2`) = 53.4%, as measured by the
-sign-off run (run 05 of the runs table).
+final layout holds 649,321 um2 of standard cells, so its utilization is
+(649,321 + 830,292) / (1,723.68\ :sup:`2` - 430.92\ :sup:`2`) = 53.1%, from the areas
+that the sign-off run of the release reports.
 
 The die adds, on each side, the pad ring depth of 320 um (70 um seal-ring space, a
 70 um bond pad and the 180 um pad) and 45 um for the core ring, and is rounded up to a

@@ -68,27 +68,30 @@ pass over standard cells at its spacing. The northeast keep-out holds no cells a
 wires below Metal5. Fill is not routing, so the keep-out takes the regular 4.5 um pattern
 on every metal but none of the finer ones: without fill there the 800 um window over the
 corner fell to 24.7% on Metal2 (minimum 25%), and with every pattern it rose to 75.2% on
-Metal5 (maximum 75%). Metal5 takes the regular pattern alone everywhere, because its
-pads, straps and the open band inside the ring already carry much metal. The keep-out
-and the row origin are read from the layout's DEF.
+Metal5 (maximum 75%). On Metal5 the finer pattern also stays 400 um clear of the
+keep-out, because its pads, straps and the open band inside the ring already carry much
+metal there. With the regular pattern alone everywhere, the window in the middle of the
+core fell to 24.4% on Metal5 (minimum 25%) once the core clock trunk changed the
+routing. The keep-out and the row origin are read from the layout's DEF.
 
 Density
 -------
 
 The table gives the global density of the finished layout, drawn shapes and fill
-together, against the kit's limits, from the kit's density deck on the final layout.
+together, against the kit's limits, from the kit's density deck on the stream-out of
+run 09's layout (the layout of the release).
 Every 800 um window also meets the local limits.
 
 ==========  =========  ============
 Layer       With fill  Limit
 ==========  =========  ============
-Activ       38.9%      35% to 55%
+Activ       38.8%      35% to 55%
 GatPoly     21.0%      15% or more
-Metal1      45.4%      35% to 60%
-Metal2      38.0%      35% to 60%
-Metal3      54.3%      35% to 60%
-Metal4      56.6%      35% to 60%
-Metal5      51.7%      35% to 60%
+Metal1      45.2%      35% to 60%
+Metal2      37.9%      35% to 60%
+Metal3      54.2%      35% to 60%
+Metal4      56.5%      35% to 60%
+Metal5      53.5%      35% to 60%
 TopMetal1   34.5%      25% or more
 TopMetal2   28.4%      25% or more
 ==========  =========  ============

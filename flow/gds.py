@@ -286,11 +286,12 @@ for name, number in metals.items():
     if number == 8:
         patterns.append((4.8, 3.78, row_origin + 0.89, [((number, 22), (0.0, 0.0, 4.0, 2.0))], finer_apart))
 
-    # Give Metal5 the regular pattern alone. Its pads, ring straps and the open band
-    # inside the pad ring carry so much metal that the finer patterns pushed the window
-    # over the northeast corner past the maximum of 75%.
+    # Keep the finer Metal5 pattern 400 um clear of the keep-out. The pads, ring straps and
+    # open band inside the pad ring carry so much Metal5 that the finer pattern pushed the
+    # window over the northeast corner past the maximum of 75%, while the regular pattern
+    # alone left the middle of the core just under the minimum of 25%.
     if number == 67:
-        patterns = patterns[:1]
+        patterns[1] = patterns[1][:4] + (keepout.sized(um(400.0)),)
 
     # Add narrow strips along the routing direction, which fit between wires
     elif name in vertical:

@@ -17,6 +17,13 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
 05   Same, sign-off timing group     sign-off    0.166      0         0.084      0         0      1,487,105
 06   Fill by DEF keep-out, full      sign-off    0.166      0         0.084      0         0      1,487,105
      sign-off run
+07   History and baseline unit       finish      0.251      0         0.117      0         0      1,497,153
+     gates (two-channel 36.5%)
+08   Root gates on a trunk           groute      -0.184     -0.538    n/a        0         n/a    n/a
+08   Same                            finish      0.076      0         0.116      0         0      1,491,345
+09   Exact gates on 70 root flops    groute      -0.085     -0.115    n/a        0         n/a    n/a
+     (two-channel 33.9%)
+09   Same                            finish      0.172      0         0.099      0         0      1,479,614
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.

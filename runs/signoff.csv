@@ -1,17 +1,17 @@
 name,figure,value
 dpp_chip,bench_link_util_pct,100
-dpp_chip,bench_window_end_ns,280780
-dpp_chip,bench_window_start_ns,30760
-dpp_chip,cell_area_um2,656813
+dpp_chip,bench_window_end_ns,280880
+dpp_chip,bench_window_start_ns,30860
+dpp_chip,cell_area_um2,649321
 dpp_chip,core_area_um2,2.97107e+06
 dpp_chip,die_area_um2,6.02212e+06
-dpp_chip,excepted_endpoints,342
+dpp_chip,excepted_endpoints,348
 dpp_chip,exceptions,14
-dpp_chip,hold_slack_ns,0.083686
+dpp_chip,hold_slack_ns,0.090197
 dpp_chip,max_delays_ns,8.333
 dpp_chip,period_ns,8.333
-dpp_chip,power_mw,38.2408
-dpp_chip,setup_slack_ns,0.165996
-dpp_chip,synth_cells,22228
-dpp_chip,timed_endpoints,36743
-dpp_chip,wire_length_um,2.14088e+06
+dpp_chip,power_mw,37.59
+dpp_chip,setup_slack_ns,0.244075
+dpp_chip,synth_cells,22452
+dpp_chip,timed_endpoints,36769
+dpp_chip,wire_length_um,2.23045e+06
