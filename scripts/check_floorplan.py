@@ -8,8 +8,10 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pad_order import SIDES, read_pad_order
+
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SIDES = ("west", "south", "east", "north")
 SUPPLY_MASTERS = {
     "sg13g2_IOPadVdd": "VDD",
     "sg13g2_IOPadVss": "VSS",
@@ -37,21 +39,7 @@ def read_settings(path):
 
 
 def read_pad_map(path):
-    sides = {side: [] for side in SIDES}
-    rules = 0
-    with open(path) as handle:
-        for line in handle:
-            if re.match(r"^=+(\s+=+)+\s*$", line):
-                rules += 1
-                continue
-            if rules != 2 or not re.match(r"^\d+\s", line):
-                continue
-            fields = line.replace("``", "").split()
-            if len(fields) != 5:
-                raise ValueError(f"pad map: cannot read the row {line.strip()!r}")
-            for side, name in zip(SIDES, fields[1:]):
-                sides[side].append(name)
-    return sides
+    return read_pad_order(path)
 
 
 def load(def_path, settings):

@@ -7,12 +7,13 @@ import re
 import sys
 from pathlib import Path
 
+from pad_order import SIDES, read_pad_order
+
 ROOT = Path(__file__).resolve().parent.parent
 LABEL = "pad map"
 DEFAULT_DEF = ROOT / "build" / "floorplan" / "floorplan.def"
 DEFAULT_TABLE = ROOT / "doc" / "pad_table.rst"
 DEFAULT_MAP = ROOT / "doc" / "pads.rst"
-SIDES = ("west", "south", "east", "north")
 PAD_MASTER = re.compile(r"^sg13g2_IOPad")
 BOND_MASTER = re.compile(r"^bondpad_")
 BOND_PREFIX = "IO_BOND_"
@@ -343,19 +344,10 @@ def render(layout, pads, feeds):
 
 def read_map(path):
     """Read the pad order table as the floorplan stage does."""
-    sides = {side: [] for side in SIDES}
-    rules = 0
-    for line in Path(path).read_text().splitlines():
-        if re.match(r"^=+(\s+=+)+\s*$", line):
-            rules += 1
-            continue
-        if rules != 2 or not re.match(r"^\d+\s", line):
-            continue
-        fields = line.replace("``", "").split()
-        if len(fields) != 5:
-            raise CheckError(f"cannot read the map row {line.strip()!r}")
-        for side, name in zip(SIDES, fields[1:]):
-            sides[side].append(name)
+    try:
+        sides = read_pad_order(path)
+    except ValueError as error:
+        raise CheckError(str(error))
     if not any(sides.values()):
         raise CheckError(f"no pad order table in {path}")
     return sides
