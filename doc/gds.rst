@@ -54,14 +54,15 @@ ring already exceed their global minimum of 25%.
 The keep-outs and their margins are listed below. A margin is taken from the keep-out to
 the fill shape.
 
-================================  ===================  ============  ==============================
-Keep-out                          Layers               Margin (um)   Rule it covers
-================================  ===================  ============  ==============================
-Every placed cell, pad and SRAM   Activ, GatPoly       1.5           AFil.c, AFil.d, AFil.i, GFil.d
-Pads, bond pads and SRAMs         Metal1 to Metal5     1.0           no fill over a macro or pad
-Wires, pins and cell metal        same layer           0.6           MFil.c (0.42)
-Northeast keep-out                finer metal patterns 0.6           window density
-================================  ===================  ============  ==============================
+================================  ============================  ============  ==============================
+Keep-out                          Layers                        Margin (um)   Rule it covers
+================================  ============================  ============  ==============================
+Every placed cell, pad and SRAM   Activ, GatPoly                1.5           AFil.c, AFil.d, AFil.i, GFil.d
+Pads, bond pads and SRAMs         Metal1 to Metal5              1.0           no fill over a macro or pad
+Wires, pins and cell metal        same layer                    0.6           MFil.c (0.42)
+Northeast keep-out                finer patterns, Metal1 to 4   0.6           window density
+Northeast keep-out                finer pattern, Metal5         400           window density
+================================  ============================  ============  ==============================
 
 Device layers never lie over a cell, because sign-off rejects them there. Metal fill may
 pass over standard cells at its spacing. The northeast keep-out holds no cells and no

@@ -41,7 +41,7 @@ Note these limits of the views:
 * The fast model takes the SRAMs at 1.32 V and -55 C, the kit's only fast SRAM corner.
 * Only capacitance differs between the three SPEF files. Resistance is nominal in all.
 * The netlist holds the bond pads, corner cells and pad fillers, which have no timing
-  model (224 instances in run 06).
+  model (224 instances in the release layout).
 * Both SDC files read ``dpp_chip.common.tcl`` from their own folder, which sets the board
   drivers and loads, the derates and the bounds on ``rst_n`` and ``sync``. ``make views``
   copies it beside them.
@@ -157,17 +157,17 @@ Every flip-flop is a scan flip-flop on one of eight chains. To test the chip:
 ======  ===================  ======================  =======  ==============
 Chain   Scan in              Scan out                Flops    Lockup latches
 ======  ===================  ======================  =======  ==============
-0       ``adc_a_data[0]``    ``host_evt_data[0]``    738      2
+0       ``adc_a_data[0]``    ``host_evt_data[0]``    735      2
 1       ``adc_a_data[1]``    ``host_evt_data[1]``    735      2
 2       ``adc_a_data[2]``    ``host_evt_data[2]``    735      2
 3       ``adc_a_data[3]``    ``host_evt_data[3]``    735      2
-4       ``adc_b_data[0]``    ``host_evt_data[4]``    737      2
-5       ``adc_b_data[1]``    ``host_evt_data[5]``    735      2
+4       ``adc_b_data[0]``    ``host_evt_data[4]``    738      2
+5       ``adc_b_data[1]``    ``host_evt_data[5]``    737      2
 6       ``adc_b_data[2]``    ``host_evt_data[6]``    735      2
 7       ``adc_b_data[3]``    ``host_evt_data[7]``    735      2
 ======  ===================  ======================  =======  ==============
 
-The lengths are from run 06, as written by the placement stage to
+The lengths are those of the release layout, as written by the placement stage to
 ``build/place/chains.txt``. The chains are stitched by location after the first global
 placement. Each starts on flops of the ADC clock, passes those of the core clock and
 ends on those of the host clock, with a lockup latch at each change of clock tree, and
@@ -200,12 +200,14 @@ Activ, GatPoly                   Fill only
 Metal1 to Metal4                 Fill only, in the regular 4.5 um pattern. Routing blockages keep
                                  wires out.
 Metal5                           Fill only, in the regular 4.5 um pattern. Signals may cross, but
-                                 none does in run 06.
+                                 none does in the release layout.
 TopMetal1, TopVia2, TopMetal2    Core grid straps and their vias
+NWell, pSD                       Only the edges of the cells along its west side, 0.12 um deep
 ===============================  ====================================================================
 
 The fill takes the keep-out from the layout's DEF, as described in the stream-out, seal
-ring and fill document (Fill). The shapes listed above are those of the run 06 GDS.
+ring and fill document (Fill). The shapes listed above were read from the release GDS,
+and no signal wire of the release DEF enters the keep-out.
 
 Open items
 ----------
@@ -213,7 +215,6 @@ Open items
 The open items of the chip are listed in the project README (Open items). These concern
 the hand-off in particular:
 
-* ``make views`` does not copy ``dpp_chip.common.tcl`` beside the two SDC files.
 * No supply order or power-up behaviour has been analysed.
 * No scan test patterns exist, capture has not been simulated, and the shift check has
   run on the placed netlist only.

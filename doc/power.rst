@@ -23,19 +23,19 @@ group. The script stops if fewer than 95% of the pins take their activity from t
 
 The sign-off power check runs the full-load workload alone. It uses its own extraction
 and its own simulation without cell delays, and it averages over the whole run
-(325.9 us in run 05) where the script averages over the window.
+(326.0 us in the release run) where the script averages over the window.
 
 Each figure below carries one of these marks:
 
 ====  ================================================================================
 Mark  Basis
 ====  ================================================================================
-M1    Measured by ``scripts/power_ratios.py`` on the final netlist of run 05 (the
-      layout that run 06 signed off), typical corner, the layout's typical SPEF,
-      activity from the netlist simulation over the testbench window
-M2    Measured by the sign-off power check in the timing-group run of run 05, on the
-      same netlist, typical corner, sign-off's own extraction, activity over the
-      whole full-load run with 100% of 113,838 pins annotated
+M1    Measured by ``scripts/power_ratios.py`` (``make check-power``) in the release
+      run's clean rebuild, on its final netlist, typical corner, the layout's typical
+      SPEF, activity from the netlist simulation over the testbench window
+M2    Measured by the sign-off power check of the release run, on the same netlist,
+      typical corner, sign-off's own extraction, activity over the whole full-load
+      run with 100% of 113,231 pins annotated
 E1    Estimated from Liberty alone, that is from the typical power tables of the SRAM
       or pad cells driven by the simulated activity on their pins (and, for the
       outputs, the constraints' 10 pF board load). Nothing else checks these tables.
@@ -45,60 +45,63 @@ Workloads
 ---------
 
 ==============  ================================================================  ===============  ===================
-Workload        Activity                                                          Testbench run    Window, run 05 (ns)
+Workload        Activity                                                          Testbench run    Window, release (ns)
 ==============  ================================================================  ===============  ===================
-Full load       Eight channels at the rate the link drains, fastest resets,       ``workload``     30,749 to 280,774
+Full load       Eight channels at the rate the link drains, fastest resets,       ``workload``     30,849 to 280,874
                 refit bursts, ``host_evt_ready`` high
-Two-channel     Channels 0 and 4 at the full-load count and reset rates           ``two_channel``  30,730 to 280,755
-Idle            All channels disabled by configuration, ADC clock running         ``idle``         6,966 to 93,641
+Two-channel     Channels 0 and 4 at the full-load count and reset rates           ``two_channel``  30,830 to 280,855
+Idle            All channels disabled by configuration, ADC clock running         ``idle``         7,066 to 93,741
 ==============  ================================================================  ===============  ===================
 
 Full load
 ~~~~~~~~~
 
-=================  ====================  ====  =====================  ====
-Part               Script, run 05 (mW)   Mark  Sign-off, run 05 (mW)  Mark
-=================  ====================  ====  =====================  ====
-Standard cells     27.130                M1    25.892                 M2
-(of which clock)   6.496                 M1    6.273                  M2
-SRAMs              1.526                 E1    1.467                  E1
-Pads               12.225                E1    10.882                 E1
-Total              40.880                      38.241
-=================  ====================  ====  =====================  ====
+=================  ====================  ====  ======================  ====
+Part               Script, release (mW)  Mark  Sign-off, release (mW)  Mark
+=================  ====================  ====  ======================  ====
+Standard cells     26.500                M1    25.254                  M2
+(of which clock)   5.985                 M1    5.763                   M2
+SRAMs              1.526                 E1    1.463                   E1
+Pads               12.218                E1    10.873                  E1
+Total              40.244                      37.590
+=================  ====================  ====  ======================  ====
 
-The full sign-off run of run 06 gives the same total, 38.24 mW, on the same layout. The
-two columns differ in their time window, their extraction and their simulator, and the
-difference was not broken down further.
+The two columns differ in their time window, their extraction and their simulator, and
+the difference was not broken down further.
 
 Two-channel
 ~~~~~~~~~~~
 
-=================  ===================  ====  ==================================
-Part               Script, run 05 (mW)  Mark  Share of full-load standard cells
-=================  ===================  ====  ==================================
-Standard cells     9.839                M1    36.3% (limit 35%)
-(of which clock)   3.602                M1
-SRAMs              0.374                E1
-Pads               3.423                E1
-Total              13.636
-=================  ===================  ====  ==================================
+=================  ====================  ====  ==================================
+Part               Script, release (mW)  Mark  Share of full-load standard cells
+=================  ====================  ====  ==================================
+Standard cells     8.994                 M1    33.9% (limit 35%)
+(of which clock)   2.950                 M1
+SRAMs              0.341                 E1
+Pads               3.419                 E1
+Total              12.754
+=================  ====================  ====  ==================================
 
 Idle
 ~~~~
 
-=================  ===================  ====  ==================================
-Part               Script, run 05 (mW)  Mark  Share of full-load standard cells
-=================  ===================  ====  ==================================
-Standard cells     3.146                M1    11.6% (limit 15%)
-(of which clock)   2.052                M1
-SRAMs              0.002                E1
-Pads               0.088                E1
-Total              3.236
-=================  ===================  ====  ==================================
+=================  ====================  ====  ==================================
+Part               Script, release (mW)  Mark  Share of full-load standard cells
+=================  ====================  ====  ==================================
+Standard cells     1.789                 M1    6.7% (limit 15%)
+(of which clock)   1.102                 M1
+SRAMs              0.002                 E1
+Pads               0.083                 E1
+Total              1.873
+=================  ====================  ====  ==================================
 
-The limits apply to standard-cell power alone. Two-channel power misses its limit and
-stands as an open item. The run record "Run 05: power of the three workloads" gives
-the breakdown by unit, the four attempts and the option not yet tried.
+The limits apply to standard-cell power alone, and both are met. The part that runs in
+every workload is the free-running root of the core clock (its 51 buffers, 40 gates and
+69 flops take 1.37 mW at two channels), the ADC capture and input FIFO with their trees (0.94 mW) and
+the timestamp, synchronizers and reset logic. ``make check-power`` also prints the power
+of every unit and clock-tree part in the three workloads. The run records "Run 05:
+power of the three workloads" and runs 07 to 09 give the steps that brought two-channel
+power from 40.3% to 33.9%.
 
 IR drop
 -------
@@ -109,23 +112,21 @@ limit of 2% / 1.25 = 1.6%. The target stands in the chip's locked sign-off limit
 (``ir_drop_pct``), not in the Henfield-DPP specification document.
 
 The sign-off ``ir`` check solves the static drop of each core net with ideal supplies at
-the full-load power of the standard cells and SRAMs (27.4 mW). The pads' own current is
+the full-load power of the standard cells and SRAMs (26.7 mW in the release run). The pads' own current is
 left out. Each net is fed at its pin shapes on TopMetal2 at the pads. VDD has 10 of
 them, five on the bond pads and five on the pad straps. VSS has 7, because the straps of
 its three south and north pads are drawn on TopMetal1, and the check feeds a net on the
 highest layer of its pins only. The pad straps are listed in the pad and supply map.
 
-====  ==================  ==========================  ====================  =====  =========================================================================================
-Rail  Worst, run 05 (mV)  Worst, run 05 (% of 1.2 V)  Average, run 05 (mV)  Limit  Worst place, run 05 (um)
-====  ==================  ==========================  ====================  =====  =========================================================================================
-VDD   2.07                0.173%                      1.36                  1.6%   ``clkbuf_leaf_5_u_core_u_datapath_u_shaper_gen_pole_3__u_pole__0001_`` (1827.81, 1319.39)
-VSS   2.42                0.201%                      1.82                  1.6%   ``clkbuf_2_0_0_u_core_u_datapath_u_history__00235_`` (1248.36, 1178.98)
-====  ==================  ==========================  ====================  =====  =========================================================================================
+====  =====================  ====================  =======================  =====  ====================================================================================
+Rail  Worst, release (mV)    Worst (% of 1.2 V)    Average, release (mV)    Limit  Worst place, release (um)
+====  =====================  ====================  =======================  =====  ====================================================================================
+VDD   1.98                   0.165%                1.33                     1.6%   ``u_core.u_datapath.u_shaper.gen_pole[3].u_pole.out_channel[2]`` (1752.88, 1469.90)
+VSS   2.34                   0.195%                1.80                     1.6%   ``clkbuf_2_0__f_u_core_u_datapath_u_history__00241_`` (830.28, 823.66)
+====  =====================  ====================  =======================  =====  ====================================================================================
 
-The figures come from the sign-off timing-group run of run 05, which reports both rails.
-The full sign-off run of run 06 passed the same check (2 of 2 items) on the same layout,
-but its record keeps no IR figure and its report has since been overwritten, so it gives
-neither rail. Where a single IR figure is quoted for run 06 (0.20%), it is the VSS rail.
+The figures come from the ``ir`` check of the release run, which reports both rails, and
+its solver logs for the averages.
 
 Note the limits of this analysis:
 

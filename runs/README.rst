@@ -24,8 +24,11 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
 09   Exact gates on 70 root flops    groute      -0.085     -0.115    n/a        0         n/a    n/a
      (two-channel 33.9%)
 09   Same                            finish      0.172      0         0.099      0         0      1,479,614
+10   Clean rebuild and release 1.0,  sign-off    0.244      0         0.090      0         0      1,479,613
+     commit 23b0713
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
-The sign-off figures of the latest full run are in ``signoff.csv``, and the verdict of
-each of its checks in ``signoff_excerpt.txt``.
+The sign-off figures of the latest full run (run 10) are in ``signoff.csv``, and the
+verdict of each of its checks in ``signoff_excerpt.txt``. The power breakdowns of runs
+06 to 09 are in ``power/``, each written by ``scripts/power_ratios.py --breakdown``.
