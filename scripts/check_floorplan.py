@@ -5,9 +5,6 @@ import os
 import re
 import sys
 
-import odb
-from openroad import Design, Tech
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pad_order import SIDES, read_pad_order
 
@@ -43,6 +40,10 @@ def read_pad_map(path):
 
 
 def load(def_path, settings):
+    # Import the database here, so that checks run outside OpenROAD can use this file
+    import odb  # noqa: F401
+    from openroad import Design, Tech
+
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
     tech = Tech()
@@ -74,6 +75,11 @@ class Report:
             self.failures.append(name)
         if not self.quiet:
             print(f"floorplan check: {'PASS' if ok else 'FAIL'} {name}: {detail}")
+
+
+def keepout_box(core, settings):
+    side = settings["keepout_fraction"] * (core[2] - core[0])
+    return (core[2] - side, core[3] - side, core[2], core[3])
 
 
 def box_um(block, box):
@@ -117,8 +123,7 @@ def run_checks(block, settings, pad_map, report):
                  f"die {die[2] - die[0]:.2f} um, at least {minimum_die:.2f} um")
 
     # Keep-out
-    keep = (core[2] - settings["keepout_fraction"] * side, core[3] - settings["keepout_fraction"] * side,
-            core[2], core[3])
+    keep = keepout_box(core, settings)
     placement = [box_um(block, b.getBBox()) for b in block.getBlockages()]
     report.check("keep-out placement blockage",
                  any(all(abs(p - k) < 0.01 for p, k in zip(box, keep)) for box in placement),
@@ -380,4 +385,5 @@ def main():
     sys.exit(1 if failed else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,15 @@
+# Henfield-DPP chip after the keep-out ECO, with the kit's extra DRC rules
+
+include = ["signoff/dpp_chip.limits.toml", "signoff/dpp_chip.common.toml"]
+design = "design.json"
+
+# Each part of the extra rules may take three hours on this die, so every time-out is doubled.
+patience = 2
+
+[files]
+synth = "build/synth/dpp_chip.synth.v"
+def = "build/keepout/final.def"
+gds = "build/keepout/gds/dpp_chip.gds"
+
+[decks]
+extra_rules = true
