@@ -115,7 +115,7 @@ picture-gds: keepout-gds
 
 
 .PHONY: check-power check-gating check-history-enable check-tm2 check-output-states check-selftests \
-        check-pads clock-report picture-gds check-keepout equiv-keepout signoff-release signoff-keepout extra-drc
+        check-pads clock-report picture-gds cell-report check-keepout equiv-keepout signoff-release signoff-keepout extra-drc
 .PHONY: picture help model sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
         $(STAGES) placed-checks views check-floorplan check-scan check-scan-shift checks \
         signoff early ci stamp-selftest signoff-functional clean keepout-gds
@@ -260,6 +260,19 @@ check-pads: floorplan
 	@echo "== check-pads: pad tables against the floorplan"
 	python3 scripts/pad_map.py $(BUILD)/floorplan/floorplan.def --check
 
+# Placed cells by origin, and where the rebuffers sit
+CELL_DEF   ?= $(KEEPOUT_DIR)/final.def
+CELL_TABLE ?= doc/cell_table.rst
+CELL_COUNT ?=
+
+cell-report:
+	@echo "== cell-report: $(CELL_DEF)"
+	$(call need,$(CELL_DEF) $(SYNTH_NETLIST))
+	@mkdir -p $(BUILD)/checks
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) python3 scripts/cell_breakdown.py $(CELL_DEF) \
+	    --netlist $(SYNTH_NETLIST) --rst $(CELL_TABLE) $(if $(CELL_COUNT),--expect-placed $(CELL_COUNT)) \
+	    | tee $(BUILD)/checks/cell_report.txt
+
 # Insertion delay and skew, one corner to a session
 CLOCK_DIR := $(BUILD)/clock
 
@@ -322,6 +335,7 @@ check-selftests:
 	python3 scripts/gated_flops.py --self-test
 	python3 scripts/pad_map.py $(BUILD)/floorplan/floorplan.def --self-test
 	python3 scripts/power_breakdown.py --self-test
+	python3 scripts/cell_breakdown.py --self-test
 	python3 scripts/clock_table.py --self-test
 	$(PYTHON_EXE) scripts/placement_picture.py --self-test
 	$(PYTHON_EXE) scripts/tm2_spacing.py --self-test

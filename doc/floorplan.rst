@@ -47,6 +47,51 @@ whole micron: 2,454 um. Twenty pads of 80 um between two 180 um corners need at 
 sets the die. The core origin is placed at 362.88 um, a multiple of 3.36 um, so the
 rows line up with the Metal1 and Metal2 tracks.
 
+Placed cells
+------------
+
+The release layout holds 31,556 placed cells. This is the count that the sign-off run
+reports, which takes every core cell but fill and decap. The 24 antenna diodes are in
+it, while the 80 I/O pads, the corner, filler and bond pad cells of the pad ring and the
+ten SRAMs are not. The kit has no tap cells, and the layout uses no decap cells.
+``scripts/cell_breakdown.py`` sorts every cell of the final DEF by its name and master
+into exactly one category and writes the tables below.
+
+.. include:: cell_table.rst
+
+Cells from synthesis keep their names, and their flops now use the scan flop masters. Of
+the 22,400 standard cells of the synthesized netlist, 1,589 are no longer in the layout,
+and 1,436 of these are buffers and inverters that the repairs removed. The tie row
+counts the ties placed beside SRAM pins. With the two ties from synthesis and the 16
+that hold the lockup latches out of reset, the layout has 1,462 tie cells.
+
+The rebuffers are named after the buffering step of the repair, and most of them were
+not added to fix setup. Timing-driven global placement runs that step under ideal clocks
+and keeps its buffers, so 3,731 of the 4,471 rebuffers were already in the placed
+design. The repair after the clock tree added 597 and the one after global routing 143.
+The script follows each rebuffer through logic to the register, SRAM or pad inputs that
+it reaches, and the second table sorts the rebuffers by the net they buffer.
+
+Nearly half of them are in two trees. The scan enable tree holds 1,097, with up to 21
+rebuffers in a row, and the reset tree from the reset synchronizers holds 912. Most of
+the 2,459 rebuffers on data paths split nets that have more loads than the library's
+fanout limit of 8. Of these, 1,797 buffer a net of nine or more loads, such as a shaping
+coefficient of the register block into a shaper pole (up to 106 loads) or the event
+builder's valid into the event FIFO (75 loads), and only 94 buffer a net with a single
+load. Compared with the data nets of the synthesized logic, they more often join
+registers behind different numbers of clock gates. A quarter of them run from a register
+behind one gate into registers behind two (1.6% of data nets), where a unit or the
+register block feeds registers behind a second, local gate. Another 14% run from history
+registers behind two gates into the history SRAMs, which are behind the history gate
+alone (2.9% of data nets). Most of these carry write data or addresses that two to eight
+of the SRAMs share.
+
+You can break down any DEF with ``python3 scripts/cell_breakdown.py DEF --rst FILE``.
+The script stops on a cell that fits no category, a master without a LEF view, a DEF
+that it cannot read and a total that differs from the count of placed cells, and
+``--expect-placed`` compares that count with a given figure. ``--self-test`` breaks down
+a small sample layout and then expects each of ten bad inputs to fail.
+
 Pad ring
 --------
 

@@ -1,0 +1,898 @@
+#!/usr/bin/env python3
+# Placed cell breakdown
+
+import argparse
+import os
+import re
+import sys
+import tempfile
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import gated_flops  # noqa: E402
+
+LABEL = "cell breakdown"
+
+# Categories in table order, and whether the sign-off's placed cell count holds them
+CATEGORIES = [
+    ("synthesis", "Cells from synthesis", True),
+    ("scan", "Scan lockup latches and their ties", True),
+    ("rebuffer", "Rebuffers", True),
+    ("repair", "Slew, load and fanout buffers", True),
+    ("remap", "Gates rebuilt by timing repair", True),
+    ("hold", "Hold delay cells", True),
+    ("tie", "Tie cells", True),
+    ("clock", "Clock tree buffers and gates", True),
+    ("antenna", "Antenna diodes", True),
+    ("pad", "I/O pads", False),
+    ("ring", "Pad corners, pad fillers and bond pads", False),
+    ("sram", "SRAMs", False),
+    ("fill", "Core fill, decap and taps", False),
+]
+COUNTED = [key for key, _, counted in CATEGORIES if counted]
+
+# Names that the layout steps give the cells they add, with the masters each may use
+ADDED = [
+    ("scan", re.compile(r"scan_lockup_\d+_\d+"), {"latch"}),
+    ("scan", re.compile(r"scan_lockup_\d+_\d+_tie"), {"tie"}),
+    ("rebuffer", re.compile(r"rebuffer\d+"), {"buffer"}),
+    ("repair", re.compile(r"(load_slew|fanout|max_cap|max_length|split|wire)\d+"), {"buffer"}),
+    ("remap", re.compile(r"remap\d+"), {"buffer", "logic"}),
+    ("hold", re.compile(r"hold\d+"), {"buffer"}),
+    ("clock", re.compile(r"(clkbuf|clkload|clkgate)_\S+|clkload\d+|\w+_root"), {"buffer", "gate"}),
+    ("antenna", re.compile(r"ANTENNA_\S+"), {"antenna"}),
+]
+BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+")
+TIE_MASTER = re.compile(r"sg13g2_tie(hi|lo)")
+# A tie cell added beside its load is named after it
+TIE_NAME = re.compile(r"(.+)_\d+")
+
+FLOP_PIN_KINDS = {"D": "flop D", "SCD": "flop scan data", "SCE": "flop scan enable",
+                  "RESET_B": "flop reset", "SET_B": "flop set"}
+GATE_PIN_KINDS = {"GATE": "clock-gate enable", "SCE": "clock-gate scan enable"}
+LATCH_PIN_KINDS = {"D": "latch D", "RESET_B": "latch reset"}
+SCAN_ENABLE_KINDS = {"flop scan enable", "clock-gate scan enable"}
+RESET_KINDS = {"flop reset", "flop set", "latch reset"}
+
+
+class BreakdownError(Exception):
+    pass
+
+
+def default_lefs():
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef"
+    return [str(platform / name) for name in ("sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
+
+
+def default_macro_lef_dir():
+    return str(Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef")
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_lef(path, masters):
+    """Add each macro's class, size and signal pin directions to masters."""
+    macro = pin = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO" and len(words) > 1:
+            macro = {"class": "", "width": None, "height": None, "pins": {}}
+            masters[words[1]] = macro
+            pin = None
+        elif macro is None:
+            continue
+        elif words[0] == "CLASS" and pin is None:
+            macro["class"] = " ".join(words[1:])
+        elif words[0] == "SIZE" and pin is None:
+            try:
+                macro["width"], macro["height"] = float(words[1]), float(words[3])
+            except (IndexError, ValueError):
+                raise BreakdownError(f"{path}:{number}: cannot read the size {line.strip()!r}")
+        elif words[0] == "PIN" and len(words) > 1:
+            pin = words[1]
+            macro["pins"][pin] = "INOUT"
+        elif words[0] == "DIRECTION" and pin is not None:
+            macro["pins"][pin] = words[1]
+        elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+            del macro["pins"][pin]
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+    return masters
+
+
+def def_sections(path):
+    """Split a DEF into its sections, each a list of lines, and fail on one left open."""
+    sections = {}
+    name = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if name is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and len(words) >= 2:
+            name = words[0]
+            try:
+                declared = int(words[1])
+            except ValueError:
+                raise BreakdownError(f"cannot read the heading {line.strip()!r}")
+            sections[name] = {"declared": declared, "lines": []}
+        elif name is not None and words[:2] == ["END", name]:
+            name = None
+        elif name is not None:
+            sections[name]["lines"].append(line)
+    if name is not None:
+        raise BreakdownError(f"{path} ends inside its {name} section")
+    for needed in ("COMPONENTS", "NETS"):
+        if needed not in sections:
+            raise BreakdownError(f"{path} has no {needed} section")
+    return sections
+
+
+def statements(lines):
+    """Yield each '- ...' statement of a section as text, without its closing semicolon."""
+    text = " ".join(lines)
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if statement:
+            yield statement
+
+
+def read_components(section):
+    components = {}
+    for statement in statements(section["lines"]):
+        words = statement.split()
+        if words[0] != "-" or len(words) < 3:
+            raise BreakdownError(f"cannot read the component {statement[:80]!r}")
+        name = unescape(words[1])
+        status = next((word for word in words if word in ("PLACED", "FIXED", "COVER", "UNPLACED")), None)
+        if status in (None, "UNPLACED"):
+            raise BreakdownError(f"{name} ({words[2]}) is not placed")
+        if name in components:
+            raise BreakdownError(f"{name} appears twice in COMPONENTS")
+        components[name] = words[2]
+    if len(components) != section["declared"]:
+        raise BreakdownError(f"COMPONENTS declares {section['declared']} cells and holds {len(components)}")
+    return components
+
+
+def connections(statement):
+    """Return the net name and its (instance, pin) pairs, up to its first '+' option."""
+    words = statement.split()
+    if words[0] != "-" or len(words) < 2:
+        raise BreakdownError(f"cannot read the net {statement[:80]!r}")
+    head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+    pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    rest = re.sub(r"\(\s*\S+\s+\S+\s*\)", " ", head).split()
+    if rest[2:]:
+        raise BreakdownError(f"cannot read the net {words[1]}: {' '.join(rest[2:])[:60]!r}")
+    return unescape(words[1]), [(unescape(instance), unescape(pin)) for instance, pin in pairs]
+
+
+class Design:
+    def __init__(self, def_path, lef_paths, macro_lef_dir, liberty):
+        print(f"{LABEL}: reading {def_path}", flush=True)
+        if not Path(def_path).is_file():
+            raise BreakdownError(f"{def_path} does not exist")
+        sections = def_sections(def_path)
+        self.components = read_components(sections["COMPONENTS"])
+        print(f"{LABEL}: {len(self.components)} components", flush=True)
+
+        # Read the cell views, with each macro's LEF from the macro folder
+        self.masters = {}
+        for path in lef_paths:
+            print(f"{LABEL}: reading {path}", flush=True)
+            read_lef(path, self.masters)
+        for master in sorted(set(self.components.values()) - set(self.masters)):
+            path = Path(macro_lef_dir) / f"{master}.lef"
+            if path.is_file():
+                print(f"{LABEL}: reading {path}", flush=True)
+                read_lef(path, self.masters)
+        unknown = sorted(set(self.components.values()) - set(self.masters))
+        if unknown:
+            raise BreakdownError(f"no LEF for the masters {', '.join(unknown[:8])}")
+        print(f"{LABEL}: reading {liberty}", flush=True)
+        self.cells = gated_flops.read_liberty(liberty)
+
+        # Give each instance its role in the netlist walk
+        self.roles = {}
+        for name, master in self.components.items():
+            self.roles[name] = self.role(master)
+
+        # Top pins and their directions
+        self.ports = {}
+        for statement in statements(sections.get("PINS", {"lines": []})["lines"]):
+            words = statement.split()
+            direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else "INOUT"
+            self.ports[unescape(words[1])] = direction
+
+        self.read_nets(sections)
+
+    def role(self, master):
+        view = self.masters[master]
+        kind = view["class"].split()
+        if kind[0] == "PAD":
+            return "spacer" if kind[1:2] == ["SPACER"] else "pad"
+        if kind[0] == "COVER":
+            return "cover"
+        if kind[0] == "BLOCK":
+            return "macro"
+        if kind[0] != "CORE":
+            raise BreakdownError(f"{master} is of the LEF class {view['class']}, which no category takes")
+        if len(kind) > 1:
+            if kind[1] == "ANTENNACELL":
+                return "antenna"
+            if kind[1] in ("SPACER", "WELLTAP"):
+                return "spacer"
+            raise BreakdownError(f"{master} is of the LEF class {view['class']}, which no category takes")
+        if master not in self.cells:
+            raise BreakdownError(f"{master} is not in the standard-cell Liberty")
+        return self.cells[master]["kind"]
+
+    def read_nets(self, sections):
+        self.pin_net = {}
+        self.drivers = {}
+        self.sinks = defaultdict(list)
+        self.pad_ports = {}
+        nets = 0
+        for section in ("NETS", "SPECIALNETS"):
+            for statement in statements(sections.get(section, {"lines": []})["lines"]):
+                net, pairs = connections(statement)
+                nets += 1
+                self.connect(section, net, pairs)
+            declared = sections.get(section, {"declared": 0})["declared"]
+            if section == "NETS" and nets != declared:
+                raise BreakdownError(f"NETS declares {declared} nets and holds {nets}")
+        print(f"{LABEL}: {nets} nets", flush=True)
+
+    def connect(self, section, net, pairs):
+        ports = [pin for instance, pin in pairs if instance == "PIN"]
+        for instance, pin in pairs:
+            if instance == "*":
+                continue
+            if instance == "PIN":
+                if section == "NETS":
+                    if self.ports.get(pin) == "INPUT":
+                        self.add_driver(net, (None, pin))
+                    else:
+                        self.sinks[net].append((None, pin))
+                continue
+            if instance not in self.components:
+                raise BreakdownError(f"net {net} names the instance {instance}, which is not a component")
+            master = self.components[instance]
+            direction = self.masters[master]["pins"].get(pin)
+            if direction is None:
+                if section == "SPECIALNETS":
+                    continue
+                raise BreakdownError(f"net {net} names the pin {pin} of {instance}, which {master} lacks")
+            if self.roles[instance] == "pad" and pin == "pad" and ports:
+                self.pad_ports[instance] = ports[0]
+            if section == "SPECIALNETS" or direction == "INOUT":
+                continue
+            self.pin_net[(instance, pin)] = net
+            if direction == "OUTPUT":
+                self.add_driver(net, (instance, pin))
+            else:
+                self.sinks[net].append((instance, pin))
+
+    def add_driver(self, net, driver):
+        if net in self.drivers:
+            raise BreakdownError(f"net {net} has two drivers, {self.drivers[net]} and {driver}")
+        self.drivers[net] = driver
+
+    def area(self, master):
+        view = self.masters[master]
+        if view["width"] is None:
+            raise BreakdownError(f"the LEF of {master} gives no size")
+        return view["width"] * view["height"]
+
+    def outputs(self, instance):
+        master = self.components[instance]
+        return [pin for pin, direction in self.masters[master]["pins"].items()
+                if direction == "OUTPUT" and (instance, pin) in self.pin_net]
+
+    def inputs(self, instance):
+        master = self.components[instance]
+        return [pin for pin, direction in self.masters[master]["pins"].items()
+                if direction == "INPUT" and (instance, pin) in self.pin_net]
+
+
+def synthesized_names(path):
+    print(f"{LABEL}: reading {path}", flush=True)
+    if not Path(path).is_file():
+        raise BreakdownError(f"{path} does not exist")
+    instances, _ = gated_flops.read_netlist(path)
+    return {name for _, name, _ in instances}
+
+
+def master_roles(design, master):
+    roles = {design.role(master)}
+    if BUFFER_MASTER.fullmatch(master):
+        roles.add("buffer")
+    if TIE_MASTER.fullmatch(master):
+        roles.add("tie")
+    return roles
+
+
+def classify(design, synthesized):
+    """Return each component's category, and fail on any that fits none."""
+    categories = {}
+    unclassified = []
+    for name, master in design.components.items():
+        role = design.roles[name]
+        kind = design.masters[master]["class"].split()[0]
+        if role == "spacer" and kind == "CORE":
+            categories[name] = "fill"
+        elif role == "pad":
+            categories[name] = "pad"
+        elif role in ("spacer", "cover"):
+            categories[name] = "ring"
+        elif role == "macro":
+            categories[name] = "sram"
+        elif name in synthesized:
+            categories[name] = "synthesis"
+        else:
+            roles = master_roles(design, master)
+            found = None
+            for category, pattern, allowed in ADDED:
+                if pattern.fullmatch(name) and roles & allowed:
+                    found = category
+                    break
+            if found is None and "tie" in roles:
+                match = TIE_NAME.fullmatch(name)
+                if match and match.group(1) in design.components:
+                    found = "tie"
+            if found is None:
+                unclassified.append(f"{name} ({master})")
+            else:
+                categories[name] = found
+    if unclassified:
+        raise BreakdownError(f"{len(unclassified)} cells fit no category, such as {', '.join(unclassified[:6])}")
+    return categories
+
+
+def breakdown(design, categories, expect_placed):
+    counts = Counter()
+    areas = Counter()
+    masters = defaultdict(Counter)
+    for name, category in categories.items():
+        master = design.components[name]
+        counts[category] += 1
+        areas[category] += design.area(master)
+        masters[category][master] += 1
+
+    # Count placed cells as the sign-off does: core cells without fill, decap or taps
+    placed = sum(1 for name, role in design.roles.items()
+                 if design.masters[design.components[name]]["class"].split()[0] == "CORE" and role != "spacer")
+    counted = sum(counts[key] for key in COUNTED)
+    if counted != placed:
+        raise BreakdownError(f"the categories hold {counted} placed cells, the DEF {placed}")
+    if sum(counts.values()) != len(design.components):
+        raise BreakdownError(f"the categories hold {sum(counts.values())} of {len(design.components)} components")
+
+    rows = []
+    for key, title, _ in CATEGORIES:
+        top = ", ".join(f"{master.replace('sg13g2_', '')} {number}" for master, number in masters[key].most_common(3))
+        rows.append([title, f"{counts[key]:,}", f"{areas[key]:,.0f}", top])
+        if key == COUNTED[-1]:
+            rows.append(["Placed cells", f"{counted:,}", f"{sum(areas[k] for k in COUNTED):,.0f}", ""])
+    print(f"{LABEL}: {counted} placed cells of {len(design.components)} components", flush=True)
+    if expect_placed is not None and counted != expect_placed:
+        raise BreakdownError(f"{counted} placed cells, where {expect_placed} were expected")
+    return counts, rows
+
+
+class Walk:
+    """Cones of logic between registers, SRAMs and pads, and the clock of each register."""
+
+    def __init__(self, design):
+        self.design = design
+        self.ahead = {}
+        self.behind = {}
+        self.clocks = {}
+        self.busy = set()
+
+    def endpoints(self, net):
+        if net in self.ahead:
+            return self.ahead[net]
+        if net in self.busy:
+            raise BreakdownError(f"a loop of logic runs through the net {net}")
+        self.busy.add(net)
+        found = set()
+        for instance, pin in self.design.sinks.get(net, []):
+            role = self.design.roles.get(instance)
+            if instance is None:
+                found.add((None, pin))
+            elif role == "logic":
+                for output in self.design.outputs(instance):
+                    found |= self.endpoints(self.design.pin_net[(instance, output)])
+            elif role != "antenna":
+                found.add((instance, pin))
+        self.busy.discard(net)
+        self.ahead[net] = frozenset(found)
+        return self.ahead[net]
+
+    def start_points(self, net):
+        if net in self.behind:
+            return self.behind[net]
+        if net in self.busy:
+            raise BreakdownError(f"a loop of logic runs through the net {net}")
+        self.busy.add(net)
+        driver = self.design.drivers.get(net)
+        if driver is None:
+            found = {("undriven", net)}
+        elif driver[0] is not None and self.design.roles[driver[0]] == "logic":
+            inputs = self.design.inputs(driver[0])
+            found = {driver} if not inputs else set()
+            for pin in inputs:
+                found |= self.start_points(self.design.pin_net[(driver[0], pin)])
+        else:
+            found = {driver}
+        self.busy.discard(net)
+        self.behind[net] = frozenset(found)
+        return self.behind[net]
+
+    def clock_pin(self, instance, pin):
+        role = self.design.roles.get(instance)
+        if role in ("flop", "latch", "gate"):
+            master = self.design.components[instance]
+            for clock in self.design.cells[master]["clocks"]:
+                if (instance, clock) in self.design.pin_net:
+                    return clock
+            raise BreakdownError(f"{instance} has no connected clock pin")
+        if role == "macro":
+            # Each SRAM port runs on its own clock (A_CLK for A_DIN)
+            clock = pin.split("_")[0] + "_CLK"
+            if (instance, clock) not in self.design.pin_net:
+                raise BreakdownError(f"{instance} has no connected {clock} for {pin}")
+            return clock
+        return None
+
+    def clock(self, instance, pin):
+        """Return the clock and the number of clock gates ahead of a register pin, or None."""
+        clock_pin = self.clock_pin(instance, pin)
+        if clock_pin is None:
+            return None
+        return self.trace(self.design.pin_net[(instance, clock_pin)])
+
+    def trace(self, net):
+        if net in self.clocks:
+            return self.clocks[net]
+        driver = self.design.drivers.get(net)
+        if driver is None:
+            raise BreakdownError(f"the clock net {net} has no driver")
+        instance, pin = driver
+        role = self.design.roles.get(instance)
+        master = self.design.components.get(instance, "")
+        if instance is None:
+            result = (pin, 0)
+        elif role == "pad":
+            if instance not in self.design.pad_ports:
+                raise BreakdownError(f"the clock pad {instance} reaches no top pin")
+            result = (self.design.pad_ports[instance], 0)
+        elif role == "gate":
+            source, depth = self.trace(self.design.pin_net[(instance, self.clock_pin(instance, pin))])
+            result = (source, depth + 1)
+        elif role == "logic" and master.startswith("sg13g2_mux2"):
+            # Clock muxes pass their functional clock on A0 while test_mode is low
+            result = self.trace(self.design.pin_net[(instance, "A0")])
+        elif role == "logic" and len(self.design.inputs(instance)) == 1:
+            result = self.trace(self.design.pin_net[(instance, self.design.inputs(instance)[0])])
+        else:
+            raise BreakdownError(f"the clock net {net} comes from {instance} ({master}), which the trace cannot pass")
+        self.clocks[net] = result
+        return result
+
+    def kind(self, instance, pin):
+        if instance is None:
+            return "top pin"
+        role = self.design.roles[instance]
+        if role in ("flop", "latch", "gate", "macro") and pin == self.clock_pin(instance, pin):
+            return "clock pin"
+        if role == "flop":
+            return FLOP_PIN_KINDS.get(pin, f"flop {pin}")
+        if role == "latch":
+            return LATCH_PIN_KINDS.get(pin, f"latch {pin}")
+        if role == "gate":
+            return GATE_PIN_KINDS.get(pin, f"clock-gate {pin}")
+        if role == "macro":
+            return "SRAM " + re.sub(r"\[\d+\]$", "", pin).split("_", 1)[-1].lower()
+        if role == "pad":
+            return "output pad"
+        return f"{role} {pin}"
+
+    def cone(self, in_nets, out_net):
+        """Return the endpoint kinds, capture clocks and the gate depths of launch and capture."""
+        launch_clocks = set()
+        launch = None
+        starts = set()
+        for net in in_nets:
+            starts |= self.start_points(net)
+        for instance, pin in starts:
+            if instance in (None, "undriven"):
+                continue
+            clock = self.clock(instance, pin)
+            if clock is not None:
+                launch_clocks.add(clock[0])
+                launch = clock[1] if launch is None else max(launch, clock[1])
+        kinds = set()
+        groups = set()
+        capture = None
+        for instance, pin in self.endpoints(out_net):
+            kinds.add(self.kind(instance, pin))
+            clock = self.clock(instance, pin) if instance is not None else None
+            if clock is None:
+                # An output pad is timed against the clock that launches its data
+                groups |= launch_clocks
+                continue
+            groups.add(clock[0])
+            capture = clock[1] if capture is None else min(capture, clock[1])
+        return {"kinds": kinds, "groups": groups, "launch": launch, "capture": capture}
+
+
+def net_kind(kinds):
+    if kinds and kinds <= SCAN_ENABLE_KINDS:
+        return "scan enable"
+    if kinds and kinds <= RESET_KINDS:
+        return "reset"
+    if "clock pin" in kinds:
+        return "clock mux select"
+    return "data"
+
+
+def unit(instance):
+    parts = instance.split(".")[:-1]
+    return ".".join(parts[:3]) if parts else "(top)"
+
+
+def chains(design, rebuffers):
+    """Return the rebuffers that drive or follow another, the number of chains and the longest."""
+    following = {}
+    linked = set()
+    for name in rebuffers:
+        for output in design.outputs(name):
+            for instance, _ in design.sinks[design.pin_net[(name, output)]]:
+                if instance in rebuffers:
+                    following.setdefault(name, []).append(instance)
+                    linked.update((name, instance))
+    lengths = {}
+
+    def length(name):
+        if name not in lengths:
+            lengths[name] = 1 + max((length(after) for after in following.get(name, [])), default=0)
+        return lengths[name]
+
+    longest = max((length(name) for name in linked), default=0)
+    heads = linked - {after for afters in following.values() for after in afters}
+    return len(linked), len(heads), longest
+
+
+def buffered_sinks(design, inserted, net, memo):
+    """Count the loads of the net that a tree of inserted buffers replaced."""
+    driver = design.drivers.get(net)
+    while driver is not None and driver[0] in inserted:
+        net = design.pin_net[(driver[0], design.inputs(driver[0])[0])]
+        driver = design.drivers.get(net)
+    if net not in memo:
+        count = 0
+        pending = [net]
+        while pending:
+            for instance, _ in design.sinks[pending.pop()]:
+                if instance in inserted:
+                    pending.extend(design.pin_net[(instance, pin)] for pin in design.outputs(instance))
+                elif instance is None or design.roles[instance] != "antenna":
+                    count += 1
+        memo[net] = count
+    return memo[net]
+
+
+def size_label(count):
+    return "1" if count == 1 else "2-8" if count <= 8 else "9-32" if count <= 32 else "33+"
+
+
+def depth_label(depth):
+    return "none" if depth is None else str(depth)
+
+
+def place_rebuffers(design, categories):
+    rebuffers = {name for name, category in categories.items() if category == "rebuffer"}
+    inserted = {name for name, category in categories.items() if category in ("rebuffer", "repair", "hold")}
+    walk = Walk(design)
+    print(f"{LABEL}: walking the cones of {len(rebuffers)} rebuffers", flush=True)
+
+    result = {"total": len(rebuffers), "nets": Counter(), "data": Counter(), "depths": Counter(),
+              "sizes": Counter(), "fanouts": Counter(), "units": Counter()}
+    sinks_memo = {}
+    for number, name in enumerate(sorted(rebuffers), 1):
+        inputs = design.inputs(name)
+        outputs = design.outputs(name)
+        if len(inputs) != 1 or len(outputs) != 1:
+            raise BreakdownError(f"the rebuffer {name} is not wired as a buffer")
+        in_net = design.pin_net[(name, inputs[0])]
+        out_net = design.pin_net[(name, outputs[0])]
+        result["fanouts"][len(design.sinks[out_net])] += 1
+        cone = walk.cone([in_net], out_net)
+        kind = net_kind(cone["kinds"])
+        result["nets"][kind] += 1
+        if kind == "data":
+            group = next(iter(cone["groups"])) if len(cone["groups"]) == 1 else "several"
+            endpoint = next(iter(cone["kinds"])) if len(cone["kinds"]) == 1 else "several kinds"
+            result["data"][(group, endpoint)] += 1
+            result["depths"][(depth_label(cone["launch"]), depth_label(cone["capture"]))] += 1
+            result["sizes"][size_label(buffered_sinks(design, inserted, in_net, sinks_memo))] += 1
+            votes = Counter(unit(instance) for instance, _ in walk.endpoints(out_net) if instance is not None)
+            if votes:
+                result["units"][min(votes, key=lambda name: (-votes[name], name))] += 1
+        if number % 1000 == 0:
+            print(f"{LABEL}: {number} rebuffers walked", flush=True)
+
+    # Compare with every data net that synthesis left
+    print(f"{LABEL}: walking the cones of the synthesized logic", flush=True)
+    result["design_depths"] = Counter()
+    for name, category in categories.items():
+        if category != "synthesis" or design.roles[name] != "logic":
+            continue
+        inputs = design.inputs(name)
+        outputs = design.outputs(name)
+        if not inputs or len(outputs) != 1:
+            continue
+        out_net = design.pin_net[(name, outputs[0])]
+        if net_kind({walk.kind(*end) for end in walk.endpoints(out_net)}) != "data":
+            continue
+        cone = walk.cone([design.pin_net[(name, pin)] for pin in inputs], out_net)
+        result["design_depths"][(depth_label(cone["launch"]), depth_label(cone["capture"]))] += 1
+
+    result["linked"], result["chains"], result["longest"] = chains(design, rebuffers)
+    return result
+
+
+def rst_table(headings, rows):
+    widths = [max(len(str(line[column])) for line in [headings] + rows) for column in range(len(headings))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    return "\n".join([rule, line(headings), rule] + [line(row) for row in rows] + [rule]) + "\n"
+
+
+def text_table(headings, rows):
+    widths = [max(len(str(line[column])) for line in [headings] + rows) for column in range(len(headings))]
+    return "\n".join("  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip()
+                     for line in [headings] + rows)
+
+
+def percent(part, whole):
+    return f"{100.0 * part / whole:.1f}%" if whole else "-"
+
+
+NET_HEADINGS = ["Buffered net", "Path group", "Endpoints", "Rebuffers", "Share"]
+
+
+def net_rows(placement):
+    """Rows of rebuffers by the net they buffer, with the small data rows folded together."""
+    total = placement["total"]
+    rows = []
+    for kind, endpoints in (("scan enable", "scan enable pins"), ("reset", "reset pins"),
+                            ("clock mux select", "clock mux selects")):
+        if placement["nets"][kind]:
+            rows.append([kind.capitalize(), "-", endpoints, f"{placement['nets'][kind]:,}",
+                         percent(placement["nets"][kind], total)])
+    other = 0
+    for (group, endpoint), number in placement["data"].most_common():
+        if number < total / 100:
+            other += number
+            continue
+        rows.append(["Data", group, endpoint, f"{number:,}", percent(number, total)])
+    if other:
+        rows.append(["Data", "-", "other", f"{other:,}", percent(other, total)])
+    return rows
+
+
+def report(rows, placement):
+    print(text_table(["Category", "Cells", "Area (um2)", "Main masters"], rows))
+    if placement is None:
+        return
+    total = placement["total"]
+    print(f"\n{LABEL}: rebuffers by the net they buffer")
+    print(text_table(NET_HEADINGS, net_rows(placement)))
+
+    data = sum(placement["data"].values())
+    design = sum(placement["design_depths"].values())
+    print(f"\n{LABEL}: data rebuffers by clock gates ahead of the latest launch and the earliest capture, "
+          f"against the {design:,} data nets of synthesized logic")
+    pairs = sorted(set(placement["depths"]) | set(placement["design_depths"]))
+    print(text_table(["Launch gates", "Capture gates", "Rebuffers", "Share", "Logic share"],
+                     [[launch, capture, f"{placement['depths'][(launch, capture)]:,}",
+                       percent(placement["depths"][(launch, capture)], data),
+                       percent(placement["design_depths"][(launch, capture)], design)]
+                      for launch, capture in pairs]))
+
+    sizes = placement["sizes"]
+    print(f"\n{LABEL}: data rebuffers by the loads of the net they buffer: "
+          + ", ".join(f"{label}: {sizes[label]}" for label in ("1", "2-8", "9-32", "33+")))
+    print(f"\n{LABEL}: data rebuffers by the unit holding most of their endpoints")
+    print(text_table(["Unit", "Rebuffers"], [[name, f"{n:,}"] for name, n in placement["units"].most_common(12)]))
+
+    buckets = Counter(size_label(fanout) if fanout <= 8 else "9+" for fanout in placement["fanouts"].elements())
+    mean = sum(placement["fanouts"].elements()) / max(total, 1)
+    print(f"\n{LABEL}: rebuffer fanout " + ", ".join(f"{label}: {buckets[label]}" for label in ("1", "2-8", "9+"))
+          + f", mean {mean:.2f}")
+    print(f"{LABEL}: {placement['linked']} rebuffers drive or follow another, in {placement['chains']} chains, "
+          f"the longest of {placement['longest']}")
+
+
+def write_rst(path, def_path, rows, placement):
+    text = [f".. Generated by scripts/cell_breakdown.py from {def_path}. Do not edit by hand.", ""]
+    text.append(rst_table(["Category", "Cells", "Area (um2)", "Main masters"], rows))
+    if placement is not None:
+        text.append("")
+        text.append(rst_table(NET_HEADINGS, net_rows(placement)))
+    Path(path).write_text("\n".join(text))
+    print(f"{LABEL}: wrote {path}", flush=True)
+
+
+def run(args):
+    design = Design(args.def_file, args.lef or default_lefs(), args.macro_lef_dir, args.liberty)
+    categories = classify(design, synthesized_names(args.netlist))
+    counts, rows = breakdown(design, categories, args.expect_placed)
+    placement = None if args.no_walk else place_rebuffers(design, categories)
+    report(rows, placement)
+    if args.rst:
+        write_rst(args.rst, args.def_file, rows, placement)
+    return counts
+
+
+# Small layout for the self-test: one cell of each kind the categories take
+SAMPLE_NETLIST = """module sample (clk);
+  input clk;
+  wire n1, n2, n3, n4;
+  sg13g2_IOPadIn u_pad_clk (.pad(clk), .p2c(n1));
+  sg13g2_dfrbpq_1 \\u_unit.flop_a[0]  (.CLK(n1), .D(n4), .Q(n2), .RESET_B(n3));
+  sg13g2_dfrbpq_1 \\u_unit.flop_b  (.CLK(n1), .D(n2), .Q(n4), .RESET_B(n3));
+  sg13g2_tiehi \\u_unit.tie  (.L_HI(n3));
+endmodule
+"""
+
+SAMPLE_DEF = """VERSION 5.8 ;
+DESIGN sample ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 400000 400000 ) ;
+COMPONENTS 13 ;
+    - u_pad_clk sg13g2_IOPadIn + FIXED ( 0 0 ) N ;
+    - IO_BOND_u_pad_clk bondpad_70x70 + FIXED ( 0 0 ) N ;
+    - IO_CORNER_0 sg13g2_Corner + FIXED ( 200000 0 ) N ;
+    - u_unit.flop_a\\[0\\] sg13g2_sdfrbp_1 + PLACED ( 100000 100000 ) N ;
+    - u_unit.flop_b sg13g2_dfrbpq_1 + PLACED ( 120000 100000 ) N ;
+    - u_unit.tie sg13g2_tiehi + PLACED ( 140000 100000 ) N ;
+    - rebuffer1 sg13g2_buf_1 + PLACED ( 110000 100000 ) N ;
+    - rebuffer2 sg13g2_inv_1 + PLACED ( 112000 100000 ) N ;
+    - hold3 sg13g2_dlygate4sd3_1 + PLACED ( 114000 100000 ) N ;
+    - clkbuf_0_n1 sg13g2_buf_4 + PLACED ( 116000 100000 ) N ;
+    - u_unit.flop_b_4 sg13g2_tielo + PLACED ( 118000 100000 ) N ;
+    - ANTENNA_1 sg13g2_antennanp + PLACED ( 122000 100000 ) N ;
+    - FILLER_0_0 sg13g2_fill_2 + PLACED ( 124000 100000 ) N ;
+END COMPONENTS
+PINS 1 ;
+    - clk + NET clk + SPECIAL + DIRECTION INPUT + USE SIGNAL ;
+END PINS
+SPECIALNETS 1 ;
+    - clk ( PIN clk ) ( u_pad_clk pad ) ( IO_BOND_u_pad_clk pad ) + USE CLOCK ;
+END SPECIALNETS
+NETS 9 ;
+    - n1 ( u_pad_clk p2c ) ( clkbuf_0_n1 A ) + USE CLOCK ;
+    - n1b ( clkbuf_0_n1 X ) ( u_unit.flop_a\\[0\\] CLK ) ( u_unit.flop_b CLK ) + USE CLOCK ;
+    - n2 ( u_unit.flop_a\\[0\\] Q ) ( rebuffer1 A ) ( ANTENNA_1 A ) ;
+    - n2a ( rebuffer1 X ) ( rebuffer2 A ) ;
+    - n2b ( rebuffer2 Y ) ( hold3 A ) ;
+    - n2c ( hold3 X ) ( u_unit.flop_b D ) ;
+    - n3 ( u_unit.tie L_HI ) ( u_unit.flop_a\\[0\\] RESET_B ) ( u_unit.flop_b RESET_B ) ;
+    - n4 ( u_unit.flop_b Q ) ( u_unit.flop_a\\[0\\] D ) ;
+    - n5 ( u_unit.flop_b_4 L_LO ) ( u_unit.flop_a\\[0\\] SCE ) ;
+END NETS
+END DESIGN
+"""
+
+# Each change must make the script fail with the given message
+SPOILED = [
+    ("unknown master", "rebuffer2 sg13g2_inv_1", "rebuffer2 sg13g2_inv_99", "no LEF for the masters"),
+    ("truncated COMPONENTS", "    - FILLER_0_0 sg13g2_fill_2 + PLACED ( 124000 100000 ) N ;\nEND COMPONENTS\n", "",
+     "ends inside its COMPONENTS"),
+    ("missing component", "COMPONENTS 13 ;", "COMPONENTS 14 ;", "COMPONENTS declares 14"),
+    ("unnamed cell", "hold3", "spare3", "fit no category"),
+    ("hold cell of a gate master", "hold3 sg13g2_dlygate4sd3_1", "hold3 sg13g2_and2_1", "fit no category"),
+    ("unplaced cell", "hold3 sg13g2_dlygate4sd3_1 + PLACED ( 114000 100000 ) N", "hold3 sg13g2_dlygate4sd3_1",
+     "is not placed"),
+    ("pin that the master lacks", "( hold3 X )", "( hold3 Q )", "which sg13g2_dlygate4sd3_1 lacks"),
+    ("net to no component", "( rebuffer2 A )", "( rebuffer9 A )", "which is not a component"),
+    ("clock from no pad", "( u_pad_clk p2c ) ( clkbuf_0_n1 A )", "( clkbuf_0_n1 A )", "has no driver"),
+]
+
+
+def self_test(args):
+    expected = {"synthesis": 3, "rebuffer": 2, "hold": 1, "clock": 1, "tie": 1, "antenna": 1,
+                "pad": 1, "ring": 2, "fill": 1}
+    failures = 0
+    with tempfile.TemporaryDirectory() as folder:
+        netlist = Path(folder) / "sample.v"
+        netlist.write_text(SAMPLE_NETLIST)
+
+        def attempt(name, text, **changes):
+            path = Path(folder) / f"{name.replace(' ', '_')}.def"
+            path.write_text(text)
+            options = argparse.Namespace(**{**vars(args), "def_file": str(path), "netlist": str(netlist),
+                                            "rst": str(Path(folder) / "table.rst"), "expect_placed": None,
+                                            "no_walk": False, **changes})
+            return run(options)
+
+        # The good sample must give the expected breakdown
+        print(f"{LABEL}: self-test: good sample", flush=True)
+        try:
+            counts = attempt("good", SAMPLE_DEF, expect_placed=9)
+        except BreakdownError as error:
+            print(f"{LABEL}: self-test FAIL, the good sample failed: {error}")
+            return False
+        if {key: number for key, number in counts.items() if number} != expected:
+            print(f"{LABEL}: self-test FAIL, the good sample gave {dict(counts)}")
+            return False
+
+        # Every spoiled copy must fail
+        cases = [(name, SAMPLE_DEF.replace(old, new), message, {}) for name, old, new, message in SPOILED]
+        cases.append(("wrong expected count", SAMPLE_DEF, "were expected", {"expect_placed": 31556}))
+        for name, text, message, changes in cases:
+            if text == SAMPLE_DEF and not changes:
+                print(f"{LABEL}: self-test FAIL, the case '{name}' changed nothing")
+                failures += 1
+                continue
+            print(f"{LABEL}: self-test: {name}", flush=True)
+            try:
+                attempt(name, text, **changes)
+            except BreakdownError as error:
+                if message in str(error):
+                    print(f"{LABEL}: self-test: {name} failed as it should: {error}")
+                    continue
+                print(f"{LABEL}: self-test FAIL, the case '{name}' failed for another reason: {error}")
+                failures += 1
+                continue
+            print(f"{LABEL}: self-test FAIL, the case '{name}' passed")
+            failures += 1
+    if failures:
+        return False
+    print(f"{LABEL}: self-test PASS, the sample gave its breakdown and {len(cases)} spoiled copies failed")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Break the placed cells of a DEF down by origin, "
+                                                 "and place the rebuffers in the netlist.")
+    parser.add_argument("def_file", nargs="?", metavar="DEF", help="placed or routed DEF")
+    parser.add_argument("--netlist", default="build/synth/dpp_chip.synth.v", help="synthesized netlist")
+    parser.add_argument("--lef", action="append", help="cell LEF, repeated (default: the kit's cells, I/O "
+                                                       "and bond pad)")
+    parser.add_argument("--macro-lef-dir", default=default_macro_lef_dir(), help="folder of the SRAM LEFs")
+    parser.add_argument("--liberty", default=str(gated_flops.default_liberty()), help="standard-cell Liberty")
+    parser.add_argument("--expect-placed", type=int, help="fail unless the DEF holds this many placed cells")
+    parser.add_argument("--rst", help="write the tables as reStructuredText to this file")
+    parser.add_argument("--no-walk", action="store_true", help="count the cells only")
+    parser.add_argument("--self-test", action="store_true",
+                        help="break down a small sample, then expect each spoiled copy of it to fail")
+    args = parser.parse_args()
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 20000))
+
+    try:
+        if args.self_test:
+            sys.exit(0 if self_test(args) else 1)
+        if not args.def_file:
+            raise BreakdownError("no DEF given")
+        run(args)
+    except (BreakdownError, gated_flops.CheckError, OSError) as error:
+        print(f"{LABEL}: FAIL, cannot run: {error}")
+        sys.exit(1)
+    print(f"{LABEL}: PASS")
+
+
+if __name__ == "__main__":
+    main()
