@@ -323,9 +323,9 @@ check-keepout: keepout-gds
 	@echo "== check-keepout: cells and wires in the keep-out"
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_keepout.py $(KEEPOUT_GDS) $(KEEPOUT_DIR)/final.def
 
-check-output-states: synth
-	@echo "== check-output-states: four-state outputs after reset"
-	python3 scripts/output_states.py $(NETLIST_SIM) --netlist $(SYNTH_NETLIST)
+check-output-states: keepout
+	@echo "== check-output-states: four-state outputs after the power-up reset"
+	python3 scripts/output_states.py $(NETLIST_SIM) --netlist $(FINAL_NETLIST)
 
 # Each own check must fail on its bad input
 check-selftests:

@@ -66,7 +66,7 @@
       "+test=two_channel",
       "+test=workload",
       "+test=registers",
-      "+test=commands",
+      "+test=commands +power_up=test",
       "+test=resets",
       "+test=alignment",
       "+test=refit",
