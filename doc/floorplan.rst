@@ -148,6 +148,12 @@ routing blockages on Metal1 to Metal4, and no row enters it (the row whose rail 
 along its south edge is trimmed as well). The grid crosses it on TopMetal1 and
 TopMetal2, and signals can cross it on Metal5.
 
+The floorplan's blockage ends at the keep-out's edge, so the NWell and pSD of the cells
+at the row ends reached 0.12 um into it. The keep-out ECO after release 1.0 widens the
+blockage by one site on the west and one row on the south, which covers the largest
+overhang of the kit's cells (0.30 um sideways, 0.39 um upwards), and shortens the rows
+to match. The integration notes give the final coordinates and clearances.
+
 Power grid
 ----------
 

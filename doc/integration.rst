@@ -69,6 +69,12 @@ The chip has no power-on reset, so hold ``rst_n`` low while the supplies and clo
 come up. No supply order, ramp rate or inrush current has been derived or analysed for
 this chip.
 
+The testbench powers up as a board does, with ``test_mode`` and ``scan_en`` low. It
+drives ``rst_n`` high at time zero and low at 1 ns, starts the clocks, holds the reset
+for 200 ns after the last clock has started, and releases it. In the four-state
+simulator, starting from unknown values, the host outputs are known from the fall of
+``rst_n`` on, in the RTL and in the final netlist (``make check-output-states``).
+
 Clocks and resets
 -----------------
 
@@ -182,32 +188,44 @@ Northeast keep-out
 ------------------
 
 The northeast corner of the core is kept free for a fuse bank of the next revision.
+Its edges are those of the specification. The placement blockage around it is wider
+on the west and south by the cells' own layer overhang, rounded up to whole sites and
+rows, so that no well or implant shape of a cell reaches into the keep-out.
 
-==================  ==========================================================
-Item                Value
-==================  ==========================================================
-Die frame           (1,655.64, 1,655.64) um to (2,086.56, 2,086.56) um
-Core frame          (1,292.76, 1,292.76) um to (1,723.68, 1,723.68) um
-Size                430.92 um square, a quarter of the core side
-==================  ==========================================================
+=========================  ==========================================================
+Item                       Value
+=========================  ==========================================================
+Keep-out, die frame        (1,655.64, 1,655.64) um to (2,086.56, 2,086.56) um
+Keep-out, core frame       (1,292.76, 1,292.76) um to (1,723.68, 1,723.68) um
+Size                       430.92 um square, a quarter of the core side
+Placement blockage         (1,655.16, 1,651.86) um to (2,086.56, 2,086.56) um, die frame
+Rows                       End at x = 1,655.04 um below y = 2,086.56 um, from the row
+                           at y = 1,651.86 um up
+Nearest cell shape         0.36 um west of the keep-out (pSD of a clock buffer)
+Nearest wire below Metal5  0.22 um west of the keep-out (a Metal1 rail end)
+=========================  ==========================================================
 
 ===============================  ====================================================================
 Layers                           Inside the keep-out
 ===============================  ====================================================================
-Cells and rows                   None, because a placement blockage covers it and the rows stop at
-                                 its edge
+Cells and rows                   None
 Activ, GatPoly                   Fill only
 Metal1 to Metal4                 Fill only, in the regular 4.5 um pattern. Routing blockages keep
                                  wires out.
 Metal5                           Fill only, in the regular 4.5 um pattern. Signals may cross, but
-                                 none does in the release layout.
+                                 none does.
 TopMetal1, TopVia2, TopMetal2    Core grid straps and their vias
-NWell, pSD                       Only the edges of the cells along its west side, 0.12 um deep
 ===============================  ====================================================================
 
-The fill takes the keep-out from the layout's DEF, as described in the stream-out, seal
-ring and fill document (Fill). The shapes listed above were read from the release GDS,
-and no signal wire of the release DEF enters the keep-out.
+A fuse bank can be placed against the keep-out's edges without breaking well or implant
+spacing to the cells: NWell and pSD reach at most 0.30 um beyond a cell's left and right
+edges and 0.39 um beyond its top, and the blockage keeps the cell edges at least
+0.60 um away on the west and 3.78 um on the south.
+
+``make check-keepout`` reads the final GDS and fails on any shape of a placed cell on
+any layer, or any wire or via below Metal5, inside the keep-out. It reports both
+clearances above. The fill takes the keep-out from the layout's DEF, as described in the
+stream-out, seal ring and fill document (Fill).
 
 Open items
 ----------
@@ -215,7 +233,8 @@ Open items
 The open items of the chip are listed in the project README (Open items). These concern
 the hand-off in particular:
 
-* No supply order or power-up behaviour has been analysed.
+* No supply order or ramp has been analysed. The power-up reset has been simulated in
+  four states from unknown values, not at transistor level.
 * No scan test patterns exist, capture has not been simulated, and the shift check has
   run on the placed netlist only.
 * No minimum width is specified for ``sync``.
