@@ -11,6 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gated_flops  # noqa: E402
+from clock_table import rst_table  # noqa: E402
 
 LABEL = "cell breakdown"
 
@@ -647,16 +648,6 @@ def place_rebuffers(design, categories):
 
     result["linked"], result["chains"], result["longest"] = chains(design, rebuffers)
     return result
-
-
-def rst_table(headings, rows):
-    widths = [max(len(str(line[column])) for line in [headings] + rows) for column in range(len(headings))]
-    rule = "  ".join("=" * width for width in widths)
-
-    def line(cells):
-        return "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
-
-    return "\n".join([rule, line(headings), rule] + [line(row) for row in rows] + [rule]) + "\n"
 
 
 def text_table(headings, rows):

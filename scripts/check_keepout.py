@@ -15,6 +15,7 @@ import klayout.db as db
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import PROJECT_DIR, TOLERANCE_UM, keepout_box, read_settings  # noqa: E402
+from tm2_spacing import CheckError, read_top  # noqa: E402
 
 LABEL = "keep-out"
 ROUTING_LAYERS = {f"Metal{number}.{purpose}" for number in range(1, 5) for purpose in ("drawing", "pin")} | \
@@ -24,10 +25,6 @@ INSTANCE_NAME_KEY = 1
 SHOWN = 8
 
 start = time.time()
-
-
-class CheckError(Exception):
-    pass
 
 
 def progress(message):
@@ -193,15 +190,7 @@ def check(gds_path, def_path, settings, margin):
     # Read the GDS
     if not Path(gds_path).is_file():
         raise CheckError(f"no GDS at {gds_path}")
-    layout = db.Layout()
-    try:
-        layout.read(str(gds_path))
-    except RuntimeError as error:
-        raise CheckError(f"cannot read {gds_path}: {error}")
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        raise CheckError(f"{gds_path} has {len(tops)} top cells, expected one")
-    top = tops[0]
+    layout, top = read_top(gds_path)
     outline = top.dbbox()
     if any(abs(a - b) > 0.001 for a, b in zip((outline.left, outline.bottom, outline.right, outline.top), die)):
         raise CheckError(f"the GDS spans {outline}, but the DEF's die is {die}, so they are not one layout")

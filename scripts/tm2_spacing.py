@@ -19,7 +19,7 @@ class CheckError(Exception):
     pass
 
 
-def violations(gds):
+def read_top(gds):
     layout = db.Layout()
     try:
         layout.read(str(gds))
@@ -28,13 +28,18 @@ def violations(gds):
     tops = layout.top_cells()
     if len(tops) != 1:
         raise CheckError(f"{gds} has {len(tops)} top cells, expected one")
+    return layout, tops[0]
+
+
+def violations(gds):
+    layout, top = read_top(gds)
     layer = layout.find_layer(*TOPMETAL2)
     if layer is None:
         raise CheckError(f"{gds} has no TopMetal2 layer {TOPMETAL2[0]}/{TOPMETAL2[1]}")
     dbu = layout.dbu
 
     # Merge TopMetal2 over the whole hierarchy
-    metal = db.Region(tops[0].begin_shapes_rec(layer))
+    metal = db.Region(top.begin_shapes_rec(layer))
     metal.merge()
     if metal.is_empty():
         raise CheckError(f"{gds} has no TopMetal2 shapes")
