@@ -10,9 +10,9 @@ between the two carries the core supply from the five VDD and five VSS pads.
    :width: 100%
    :alt: Placed and routed dpp_chip, cells coloured by unit
 
-   The placed and routed chip of run 10 without fill, drawn from the final DEF by
-   ``make picture``. Standard cells are coloured by unit, the ten SRAMs are named and
-   the northeast keep-out is hatched.
+   The placed and routed chip of run 11, after the keep-out ECO, without fill, drawn
+   from its DEF by ``make picture``. Standard cells are coloured by unit, the ten SRAMs
+   are named and the northeast keep-out is hatched.
 
 Outline
 -------

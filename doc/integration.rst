@@ -224,7 +224,7 @@ edges and 0.39 um beyond its top, and the blockage keeps the cell edges at least
 
 ``make check-keepout`` reads the final GDS and fails on any shape of a placed cell on
 any layer, or any wire or via below Metal5, inside the keep-out. It reports both
-clearances above. The fill takes the keep-out from the layout's DEF, as described in the
+clearances above, which were read from the release 1.1 GDS (run 11). The fill takes the keep-out from the layout's DEF, as described in the
 stream-out, seal ring and fill document (Fill).
 
 Open items

@@ -44,6 +44,12 @@ E1    Estimated from Liberty alone, that is from the typical power tables of the
 Workloads
 ---------
 
+In the tables below, "release" is release 1.0 (run 10). The keep-out ECO of release 1.1
+(run 11) moved five cells, and with the testbench's new functional power-up, which
+starts every window 500 ns earlier, its figures are within 0.2% of these. The
+two-channel share reads 34.0% there, on the 1.0 layout as well. The full tables of run
+11 are in ``runs/power/``.
+
 ==============  ================================================================  ===============  ===================
 Workload        Activity                                                          Testbench run    Window, release (ns)
 ==============  ================================================================  ===============  ===================

@@ -26,9 +26,13 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
 09   Same                            finish      0.172      0         0.099      0         0      1,479,614
 10   Clean rebuild and release 1.0,  sign-off    0.244      0         0.090      0         0      1,479,613
      commit 23b0713
+11   Keep-out ECO on the 1.0         sign-off    0.244      0         0.090      0         0      1,479,613
+     database, release 1.1, commit
+     81b9a1a
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
-The sign-off figures of the latest full run (run 10) are in ``signoff.csv``, and the
-verdict of each of its checks in ``signoff_excerpt.txt``. The power breakdowns of runs
-06 to 09 are in ``power/``, each written by ``scripts/power_ratios.py --breakdown``.
+The sign-off figures of the latest full runs (run 11, both layouts) are in
+``signoff.csv``, and the verdict of each of their checks in ``signoff_excerpt.txt``. The
+power tables of runs 06 to 09 and 11 are in ``power/``, each written by
+``scripts/power_ratios.py``.

@@ -10,7 +10,7 @@ dpp_chip,exceptions,14
 dpp_chip,hold_slack_ns,0.090197
 dpp_chip,max_delays_ns,8.333
 dpp_chip,period_ns,8.333
-dpp_chip,power_mw,37.59
+dpp_chip,power_mw,37.647
 dpp_chip,setup_slack_ns,0.244075
 dpp_chip,synth_cells,22452
 dpp_chip,timed_endpoints,36769
