@@ -16,6 +16,8 @@ extra_rules = false
 # Release 1.0 database
 # The ECO moves the cells that overlap the widened keep-out blockage and reroutes their nets,
 # so placement and wiring may differ. Logic, connections, ports, pins and outline may not.
+# The start is the DEF written with the final database, because the sign-off command's
+# OpenROAD refuses the database file itself (schema revision 0.139 against its 0.129).
 [frozen]
 start = "build/finish/final.def"
 keep = ["logic", "ports", "netlist", "clock_tree", "pins", "pin_order", "outline"]
