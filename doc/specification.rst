@@ -152,3 +152,33 @@ balanced length, stitched by location after the first global placement. The chai
 on ``adc_a_data[3:0]`` and ``adc_b_data[3:0]`` and leave on ``host_evt_data[7:0]`` under
 ``test_mode``. Clock gates are opened by ``scan_en``. No chain ends on a synchronizer's
 first stage. A lockup latch is placed where a chain passes between clock trees.
+
+Release 1.2 targets
+-------------------
+
+Release 1.2 keeps the function, pinout, outline, scan chain count and pins, and every
+target above. It recovers the area and power that release 1.1 spends on clock balance
+and repair, against these targets:
+
+==========================================  =====================================================
+Figure                                      Release 1.2 target
+==========================================  =====================================================
+``clk_core`` skew, slow corner              0.40 ns at most over the registers and the SRAM clock
+                                            pins (``make clock-report``), unless an SRAM clock
+                                            offset is derived in the floorplan document and
+                                            shown on a line of its own
+``clk_host`` insertion delay from its pad   3.5 ns at most
+``clk_adc`` and ``clk_host`` skew           No worse than release 1.1 (0.337 and 0.204 ns, slow)
+Hold delay cells                            1,240 at most, with a hold repair margin of 0.1 ns
+Hold slack, slow and fast, both modes       0 ns or more at sign-off
+Setup slack, slow corner with OCV           0.244 ns or more
+Full-load standard-cell power               26.50 mW at most
+Two-channel standard-cell power             33.0% of full load at most
+Idle standard-cell power                    6.7% of full load at most
+Northeast keep-out                          Clear of cells and of wires below Metal5 from the
+                                            floorplan on, with no ECO
+==========================================  =====================================================
+
+The power figures come from ``make check-power`` over the windows of release 1.1. The
+release 1.1 figures (run 11) are 0.782 ns of ``clk_core`` skew, 2,481 hold delay cells,
+26.504 mW at full load, 34.0% at two channels and 6.7% idle.
