@@ -21,6 +21,11 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 # Scripts with the router's own commands, sourced by every stage after its database is read
 PNR_HOOKS :=
 
+# Options of the router's own, passed to the stage scripts. The tree builder spends no skew on
+# timing, and hold repair pads only the ends that miss the margin, not those that meet it narrowly.
+PNR_CTS_ARGS  := -no_timing
+PNR_HOLD_ARGS := -hold_missed_only
+
 # Checks on a placed design, under a run record so that any failed check ends the run
 PNR_CHECKS_SCRIPT := tools/hooks/placed_checks.tcl
 PNR_CHECKS_RUN     = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS) --no-guess --run-record
