@@ -148,11 +148,13 @@ routing blockages on Metal1 to Metal4, and no row enters it (the row whose rail 
 along its south edge is trimmed as well). The grid crosses it on TopMetal1 and
 TopMetal2, and signals can cross it on Metal5.
 
-The floorplan's blockage ends at the keep-out's edge, so the NWell and pSD of the cells
-at the row ends reached 0.12 um into it. The keep-out ECO after release 1.0 widens the
-blockage by one site on the west and one row on the south, which covers the largest
-overhang of the kit's cells (0.30 um sideways, 0.39 um upwards), and shortens the rows
-to match. The integration notes give the final coordinates and clearances.
+The kit's cells draw NWell and pSD up to 0.30 um beyond their left and right edges and
+NWell up to 0.39 um beyond their top. The placement blockage is therefore wider than the
+keep-out by that overhang, rounded up to whole sites and rows: one 0.48 um site on the
+west and one 3.78 um row on the south, from (1,655.16, 1,651.86) um. The 115 rows that
+run into it end at 1,655.04 um. Releases 1.0 and 1.1 had the blockage at the keep-out's
+edge, and release 1.1 widened it by an ECO on the routed database. The integration notes
+give the final clearances.
 
 Power grid
 ----------
@@ -297,9 +299,11 @@ build/floorplan/floorplan.def --self-test``. It holds every macro clear of the o
 macros' halos and of the keep-out, checks each channel to within 4 um of its width,
 the macro orientations and channel order, the pads on their sides in the map's order,
 a filler between every two pads, utilization against 53%, and the TopMetal2 rule.
-The self-test then spoils a copy of the floorplan five ways (an SRAM in its
-neighbour's halo, a turned SRAM, two swapped pads, the FIFO pair off the east edge and
-an SRAM in the keep-out) and passes only if each one fails.
+The keep-out's placement blockage must cover the keep-out grown by the cells' overhang.
+The self-test then spoils a copy of the floorplan six ways (an SRAM in its neighbour's
+halo, a turned SRAM, two swapped pads, the FIFO pair off the east edge, an SRAM in the
+keep-out and a blockage cut back to the keep-out's edge) and passes only if each one
+fails.
 
 The picture is drawn with KLayout from the DEF, because OpenROAD's ``save_image``
 wrote no file for a design read from a DEF.

@@ -115,27 +115,36 @@ puts "floorplan: placed $history_count history and $fifo_count FIFO SRAMs"
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Northeast keep-out
+# The routing obstructions cover the keep-out itself. The placement blockage is wider by the
+# cells' NWell and pSD overhang, rounded up to whole sites and rows, so that no cell layer
+# reaches into it.
 set keepout_low [expr {$core_top - $keepout_fraction * $core_side}]
-create_blockage -region [list $keepout_low $keepout_low $core_top $core_top]
 set tech [[ord::get_db] getTech]
 set keepout_box [list [ord::microns_to_dbu $keepout_low] [ord::microns_to_dbu $keepout_low] \
     [ord::microns_to_dbu $core_top] [ord::microns_to_dbu $core_top]]
 foreach layer {Metal1 Metal2 Metal3 Metal4} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
 }
+set core_site [[lindex [$block getRows] 0] getSite]
+set site_width [$core_site getWidth]
+set row_height [$core_site getHeight]
+set widen_x [expr {int(ceil(double([ord::microns_to_dbu $cell_overhang_x]) / $site_width)) * $site_width}]
+set widen_y [expr {int(ceil(double([ord::microns_to_dbu $cell_overhang_y]) / $row_height)) * $row_height}]
+set blockage_x [expr {[lindex $keepout_box 0] - $widen_x}]
+set blockage_y [expr {[lindex $keepout_box 1] - $widen_y}]
+odb::dbBlockage_create $block $blockage_x $blockage_y [lindex $keepout_box 2] [lindex $keepout_box 3]
+puts [format "floorplan: keep-out blockage from (%.2f, %.2f) um" [ord::dbu_to_microns $blockage_x] \
+    [ord::dbu_to_microns $blockage_y]]
 
-# Trim the rows that run into the keep-out
-# Rows stop at the keep-out so that no Metal1 rail is drawn inside it. The row whose
-# top edge meets the keep-out is trimmed too, because its rail straddles that edge
-# and would be cut by the Metal1 blockage.
+# Trim the rows that run into the blockage
+# Rows stop at the blockage so that no Metal1 rail or cell is drawn inside the keep-out.
 set removed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] < [lindex $keepout_box 1] || [$box xMax] <= [lindex $keepout_box 0]} {
+    if {[$box yMax] <= $blockage_y || [$box xMax] <= $blockage_x} {
         continue
     }
-    set site_width [[$row getSite] getWidth]
-    set sites [expr {([lindex $keepout_box 0] - [$box xMin]) / $site_width}]
+    set sites [expr {($blockage_x - [$box xMin]) / $site_width}]
     set name [$row getName]
     set site [$row getSite]
     set origin [$row getOrigin]

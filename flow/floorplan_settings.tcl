@@ -21,6 +21,9 @@ set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # Outline
 set target_utilization 0.53
 set keepout_fraction 0.25
+# Largest NWell and pSD overhang beyond a cell's outline in the kit's cell layouts
+set cell_overhang_x 0.30
+set cell_overhang_y 0.39
 # Synthesis gives 444,377 um2 of cells, so 1,694.9 um at 53% with scan flops and 8% for tree and repair.
 set core_side 1723.68
 set core_to_pad 45.0

@@ -125,9 +125,13 @@ def run_checks(block, settings, pad_map, report):
     # Keep-out
     keep = keepout_box(core, settings)
     placement = [box_um(block, b.getBBox()) for b in block.getBlockages()]
-    report.check("keep-out placement blockage",
-                 any(all(abs(p - k) < 0.01 for p, k in zip(box, keep)) for box in placement),
-                 f"square {keep[2] - keep[0]:.2f} um at ({keep[0]:.2f}, {keep[1]:.2f})")
+    # The blockage must also hold the cells' layer overhang off the keep-out
+    wide = grow(keep, settings["cell_overhang_x"], settings["cell_overhang_y"], 0, 0)
+    covering = [box for box in placement if box[0] <= wide[0] + 0.001 and box[1] <= wide[1] + 0.001
+                and box[2] >= wide[2] - 0.001 and box[3] >= wide[3] - 0.001]
+    report.check("keep-out placement blockage", bool(covering),
+                 f"square {keep[2] - keep[0]:.2f} um at ({keep[0]:.2f}, {keep[1]:.2f}), blockage from "
+                 + (f"({covering[0][0]:.2f}, {covering[0][1]:.2f})" if covering else "none that covers the overhang"))
     blocked = set()
     for obstruction in block.getObstructions():
         box = obstruction.getBBox()
@@ -322,6 +326,7 @@ def self_test(def_path, settings, pad_map):
         ("west pads", "swap two west pads"),
         ("FIFO on the east edge", "pull the FIFO pair off the east edge"),
         ("macros clear of halos and keep-out", "push a FIFO SRAM into the keep-out"),
+        ("keep-out placement blockage", "shrink the blockage to the keep-out itself"),
     ]
     failures = 0
     for index, (expected, action) in enumerate(cases):
@@ -352,10 +357,16 @@ def self_test(def_path, settings, pad_map):
             for inst in fifo:
                 x, y = inst.getLocation()
                 inst.setLocation(x - 100 * scale, y)
-        else:
+        elif index == 4:
             x, y = fifo[0].getLocation()
             inst = fifo[0]
             inst.setLocation(x, block.getCoreArea().yMax() - inst.getBBox().getDY() - 30 * scale)
+        else:
+            import odb
+            keep = keepout_box(box_um(block, block.getCoreArea()), settings)
+            for blockage in list(block.getBlockages()):
+                odb.dbBlockage_destroy(blockage)
+            odb.dbBlockage_create(block, *[round(value * scale) for value in keep])
         report = Report(quiet=True)
         run_checks(block, settings, pad_map, report)
         caught = expected in report.failures
@@ -380,7 +391,7 @@ def main():
     if args.self_test:
         missed = self_test(args.def_file, settings, pad_map)
         failed += missed
-        passed += 5 - missed
+        passed += 6 - missed
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

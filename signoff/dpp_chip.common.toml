@@ -1,4 +1,4 @@
-# Henfield-DPP chip sign-off settings common to the release and its ECOs
+# Henfield-DPP chip sign-off settings common to every configuration
 
 # Pad views beside the kit's cells
 [platform]

@@ -1,4 +1,4 @@
-# Henfield-DPP chip after the keep-out ECO, with the kit's extra DRC rules
+# Henfield-DPP chip with the kit's extra DRC rules
 
 include = ["signoff/dpp_chip.limits.toml", "signoff/dpp_chip.common.toml"]
 design = "design.json"
@@ -8,8 +8,8 @@ patience = 2
 
 [files]
 synth = "build/synth/dpp_chip.synth.v"
-def = "build/keepout/final.def"
-gds = "build/keepout/gds/dpp_chip.gds"
+def = "build/finish/final.def"
+gds = "build/gds/dpp_chip.gds"
 
 [decks]
 extra_rules = true
