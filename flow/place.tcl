@@ -15,6 +15,9 @@ if {$::env(SCAN_STITCH_TCL) ne ""} {
         -random_seed $::env(PLACE_SEED) -pad_left $::env(PLACE_PAD_LEFT) -pad_right $::env(PLACE_PAD_RIGHT)
 }
 
+# Build the scan enable and reset trees once, as balanced trees of fanout 8
+source [file join [file dirname [info script]] fanout_trees.tcl]
+
 # Repair slew, load and fanout
 # Ports under case analysis (scan_en, test_mode) would keep all their loads without -case_ports.
 estimate_parasitics -placement

@@ -232,32 +232,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $flops
 }
 
-# Keep synchronizer first stages off the chain ends
+# Keep synchronizer first stages off the chain ends and off the ends of each tree's part of a
+# chain, where a lockup latch follows
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
-  set last [lindex $flops end]
-  if {![scan::is_sync_first_stage $last]} {
-    continue
-  }
-  set tree [dict get $tree_of $last]
-  set swap -1
-  for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
-    set inst [lindex $flops $index]
-    if {[dict get $tree_of $inst] ne $tree} {
-      break
+  for {set end [expr {[llength $flops] - 1}]} {$end >= 0} {incr end -1} {
+    set last [lindex $flops $end]
+    set tree [dict get $tree_of $last]
+    if {$end < [llength $flops] - 1 && [dict get $tree_of [lindex $flops [expr {$end + 1}]]] eq $tree} {
+      continue
     }
-    if {![scan::is_sync_first_stage $inst]} {
-      set swap $index
-      break
+    if {![scan::is_sync_first_stage $last]} {
+      continue
     }
+    set swap -1
+    for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $flops $index]
+      if {[dict get $tree_of $inst] ne $tree} {
+        break
+      }
+      if {![scan::is_sync_first_stage $inst]} {
+        set swap $index
+        break
+      }
+    }
+    if {$swap < 0} {
+      error "scan_stitch: chain $chain can only leave [lindex $tree 0] on a synchronizer first stage"
+    }
+    set moved [lindex $flops $swap]
+    set flops [linsert [lreplace $flops $swap $swap] $end $moved]
+    puts "scan_stitch: chain $chain left [lindex $tree 0] on [scan::plain_name $last]; moved [scan::plain_name $moved] after it"
   }
-  if {$swap < 0} {
-    error "scan_stitch: chain $chain can only end on a synchronizer first stage"
-  }
-  set moved [lindex $flops $swap]
-  set flops [concat [lreplace $flops $swap $swap] [list $moved]]
   lset chains $chain $flops
-  puts "scan_stitch: chain $chain ended on [scan::plain_name $last]; moved [scan::plain_name $moved] to the end"
 }
 
 # Masters for the lockup latches
