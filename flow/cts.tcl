@@ -97,7 +97,8 @@ check_placement -verbose
 # Build the trees
 # Non-default rules on the tree made the later repair stop with ODB-0445, so none are applied.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none \
+    {*}$::env(CTS_EXTRA_ARGS)
 
 # Buffer clocks that the builder left without a tree
 # A clock of a few registers can come out of the builder bare, and sign-off wants a built tree on every clock.
@@ -124,9 +125,18 @@ foreach clock [all_clocks] {
 constrain 1
 estimate_parasitics -placement
 
+# Hold back the early branches of the core clock
+if {$::env(CTS_BALANCE_WINDOW) > 0} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+    balance_clock_tree clk_core $::env(CTS_BALANCE_WINDOW) $::env(CTS_BALANCE_BUFFER) $::env(CTS_BALANCE_ROUNDS) \
+        {estimate_parasitics -placement}
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Repair setup, then hold with the SRAM margin
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 
 detailed_placement
 check_placement -verbose

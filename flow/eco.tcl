@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 
 # Repair shift hold within an incremental global route
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 report_stage eco_shift_after
 
 # Return to the functional constraints
@@ -38,7 +38,7 @@ report_stage eco_before
 # Repair the functional mode
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 
 # Legalize new and resized cells only
 set held {}

@@ -36,6 +36,8 @@ proc load_stage {odb tree_built} {
     puts "layout: reading $odb"
     read_db $odb
     source $::platform/setRC.tcl
+    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
     set_dont_use $::env(DONT_USE)
     constrain $tree_built
     foreach hook $::env(STAGE_HOOKS) {

@@ -31,16 +31,33 @@ setting SCAN_STITCH_TCL ""
 # IHP's Liberty caps fanout at 8, clock buffers included.
 setting CTS_CLUSTER_SIZE 8
 setting CTS_BUF_DISTANCE 160
-setting CTS_MAX_SKEW 0.20
+setting CTS_MAX_SKEW 0.30
 setting CTS_SMALL_CLOCK 10
 setting CTS_BUFFER sg13g2_buf_4
 setting CORE_CLOCK_PAD u_pad_clk_core
 setting CORE_TRUNK_UNIT u_core.u_datapath.
 setting CORE_TRUNK_SPREAD 6.0
+# Clock nets run on the two upper layers, whose resistance is a third of Metal2's, so their delay
+# after routing follows the estimate, which takes Metal4's values.
+setting CLOCK_ROUTING_LAYERS Metal4-Metal5
+setting CLOCK_WIRE_LAYER Metal4
+# The core clock's sinks are held within these windows at the slow corner, after the tree is
+# built and again on the global routes (0 for off).
+setting CTS_BALANCE_WINDOW 0.25
+setting GRT_BALANCE_WINDOW 0.25
+setting CTS_BALANCE_BUFFER sg13g2_buf_1
+setting CTS_BALANCE_ROUNDS 8
 setting HOST_CLOCK_PORT clk_host
 setting HOST_OUTPUTS {host_evt_data* host_evt_valid}
 setting HOST_LATENCY_LIMIT 3.5
-setting SETUP_SLACK_MARGIN 0.0
+# Options of the tree builder and of hold repair that the tool set supplies
+setting CTS_EXTRA_ARGS ""
+setting HOLD_REPAIR_ARGS ""
+
+# Timing repair
+# Sign-off setup slack follows the flow's within a few tenths of a nanosecond from run to run,
+# so setup repair keeps 0.3 ns in hand.
+setting SETUP_SLACK_MARGIN 0.30
 # Hold into the SRAMs needs about 0.1 ns more than the flops.
 setting HOLD_SLACK_MARGIN 0.1
 # Scan shift paths end on flops alone, so a smaller margin serves.
