@@ -20,6 +20,7 @@ CATEGORIES = [
     ("synthesis", "Cells from synthesis", True),
     ("scan", "Scan lockup latches and their ties", True),
     ("rebuffer", "Rebuffers", True),
+    ("tree", "Scan enable and reset tree buffers", True),
     ("repair", "Slew, load and fanout buffers", True),
     ("remap", "Gates rebuilt by timing repair", True),
     ("hold", "Hold delay cells", True),
@@ -38,10 +39,11 @@ ADDED = [
     ("scan", re.compile(r"scan_lockup_\d+_\d+"), {"latch"}),
     ("scan", re.compile(r"scan_lockup_\d+_\d+_tie"), {"tie"}),
     ("rebuffer", re.compile(r"rebuffer\d+"), {"buffer"}),
+    ("tree", re.compile(r"\w+_tree\d+|\w+_invert"), {"buffer"}),
     ("repair", re.compile(r"(load_slew|fanout|max_cap|max_length|split|wire)\d+"), {"buffer"}),
     ("remap", re.compile(r"remap\d+"), {"buffer", "logic"}),
     ("hold", re.compile(r"hold\d+"), {"buffer"}),
-    ("clock", re.compile(r"(clkbuf|clkload|clkgate)_\S+|clkload\d+|\w+_root"), {"buffer", "gate"}),
+    ("clock", re.compile(r"(clkbuf|clkload|clkgate)_\S+|clkload\d+|clkbal\d+|\w+_root"), {"buffer", "gate"}),
     ("antenna", re.compile(r"ANTENNA_\S+"), {"antenna"}),
 ]
 BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+")
@@ -55,6 +57,31 @@ GATE_PIN_KINDS = {"GATE": "clock-gate enable", "SCE": "clock-gate scan enable"}
 LATCH_PIN_KINDS = {"D": "latch D", "RESET_B": "latch reset"}
 SCAN_ENABLE_KINDS = {"flop scan enable", "clock-gate scan enable"}
 RESET_KINDS = {"flop reset", "flop set", "latch reset"}
+
+# Hold endpoint kinds in table order, with the mode whose timing each belongs to
+HOLD_MODES = {
+    "scan data": "shift",
+    "register D": "functional",
+    "clock-gate enable": "functional",
+    "SRAM data in": "functional",
+    "SRAM address": "functional",
+    "SRAM enable": "functional",
+    "SRAM bit mask": "functional",
+    "SRAM other control": "functional",
+    "output port": "functional",
+    "reset": "functional",
+    "scan enable": "test",
+    "other": "functional",
+}
+HOLD_ORDER = list(HOLD_MODES)
+MODE_ORDER = ["shift", "functional", "test"]
+# SRAM input pins by group, from the LEF pin name without its port letter and bit index
+SRAM_PIN_GROUPS = [
+    ("SRAM data in", re.compile(r"(bist_)?d(in)?")),
+    ("SRAM address", re.compile(r"(bist_)?addr")),
+    ("SRAM enable", re.compile(r"(bist_)?[mwr]en")),
+    ("SRAM bit mask", re.compile(r"(bist_)?bm")),
+]
 
 
 class BreakdownError(Exception):
@@ -389,8 +416,9 @@ def breakdown(design, categories, expect_placed):
 class Walk:
     """Cones of logic between registers, SRAMs and pads, and the clock of each register."""
 
-    def __init__(self, design):
+    def __init__(self, design, mux_input="A0"):
         self.design = design
+        self.mux_input = mux_input
         self.ahead = {}
         self.behind = {}
         self.clocks = {}
@@ -478,8 +506,8 @@ class Walk:
             source, depth = self.trace(self.design.pin_net[(instance, self.clock_pin(instance, pin))])
             result = (source, depth + 1)
         elif role == "logic" and master.startswith("sg13g2_mux2"):
-            # Clock muxes pass their functional clock on A0 while test_mode is low
-            result = self.trace(self.design.pin_net[(instance, "A0")])
+            # Clock muxes pass the functional clock on A0 and, while test_mode is high, the test clock on A1
+            result = self.trace(self.design.pin_net[(instance, self.mux_input)])
         elif role == "logic" and len(self.design.inputs(instance)) == 1:
             result = self.trace(self.design.pin_net[(instance, self.design.inputs(instance)[0])])
         else:
@@ -508,7 +536,7 @@ class Walk:
     def cone(self, in_nets, out_net):
         """Return the endpoint kinds, capture clocks and the gate depths of launch and capture."""
         launch_clocks = set()
-        launch = None
+        launch_depths = set()
         starts = set()
         for net in in_nets:
             starts |= self.start_points(net)
@@ -518,10 +546,10 @@ class Walk:
             clock = self.clock(instance, pin)
             if clock is not None:
                 launch_clocks.add(clock[0])
-                launch = clock[1] if launch is None else max(launch, clock[1])
+                launch_depths.add(clock[1])
         kinds = set()
         groups = set()
-        capture = None
+        capture_depths = set()
         for instance, pin in self.endpoints(out_net):
             kinds.add(self.kind(instance, pin))
             clock = self.clock(instance, pin) if instance is not None else None
@@ -530,8 +558,9 @@ class Walk:
                 groups |= launch_clocks
                 continue
             groups.add(clock[0])
-            capture = clock[1] if capture is None else min(capture, clock[1])
-        return {"kinds": kinds, "groups": groups, "launch": launch, "capture": capture}
+            capture_depths.add(clock[1])
+        return {"kinds": kinds, "groups": groups, "launch_depths": launch_depths, "capture_depths": capture_depths,
+                "launch": max(launch_depths, default=None), "capture": min(capture_depths, default=None)}
 
 
 def net_kind(kinds):
@@ -598,6 +627,14 @@ def depth_label(depth):
     return "none" if depth is None else str(depth)
 
 
+def buffer_nets(design, name, title):
+    inputs = design.inputs(name)
+    outputs = design.outputs(name)
+    if len(inputs) != 1 or len(outputs) != 1:
+        raise BreakdownError(f"the {title} {name} is not wired as a buffer")
+    return design.pin_net[(name, inputs[0])], design.pin_net[(name, outputs[0])]
+
+
 def place_rebuffers(design, categories):
     rebuffers = {name for name, category in categories.items() if category == "rebuffer"}
     inserted = {name for name, category in categories.items() if category in ("rebuffer", "repair", "hold")}
@@ -608,12 +645,7 @@ def place_rebuffers(design, categories):
               "sizes": Counter(), "fanouts": Counter(), "units": Counter()}
     sinks_memo = {}
     for number, name in enumerate(sorted(rebuffers), 1):
-        inputs = design.inputs(name)
-        outputs = design.outputs(name)
-        if len(inputs) != 1 or len(outputs) != 1:
-            raise BreakdownError(f"the rebuffer {name} is not wired as a buffer")
-        in_net = design.pin_net[(name, inputs[0])]
-        out_net = design.pin_net[(name, outputs[0])]
+        in_net, out_net = buffer_nets(design, name, "rebuffer")
         result["fanouts"][len(design.sinks[out_net])] += 1
         cone = walk.cone([in_net], out_net)
         kind = net_kind(cone["kinds"])
@@ -650,6 +682,84 @@ def place_rebuffers(design, categories):
     return result
 
 
+def hold_kind(walk, categories, instance, pin):
+    kind = walk.kind(instance, pin)
+    if kind == "flop scan data" or (kind == "latch D" and categories.get(instance) == "scan"):
+        return "scan data"
+    if kind in ("flop D", "latch D"):
+        return "register D"
+    if kind == "clock-gate enable":
+        return kind
+    if kind.startswith("SRAM "):
+        groups = (group for group, pattern in SRAM_PIN_GROUPS if pattern.fullmatch(kind[5:]))
+        return next(groups, "SRAM other control")
+    if kind in ("top pin", "output pad"):
+        return "output port"
+    if kind in RESET_KINDS:
+        return "reset"
+    if kind in SCAN_ENABLE_KINDS:
+        return "scan enable"
+    return "other"
+
+
+def hold_depth(design, depths, ends, pick):
+    if depths:
+        return str(pick(depths))
+    if any(instance is None or design.roles.get(instance) == "pad" for instance, _ in ends):
+        return "pad"
+    return "none"
+
+
+def hold_column(kind):
+    if kind.startswith("SRAM "):
+        return "SRAM"
+    if kind.startswith("several"):
+        return "Several"
+    return {"scan data": "Scan data", "register D": "Register D"}.get(kind, "Other")
+
+
+def place_holds(design, categories):
+    holds = sorted(name for name, category in categories.items() if category == "hold")
+    functional = Walk(design)
+    test = Walk(design, mux_input="A1")
+    walks = {"functional": functional, "shift": test, "test": test}
+    print(f"{LABEL}: walking the cones of {len(holds)} hold cells", flush=True)
+
+    result = {"total": len(holds), "kinds": Counter(), "masters": defaultdict(Counter), "depths": Counter(),
+              "columns": defaultdict(Counter), "clocks": defaultdict(Counter), "cells": {}}
+    for number, name in enumerate(holds, 1):
+        in_net, out_net = buffer_nets(design, name, "hold cell")
+
+        # Sort the cell by the kinds of endpoint it reaches
+        ends = functional.endpoints(out_net)
+        kinds = sorted({hold_kind(functional, categories, *end) for end in ends}, key=HOLD_ORDER.index)
+        modes = sorted({HOLD_MODES[kind] for kind in kinds}, key=MODE_ORDER.index)
+        mode = " and ".join(modes) or "-"
+        # Give a cell that reaches several kinds a row of its own rather than pick one, because only the hold
+        # slack at each endpoint would tell which of them needed the delay
+        if len(kinds) > 1:
+            kind = "several: " + ", ".join(kinds)
+        else:
+            kind = kinds[0] if kinds else "no endpoint"
+        result["kinds"][(mode, kind)] += 1
+        result["masters"][(mode, kind)][design.components[name]] += 1
+
+        # Pair the shallowest launch with the deepest capture, which leaves the least hold margin where each
+        # clock gate adds delay. A cell reaching both modes is traced on the functional clocks.
+        walk = walks.get(mode, functional)
+        cone = walk.cone([in_net], out_net)
+        launch = hold_depth(design, cone["launch_depths"], walk.start_points(in_net), min)
+        capture = hold_depth(design, cone["capture_depths"], ends, max)
+        clock = next(iter(cone["groups"])) if len(cone["groups"]) == 1 else "several" if cone["groups"] else "none"
+        result["depths"][(launch, capture)] += 1
+        result["columns"][(launch, capture)][hold_column(kind)] += 1
+        result["clocks"][(launch, capture)][clock] += 1
+        result["cells"][name] = (mode, kind, launch, capture, clock)
+        if number % 1000 == 0:
+            print(f"{LABEL}: {number} hold cells walked", flush=True)
+    return result
+
+
 def text_table(headings, rows):
     widths = [max(len(str(line[column])) for line in [headings] + rows) for column in range(len(headings))]
     return "\n".join("  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip()
@@ -683,7 +793,44 @@ def net_rows(placement):
     return rows
 
 
-def report(rows, placement):
+KIND_HEADINGS = ["Mode", "Endpoint", "Hold cells", "Share", "Masters"]
+DEPTH_COLUMNS = ["Scan data", "Register D", "SRAM", "Other", "Several"]
+DEPTH_HEADINGS = ["Launch gates", "Capture gates", "Hold cells", "Share"] + DEPTH_COLUMNS + ["Capture clocks"]
+
+
+def masters_text(masters):
+    return ", ".join(f"{master.replace('sg13g2_', '')} {number:,}" for master, number in masters.most_common())
+
+
+def kind_rows(holds):
+    def position(key):
+        mode, kind = key
+        return (MODE_ORDER.index(mode) if mode in MODE_ORDER else len(MODE_ORDER), mode,
+                HOLD_ORDER.index(kind) if kind in HOLD_ORDER else len(HOLD_ORDER), kind)
+
+    total = holds["total"]
+    rows = [[mode, kind, f"{holds['kinds'][(mode, kind)]:,}", percent(holds["kinds"][(mode, kind)], total),
+             masters_text(holds["masters"][(mode, kind)])] for mode, kind in sorted(holds["kinds"], key=position)]
+    every = sum(holds["masters"].values(), Counter())
+    rows.append(["All", "", f"{total:,}", percent(total, total), masters_text(every)])
+    return rows
+
+
+def depth_rows(holds):
+    def position(label):
+        return (0, int(label), "") if label.isdigit() else (1, 0, label)
+
+    rows = []
+    for launch, capture in sorted(holds["depths"], key=lambda pair: (position(pair[0]), position(pair[1]))):
+        number = holds["depths"][(launch, capture)]
+        columns = holds["columns"][(launch, capture)]
+        clocks = ", ".join(f"{clock} {count:,}" for clock, count in holds["clocks"][(launch, capture)].most_common())
+        rows.append([launch, capture, f"{number:,}", percent(number, holds["total"])]
+                    + [f"{columns[column]:,}" for column in DEPTH_COLUMNS] + [clocks])
+    return rows
+
+
+def report(rows, placement, holds=None):
     print(text_table(["Category", "Cells", "Area (um2)", "Main masters"], rows))
     if placement is None:
         return
@@ -714,14 +861,26 @@ def report(rows, placement):
           + f", mean {mean:.2f}")
     print(f"{LABEL}: {placement['linked']} rebuffers drive or follow another, in {placement['chains']} chains, "
           f"the longest of {placement['longest']}")
+    if holds is None:
+        return
+
+    print(f"\n{LABEL}: hold cells by mode and the kind of endpoint they delay")
+    print(text_table(KIND_HEADINGS, kind_rows(holds)))
+    print(f"\n{LABEL}: hold cells by clock gates ahead of the shallowest launch and the deepest capture")
+    print(text_table(DEPTH_HEADINGS, depth_rows(holds)))
 
 
-def write_rst(path, def_path, rows, placement):
+def write_rst(path, def_path, rows, placement, holds=None):
     text = [f".. Generated by scripts/cell_breakdown.py from {def_path}. Do not edit by hand.", ""]
     text.append(rst_table(["Category", "Cells", "Area (um2)", "Main masters"], rows))
     if placement is not None:
         text.append("")
         text.append(rst_table(NET_HEADINGS, net_rows(placement)))
+    if holds is not None:
+        text.append("")
+        text.append(rst_table(KIND_HEADINGS, kind_rows(holds)))
+        text.append("")
+        text.append(rst_table(DEPTH_HEADINGS, depth_rows(holds)))
     Path(path).write_text("\n".join(text))
     print(f"{LABEL}: wrote {path}", flush=True)
 
@@ -731,19 +890,25 @@ def run(args):
     categories = classify(design, synthesized_names(args.netlist))
     counts, rows = breakdown(design, categories, args.expect_placed)
     placement = None if args.no_walk else place_rebuffers(design, categories)
-    report(rows, placement)
+    holds = None if args.no_walk else place_holds(design, categories)
+    report(rows, placement, holds)
     if args.rst:
-        write_rst(args.rst, args.def_file, rows, placement)
-    return counts
+        write_rst(args.rst, args.def_file, rows, placement, holds)
+    return counts, holds
 
 
 # Small layout for the self-test: one cell of each kind the categories take
 SAMPLE_NETLIST = """module sample (clk);
   input clk;
-  wire n1, n2, n3, n4;
+  wire n1, n2, n3, n4, n6, n7, n7b, n8;
   sg13g2_IOPadIn u_pad_clk (.pad(clk), .p2c(n1));
   sg13g2_dfrbpq_1 \\u_unit.flop_a[0]  (.CLK(n1), .D(n4), .Q(n2), .RESET_B(n3));
   sg13g2_dfrbpq_1 \\u_unit.flop_b  (.CLK(n1), .D(n2), .Q(n4), .RESET_B(n3));
+  sg13g2_dfrbpq_1 \\u_unit.flop_c  (.CLK(n6), .D(n8), .Q(n8), .RESET_B(n3));
+  sg13g2_slgcp_1 \\u_unit.gate  (.CLK(n1), .GATE(n3), .SCE(1'b0), .GCLK(n6));
+  sg13g2_and2_1 \\u_unit.and  (.A(n4), .B(n8), .X(n7));
+  sg13g2_inv_1 \\u_unit.inv  (.A(n7), .Y(n7b));
+  RM_IHPSG13_1P_512x32_c2_bm_bist \\u_unit.sram  (.A_CLK(n1), .A_ADDR(n7b), .A_DIN(n8));
   sg13g2_tiehi \\u_unit.tie  (.L_HI(n3));
 endmodule
 """
@@ -752,16 +917,24 @@ SAMPLE_DEF = """VERSION 5.8 ;
 DESIGN sample ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 400000 400000 ) ;
-COMPONENTS 13 ;
+COMPONENTS 21 ;
     - u_pad_clk sg13g2_IOPadIn + FIXED ( 0 0 ) N ;
     - IO_BOND_u_pad_clk bondpad_70x70 + FIXED ( 0 0 ) N ;
     - IO_CORNER_0 sg13g2_Corner + FIXED ( 200000 0 ) N ;
     - u_unit.flop_a\\[0\\] sg13g2_sdfrbp_1 + PLACED ( 100000 100000 ) N ;
     - u_unit.flop_b sg13g2_dfrbpq_1 + PLACED ( 120000 100000 ) N ;
+    - u_unit.flop_c sg13g2_sdfrbp_1 + PLACED ( 100000 110000 ) N ;
+    - u_unit.gate sg13g2_slgcp_1 + PLACED ( 120000 110000 ) N ;
+    - u_unit.and sg13g2_and2_1 + PLACED ( 130000 110000 ) N ;
+    - u_unit.inv sg13g2_inv_1 + PLACED ( 135000 110000 ) N ;
+    - u_unit.sram RM_IHPSG13_1P_512x32_c2_bm_bist + PLACED ( 150000 150000 ) N ;
     - u_unit.tie sg13g2_tiehi + PLACED ( 140000 100000 ) N ;
     - rebuffer1 sg13g2_buf_1 + PLACED ( 110000 100000 ) N ;
     - rebuffer2 sg13g2_inv_1 + PLACED ( 112000 100000 ) N ;
     - hold3 sg13g2_dlygate4sd3_1 + PLACED ( 114000 100000 ) N ;
+    - hold4 sg13g2_buf_1 + PLACED ( 114000 110000 ) N ;
+    - hold5 sg13g2_buf_1 + PLACED ( 116000 110000 ) N ;
+    - hold6 sg13g2_dlygate4sd1_1 + PLACED ( 118000 110000 ) N ;
     - clkbuf_0_n1 sg13g2_buf_4 + PLACED ( 116000 100000 ) N ;
     - u_unit.flop_b_4 sg13g2_tielo + PLACED ( 118000 100000 ) N ;
     - ANTENNA_1 sg13g2_antennanp + PLACED ( 122000 100000 ) N ;
@@ -773,16 +946,25 @@ END PINS
 SPECIALNETS 1 ;
     - clk ( PIN clk ) ( u_pad_clk pad ) ( IO_BOND_u_pad_clk pad ) + USE CLOCK ;
 END SPECIALNETS
-NETS 9 ;
+NETS 16 ;
     - n1 ( u_pad_clk p2c ) ( clkbuf_0_n1 A ) + USE CLOCK ;
-    - n1b ( clkbuf_0_n1 X ) ( u_unit.flop_a\\[0\\] CLK ) ( u_unit.flop_b CLK ) + USE CLOCK ;
+    - n1b ( clkbuf_0_n1 X ) ( u_unit.flop_a\\[0\\] CLK ) ( u_unit.flop_b CLK ) ( u_unit.gate CLK )
+      ( u_unit.sram A_CLK ) + USE CLOCK ;
     - n2 ( u_unit.flop_a\\[0\\] Q ) ( rebuffer1 A ) ( ANTENNA_1 A ) ;
     - n2a ( rebuffer1 X ) ( rebuffer2 A ) ;
     - n2b ( rebuffer2 Y ) ( hold3 A ) ;
     - n2c ( hold3 X ) ( u_unit.flop_b D ) ;
-    - n3 ( u_unit.tie L_HI ) ( u_unit.flop_a\\[0\\] RESET_B ) ( u_unit.flop_b RESET_B ) ;
-    - n4 ( u_unit.flop_b Q ) ( u_unit.flop_a\\[0\\] D ) ;
-    - n5 ( u_unit.flop_b_4 L_LO ) ( u_unit.flop_a\\[0\\] SCE ) ;
+    - n3 ( u_unit.tie L_HI ) ( u_unit.flop_a\\[0\\] RESET_B ) ( u_unit.flop_b RESET_B ) ( u_unit.flop_c RESET_B )
+      ( u_unit.gate GATE ) ;
+    - n4 ( u_unit.flop_b Q ) ( u_unit.flop_a\\[0\\] D ) ( hold4 A ) ( u_unit.and A ) ;
+    - n4a ( hold4 X ) ( u_unit.flop_c SCD ) ;
+    - n5 ( u_unit.flop_b_4 L_LO ) ( u_unit.flop_a\\[0\\] SCE ) ( u_unit.gate SCE ) ;
+    - n6 ( u_unit.gate GCLK ) ( u_unit.flop_c CLK ) + USE CLOCK ;
+    - n7 ( u_unit.and X ) ( hold5 A ) ;
+    - n7a ( hold5 X ) ( u_unit.inv A ) ;
+    - n7b ( u_unit.inv Y ) ( u_unit.sram A_ADDR[0] ) ;
+    - n8 ( u_unit.flop_c Q ) ( u_unit.and B ) ( hold6 A ) ;
+    - n8a ( hold6 X ) ( u_unit.flop_c D ) ( u_unit.sram A_DIN[0] ) ( u_unit.flop_a\\[0\\] SCD ) ;
 END NETS
 END DESIGN
 """
@@ -792,7 +974,7 @@ SPOILED = [
     ("unknown master", "rebuffer2 sg13g2_inv_1", "rebuffer2 sg13g2_inv_99", "no LEF for the masters"),
     ("truncated COMPONENTS", "    - FILLER_0_0 sg13g2_fill_2 + PLACED ( 124000 100000 ) N ;\nEND COMPONENTS\n", "",
      "ends inside its COMPONENTS"),
-    ("missing component", "COMPONENTS 13 ;", "COMPONENTS 14 ;", "COMPONENTS declares 14"),
+    ("missing component", "COMPONENTS 21 ;", "COMPONENTS 22 ;", "COMPONENTS declares 22"),
     ("unnamed cell", "hold3", "spare3", "fit no category"),
     ("hold cell of a gate master", "hold3 sg13g2_dlygate4sd3_1", "hold3 sg13g2_and2_1", "fit no category"),
     ("unplaced cell", "hold3 sg13g2_dlygate4sd3_1 + PLACED ( 114000 100000 ) N", "hold3 sg13g2_dlygate4sd3_1",
@@ -800,12 +982,21 @@ SPOILED = [
     ("pin that the master lacks", "( hold3 X )", "( hold3 Q )", "which sg13g2_dlygate4sd3_1 lacks"),
     ("net to no component", "( rebuffer2 A )", "( rebuffer9 A )", "which is not a component"),
     ("clock from no pad", "( u_pad_clk p2c ) ( clkbuf_0_n1 A )", "( clkbuf_0_n1 A )", "has no driver"),
+    ("hold cell driving nothing", "( hold4 X ) ", "", "hold4 is not wired as a buffer"),
 ]
+
+# Mode, endpoint, launch gates, capture gates and capture clock of each hold cell in the sample
+SAMPLE_HOLDS = {
+    "hold3": ("functional", "register D", "0", "0", "clk"),
+    "hold4": ("shift", "scan data", "0", "1", "clk"),
+    "hold5": ("functional", "SRAM address", "0", "0", "clk"),
+    "hold6": ("shift and functional", "several: scan data, register D, SRAM data in", "1", "1", "clk"),
+}
 
 
 def self_test(args):
-    expected = {"synthesis": 3, "rebuffer": 2, "hold": 1, "clock": 1, "tie": 1, "antenna": 1,
-                "pad": 1, "ring": 2, "fill": 1}
+    expected = {"synthesis": 7, "rebuffer": 2, "hold": 4, "clock": 1, "tie": 1, "antenna": 1,
+                "pad": 1, "ring": 2, "sram": 1, "fill": 1}
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
         netlist = Path(folder) / "sample.v"
@@ -822,12 +1013,21 @@ def self_test(args):
         # The good sample must give the expected breakdown
         print(f"{LABEL}: self-test: good sample", flush=True)
         try:
-            counts = attempt("good", SAMPLE_DEF, expect_placed=9)
+            counts, holds = attempt("good", SAMPLE_DEF, expect_placed=16)
         except BreakdownError as error:
             print(f"{LABEL}: self-test FAIL, the good sample failed: {error}")
             return False
         if {key: number for key, number in counts.items() if number} != expected:
             print(f"{LABEL}: self-test FAIL, the good sample gave {dict(counts)}")
+            return False
+
+        # Its hold cells must land in their rows
+        for name, want in SAMPLE_HOLDS.items():
+            got = holds["cells"].get(name)
+            if got != want:
+                print(f"{LABEL}: self-test FAIL, {name} gave {got} where {want} was expected")
+                failures += 1
+        if failures:
             return False
 
         # Every spoiled copy must fail
@@ -852,7 +1052,8 @@ def self_test(args):
             failures += 1
     if failures:
         return False
-    print(f"{LABEL}: self-test PASS, the sample gave its breakdown and {len(cases)} spoiled copies failed")
+    print(f"{LABEL}: self-test PASS, the sample gave its breakdown and hold rows, "
+          f"and {len(cases)} spoiled copies failed")
     return True
 
 
