@@ -118,8 +118,9 @@ namespace eval clock_balance {
 }
 
 # Hold the early branches of a clock back until its sinks lie within the window
-# A held-back branch must stay a step clear of the latest sink of the first round, because one
-# buffer adds up to about 0.15 ns at the slow corner, and the latest sink must not move.
+# A held-back branch must stay a step clear of the latest sink of the first round, so that the
+# latest sink moves little. One buffer adds about 0.1 to 0.2 ns at the slow corner, and more
+# where it drives a whole leaf, so the step is an aim, not a bound.
 proc balance_clock_tree {clock window buffer_cell rounds update} {
     set step 0.15
     set added 0

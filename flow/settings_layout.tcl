@@ -55,12 +55,13 @@ setting CTS_EXTRA_ARGS ""
 setting HOLD_REPAIR_ARGS ""
 
 # Timing repair
-# Sign-off setup slack follows the flow's within a few tenths of a nanosecond from run to run,
-# so setup repair keeps 0.3 ns in hand.
+# The worst setup path moved by up to 0.36 ns between layouts of the same netlist, so setup
+# repair keeps 0.3 ns in hand.
 setting SETUP_SLACK_MARGIN 0.30
 # Hold into the SRAMs needs about 0.1 ns more than the flops.
 setting HOLD_SLACK_MARGIN 0.1
-# Scan shift paths end on flops alone, so a smaller margin serves.
+# Shift hold is repaired before the functional repair, whose 0.1 ns covers the SRAM inputs in
+# both modes, so a smaller margin serves here.
 setting SHIFT_HOLD_SLACK_MARGIN 0.05
 
 # Global route
