@@ -830,6 +830,44 @@ def depth_rows(holds):
     return rows
 
 
+# Roots of the scan enable and reset distribution: the scan enable pad and the reset bypass muxes
+TREE_ROOTS = [("Scan enable", re.compile(r"u_pad_scan_en"), "p2c"),
+              ("Reset", re.compile(r"u_core\.u_(\w+)_reset_sync\.u_bypass"), "X")]
+TREE_HEADINGS = ["Tree", "Root", "Buffers and inverters", "Loads", "Deepest", "Mean depth"]
+
+
+def distribution_trees(design):
+    """Count the buffers and inverters under each scan enable and reset root, and the depth of each load."""
+    rows = []
+    for label, pattern, pin in TREE_ROOTS:
+        for root in sorted(name for name in design.components if pattern.fullmatch(name)):
+            net = design.pin_net.get((root, pin))
+            if net is None:
+                raise BreakdownError(f"{root}/{pin} drives no net")
+            repeaters = 0
+            depths = []
+            frontier = [(net, 0)]
+            while frontier:
+                current, level = frontier.pop()
+                for instance, sink_pin in design.sinks[current]:
+                    master = design.components.get(instance, "")
+                    if instance is not None and BUFFER_MASTER.fullmatch(master):
+                        outputs = [design.pin_net[(instance, output)] for output in design.outputs(instance)]
+                        if not outputs:
+                            raise BreakdownError(f"{instance} in the tree of {root} drives nothing")
+                        repeaters += 1
+                        frontier.extend((output, level + 1) for output in outputs)
+                    else:
+                        depths.append(level)
+            if not depths:
+                raise BreakdownError(f"the tree of {root} reaches no load")
+            rows.append([label, root, f"{repeaters:,}", f"{len(depths):,}", str(max(depths)),
+                         f"{sum(depths) / len(depths):.2f}"])
+    if not rows:
+        print(f"{LABEL}: no scan enable pad or reset bypass mux in this layout", flush=True)
+    return rows
+
+
 def report(rows, placement, holds=None):
     print(text_table(["Category", "Cells", "Area (um2)", "Main masters"], rows))
     if placement is None:
@@ -861,6 +899,9 @@ def report(rows, placement, holds=None):
           + f", mean {mean:.2f}")
     print(f"{LABEL}: {placement['linked']} rebuffers drive or follow another, in {placement['chains']} chains, "
           f"the longest of {placement['longest']}")
+    if placement["trees"]:
+        print(f"\n{LABEL}: scan enable and reset trees, depth in buffers and inverters from the root")
+        print(text_table(TREE_HEADINGS, placement["trees"]))
     if holds is None:
         return
 
@@ -876,6 +917,9 @@ def write_rst(path, def_path, rows, placement, holds=None):
     if placement is not None:
         text.append("")
         text.append(rst_table(NET_HEADINGS, net_rows(placement)))
+        if placement["trees"]:
+            text.append("")
+            text.append(rst_table(TREE_HEADINGS, placement["trees"]))
     if holds is not None:
         text.append("")
         text.append(rst_table(KIND_HEADINGS, kind_rows(holds)))
@@ -890,6 +934,8 @@ def run(args):
     categories = classify(design, synthesized_names(args.netlist))
     counts, rows = breakdown(design, categories, args.expect_placed)
     placement = None if args.no_walk else place_rebuffers(design, categories)
+    if placement is not None:
+        placement["trees"] = distribution_trees(design)
     holds = None if args.no_walk else place_holds(design, categories)
     report(rows, placement, holds)
     if args.rst:
