@@ -67,8 +67,9 @@ GLUE_BLOCK = re.compile(r"u_\w+_(reset_sync|clock_mux)|u_scan_out")
 
 # Cells the layout tool adds at the top level
 FLAT_PREFIXES = [
-    (re.compile(r"(clkbuf|clkload|cts)_"), "clock"),
-    (re.compile(r"(rebuffer|remap|hold|fanout|load_slew|max_cap|max_length|split|wire|ANTENNA_)"), "repair"),
+    (re.compile(r"(clkbuf|clkload|cts)_|clkbal\d"), "clock"),
+    (re.compile(r"(rebuffer|remap|hold|fanout|load_slew|max_cap|max_length|split|wire|ANTENNA_)|\w+_(tree\d+|invert)$"),
+     "repair"),
     (re.compile(r"scan_lockup_"), "top"),
 ]
 FILL_MASTER = re.compile(r"fill|decap|tap", re.IGNORECASE)
