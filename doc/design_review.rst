@@ -154,3 +154,100 @@ or run that covers the fix. Bench runs are the top-level testbench's runs (``+te
        or a front-end reset no sample is written until a frame bit sets the slot counter.
        Each channel counts its history pairs from its last priming sample.
      - Bench runs ``adc_stop`` and ``alignment``.
+
+Release 1.2 clock plan
+----------------------
+
+The clock plan of release 1.2 (the tree built without skew on the data paths, the balance
+step that holds back early branches, clock nets on Metal4 and Metal5, and hold repair
+only below the margin) was reviewed on the routed layout of trial 13j of the runs table
+by a reviewer who had no part in it. The reviewer timed that layout one corner and one
+mode to a session and worked the cases below. The figures are trial 13j's. Enable setup
+through the gates was found safe at every level: the worst slack at the slow corner is
+0.797 ns at the unit gates, 5.022 ns at the second level and 5.769 ns at the third, and
+the clock report's worst enable slack is computed the same way. Clock slew at the
+registers is 0.065 ns at the typical corner, and at the balance buffers' outputs 0.082 ns,
+against the sign-off limit of 0.150 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The balance step holds back SRAM clock pins with the registers around them. One
+       balance buffer (0.184 ns at the slow corner, 0.077 ns at the fast) sits ahead of
+       seven history SRAM clocks, and both event FIFO SRAM write clocks are behind two
+       (0.345 ns at the slow corner). The chip's worst hold path then ends on an SRAM
+       data pin (``write_word[14]`` into ``A_DIN[14]`` of history SRAM 1, 0.042 ns at the
+       fast corner in both modes), and its worst setup path starts at an SRAM (0.322 ns).
+     - medium
+     - Trial 13q keeps every SRAM clock pin out of the balance. Register skew fell to
+       0.276 ns and the SRAMs came up to 0.21 ns early, but neither the hold cells (865)
+       nor the power fell, so release 1.2 keeps the SRAM clock pins in the balance. Hold
+       and setup at the SRAM pins are met at sign-off.
+     - Sign-off ``slack`` (hold at the slow and fast corners in both modes, setup at the
+       slow corner), run 14.
+   * - C2
+     - An SRAM clock offset would serve better. The worst hold slack at the fast corner
+       is 0.042 ns at SRAM data inputs, 0.119 ns at address inputs and 0.156 ns at
+       enables, while setup into the SRAMs has at least 3.0 ns. Clocking the SRAMs
+       0.3 ns earlier at the slow corner would give about 0.15, 0.23 and 0.27 ns of hold
+       and about 0.62 ns on the read path.
+     - low
+     - Not adopted in release 1.2 (see C1). The offset, derived and shown on its own
+       line of the clock report as the specification's Release 1.2 targets allow,
+       stays open.
+     - README open items. Trial 13q of run 13 measured the nearest layout.
+   * - C3
+     - The 0.1 ns hold margin is not kept at every SRAM pin. Six ends are under 0.1 ns
+       at the fast corner in the functional mode, and two SRAM pins under 0.05 ns in
+       shift, because the second balance runs after the hold repair on the global routes
+       and the ECO's repair pads only the ends that miss at that point. The settings
+       also said that shift paths end on flops alone, while the shift constraints time
+       all 418 SRAM inputs.
+     - low
+     - The margin is the flow's aim, and sign-off asks for hold at or above 0, which
+       holds. The settings comment now says that the functional repair's 0.1 ns covers
+       the SRAM inputs in both modes.
+     - Sign-off ``slack`` at the fast corner in both modes, run 14.
+   * - C4
+     - The balance step's claims do not hold exactly. The latest sink of trial 13j sits
+       behind three balance buffers, and 6 of 79 balance buffers add more than the
+       0.15 ns step at the slow corner. The step closed a 0.25 ns window on the global
+       routes, and the routed skew is 0.393 ns.
+     - low
+     - The step's comment now calls 0.15 ns an aim, not a bound. The routed skew is
+       what counts, and it is measured on the extracted layout.
+     - ``make clock-report`` on the final layout, run 14.
+   * - C5
+     - The balance step chooses from the functional ``clk_core`` sinks, yet it also
+       delays the ``clk_core`` inputs of the ADC and host test clock muxes (four and two
+       balance buffers). In shift mode the skew is 0.452 ns at the slow corner and
+       0.163 ns at the fast, and the tightest shift crossing (ADC to core, a Gray write
+       pointer bit into its synchronizer) has 0.073 ns of hold.
+     - low
+     - None. Shift skew has no target, and shift hold is repaired and signed off at
+       both corners. Every chain crossing has its lockup latch (16, two per chain), and
+       the worst lockup latch input holds 0.129 ns at the fast corner.
+     - Sign-off ``slack`` in the shift mode at the fast corner, run 14.
+   * - C6
+     - The clock report counts the lockup latches as registers, and the earliest
+       ``clk_core`` sink at the slow corner is one (``scan_lockup_3_1``). Flops and SRAMs
+       alone give 0.379 ns against 0.393 ns.
+     - low
+     - None. The report keeps the latches in the register count, which can only widen
+       the figure that the target limits.
+     - ``make clock-report``, run 14.
+   * - C7
+     - The balance buffers on free-running branches toggle in every cycle (30 of them,
+       0.069 mW at the typical corner), against power targets that release 1.1 met with
+       no margin.
+     - high
+     - Measured in every trial of run 13. Release 1.2 misses the full-load, two-channel
+       and idle power targets, and the README lists the misses with their causes.
+     - ``make check-power``, run 14.
