@@ -9,17 +9,17 @@ pins. The ECO stage now loads the shift constraints first and repairs hold there
 returns to the functional ones. The shift mode holds ``rst_n`` high as the tester does,
 since in test mode ``rst_n`` reaches every flop and cannot meet one core period.
 
-=====================================  ==================  ==================
-Sign-off item                          Run 02              Run 03
-=====================================  ==================  ==================
-slack (36 items)                       3 fail (shift hold) pass
-constrained                            1 fail              pass
-structure (lockup latches listed)      1 fail              pass
-setup WNS (sign-off, slow)             0.568 ns            0.188 ns
-hold WNS (sign-off)                    -0.587 ns           0.123 ns
-routing                                3 shorts, 52 nets   3 shorts, 2 Metal1
-                                       above Metal5        spacing
-=====================================  ==================  ==================
+=====================================  ===================  ==================
+Sign-off item                          Run 02               Run 03
+=====================================  ===================  ==================
+slack (36 items)                       3 fail (shift hold)  pass
+constrained                            1 fail               pass
+structure (lockup latches listed)      1 fail               pass
+setup WNS (sign-off, slow)             0.568 ns             0.188 ns
+hold WNS (sign-off)                    -0.587 ns            0.123 ns
+routing                                3 shorts, 52 nets    3 shorts, 2 Metal1
+                                       above Metal5         spacing
+=====================================  ===================  ==================
 
 The 52 nets above Metal5 were the signal ports, which the pad placer puts on the bond
 pads' TopMetal2. They now lie on Metal5 of the same bond pads. The three shorts are in

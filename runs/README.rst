@@ -29,10 +29,18 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
 11   Keep-out ECO on the 1.0         sign-off    0.244      0         0.090      0         0      1,479,613
      database, release 1.1, commit
      81b9a1a
+12   Tree without skew on data       finish      0.368      0         0.100      0         0      n/a
+     paths, hold repair below the
+     margin (trial 12b)
+13   Clock balance, clock on Metal4  finish      0.476      0         0.090      0         0      1,474,279
+     and Metal5, new floorplan
+     (trial 13o)
+14   Clean rebuild and release 1.2,  sign-off    0.451      0         0.074      0         0      1,474,279
+     commit c600979
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
-The sign-off figures of the latest full runs (run 11, both layouts) are in
-``signoff.csv``, and the verdict of each of their checks in ``signoff_excerpt.txt``. The
-power tables of runs 06 to 09 and 11 are in ``power/``, each written by
-``scripts/power_ratios.py``.
+The sign-off figures of the latest full run (run 14) are in ``signoff.csv``, and the
+verdict of each of its checks in ``signoff_excerpt.txt``. The power tables of runs 06 to
+09, 11 and 12 to 14 are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12
+and 13 are series of trials, and their records give each trial's figures.
