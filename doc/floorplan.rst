@@ -10,8 +10,8 @@ between the two carries the core supply from the five VDD and five VSS pads.
    :width: 100%
    :alt: Placed and routed dpp_chip, cells coloured by unit
 
-   The placed and routed chip of run 11, after the keep-out ECO, without fill, drawn
-   from its DEF by ``make picture``. Standard cells are coloured by unit, the ten SRAMs
+   The placed and routed chip of run 14 (release 1.2), without fill, drawn from its DEF
+   by ``make picture``. Standard cells are coloured by unit, the ten SRAMs
    are named and the northeast keep-out is hatched.
 
 Outline
@@ -50,8 +50,8 @@ rows line up with the Metal1 and Metal2 tracks.
 Placed cells
 ------------
 
-The release layout holds 31,556 placed cells. This is the count that the sign-off run
-reports, which takes every core cell but fill and decap. The 24 antenna diodes are in
+The release layout holds 30,349 placed cells. This is the count that the sign-off run
+reports, which takes every core cell but fill and decap. The 30 antenna diodes are in
 it, while the 80 I/O pads, the corner, filler and bond pad cells of the pad ring and the
 ten SRAMs are not. The kit has no tap cells, and the layout uses no decap cells.
 ``scripts/cell_breakdown.py`` sorts every cell of the final DEF by its name and master
@@ -59,38 +59,54 @@ into exactly one category and writes the tables below.
 
 .. include:: cell_table.rst
 
-Cells from synthesis keep their names, and their flops now use the scan flop masters. Of
-the 22,400 standard cells of the synthesized netlist, 1,589 are no longer in the layout,
-and 1,436 of these are buffers and inverters that the repairs removed. The tie row
-counts the ties placed beside SRAM pins. With the two ties from synthesis and the 16
-that hold the lockup latches out of reset, the layout has 1,462 tie cells.
+Cells from synthesis keep their names, and their flops now use the scan flop masters.
+The tie row counts the ties placed beside SRAM pins. The rebuffers are named after the
+buffering step of the repair, and most of them split data nets that have more loads than
+the library's fanout limit of 8. The script follows each rebuffer through logic to the
+register, SRAM or pad inputs that it reaches, and the second table sorts the rebuffers
+by the net they buffer.
 
-The rebuffers are named after the buffering step of the repair, and most of them were
-not added to fix setup. Timing-driven global placement runs that step under ideal clocks
-and keeps its buffers, so 3,731 of the 4,471 rebuffers were already in the placed
-design. The repair after the clock tree added 597 and the one after global routing 143.
-The script follows each rebuffer through logic to the register, SRAM or pad inputs that
-it reaches, and the second table sorts the rebuffers by the net they buffer.
+Scan enable and reset trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nearly half of them are in two trees. The scan enable tree holds 1,097, with up to 21
-rebuffers in a row, and the reset tree from the reset synchronizers holds 912. Most of
-the 2,459 rebuffers on data paths split nets that have more loads than the library's
-fanout limit of 8. Of these, 1,797 buffer a net of nine or more loads, such as a shaping
-coefficient of the register block into a shaper pole (up to 106 loads) or the event
-builder's valid into the event FIFO (75 loads), and only 94 buffer a net with a single
-load. Compared with the data nets of the synthesized logic, they more often join
-registers behind different numbers of clock gates. A quarter of them run from a register
-behind one gate into registers behind two (1.6% of data nets), where a unit or the
-register block feeds registers behind a second, local gate. Another 14% run from history
-registers behind two gates into the history SRAMs, which are behind the history gate
-alone (2.9% of data nets). Most of these carry write data or addresses that two to eight
-of the SRAMs share.
+In release 1.1 the scan enable tree held 1,112 buffers, up to 26 deep. Timing-driven
+placement had built it as a ladder, each buffer taking seven loads and passing the net
+on, because ``scan_en`` is a case constant in the functional mode and nothing priced its
+depth. Placement now removes those buffers and builds a balanced tree of fanout 8 on the
+scan enable net and on every reset net of more than 64 loads
+(``flow/fanout_trees.tcl``), sized from load and wire and kept from later repairs. The
+third table counts each tree's buffers and inverters and the depth of its loads. The
+scan enable tree holds 871 buffers, 4 deep. The reset trees are rebuilt on the global
+routes by the router's buffering of long wires ahead of reset pins against crosstalk,
+so the datapath reset tree holds 812 buffers, 28 deep, against 839 and 22 in release 1.1.
+
+Hold cells
+~~~~~~~~~~
+
+The last two tables sort the hold delay cells by the pins they delay and by the clock
+gates ahead of their registers. "pad" stands for an input or output pad, and the
+shallowest launch is paired with the deepest capture, which is the pair with the least
+hold margin. Release 1.1's layout gave these tables (``doc/cell_table_release_1_1.rst``,
+written by the same script from release 1.1's final DEF):
+
+.. include:: cell_table_release_1_1.rst
+
+Two thirds of release 1.1's 2,481 hold cells delayed scan data pins, and half of all
+sat between registers behind two gates. Most came from the ECO's functional repair,
+which padded ends that met the 0.1 ns margin narrowly, and the scan data pins are timed
+in the functional mode too (run 12). Hold repair now pads only the ends below the
+margin, and the clock tree is balanced, so release 1.2 holds 855, of which 418 delay
+scan data pins. The scan chain order was not changed for shift hold, apart from keeping
+synchronizer first stages off the ends of each tree's part of a chain. The 121 cells at
+SRAM data pins remain, because the SRAMs' input hold time is about 0.3 ns at the fast
+corner (see the design review, C2).
 
 You can break down any DEF with ``python3 scripts/cell_breakdown.py DEF --rst FILE``.
 The script stops on a cell that fits no category, a master without a LEF view, a DEF
 that it cannot read and a total that differs from the count of placed cells, and
 ``--expect-placed`` compares that count with a given figure. ``--self-test`` breaks down
-a small sample layout and then expects each of ten bad inputs to fail.
+a small sample layout, checks its hold rows, and then expects each of eleven bad inputs
+to fail.
 
 Pad ring
 --------
@@ -238,7 +254,6 @@ the baseline and history, then through the shaper poles, peak and event builder 
 event FIFO and the host logic in the east. The units of that flow surround the middle
 of the core, so the trunk runs straight from the core edge below the pad to the
 centroid of the datapath flops, which the clock-tree stage computes from the placement.
-In the release layout it runs from (1363.0, 2086.0) um to (1271.8, 1118.8) um.
 
 Every gate that the root drives is moved, before the tree is built, to the trunk point
 nearest the centroid of its own sinks. Gates that share a point are set up to 24 um to
@@ -250,25 +265,42 @@ gate of its own ahead of its stage and bank gates. The enable of the history and
 baseline unit gates is the OR of every enable below them, so no lower gate loses an
 edge. Flops whose input can only change on a known condition (the sequencer's channel
 flags, the register block's strobes, the look-ahead enables, the FIFO read pointers)
-are gated on exactly that condition.
+are gated on exactly that condition. The root is left with 40 gates, 69 flops (the
+synchronizers, the sequencer's read state, valids and channels, the timestamp's low
+count and the single look-ahead flops of some units) and four other sinks.
 
-The root is left with 40 gates, 69 flops (the synchronizers, the sequencer's read
-state, valids and channels, the timestamp's low count and the single look-ahead flops
-of some units) and four other sinks, reached by 51 buffers. The builder clusters at
-most eight sinks under a driver (the library's fanout limit), places buffers at most
-160 um apart, and keeps skew within 0.2 ns as it builds, and it balances every gated
-branch against the rest of the tree.
+The builder clusters at most eight sinks under a driver (the library's fanout limit)
+and balances the whole tree, the gated branches with the rest, without spending skew on
+the data paths. In release 1.1 it spent 0.78 ns of skew on them, and the repairs after
+it kept that. The tree still leaves the free-running flops and the flops right behind
+unit gates early, because their paths from the pad hold fewer cells than those through
+two or three gates, and it makes the history unit, whose registers lie farthest from the
+pad, the latest. ``flow/clock_balance.tcl`` then holds the early branches back. It walks
+the tree from the root and puts one ``sg13g2_buf_1``, at its loads, in front of the
+highest tree cell whose whole branch is early and stays about 0.15 ns clear of the
+latest sink. Where a leaf drives early and late sinks, the early ones get a buffer of
+their own. It repeats until every sink is within 0.25 ns of the latest, once after the
+tree on the placement estimate, and once on the global routes after the repairs there.
+The SRAM clock pins are balanced with the registers.
 
-A gate on the trunk sees its clock earlier than the flops that launch its enable, so
-each gate's enable setup is reported on its own. The figures below are from
-``make clock-report`` on the release layout, one corner to a session. Insertion delay is
-the latest arrival at a register or SRAM clock pin, counted from the clock edge at the
-board, so it includes the input pad. *Max from pad* leaves the pad out.
+Clock nets run on Metal4 and Metal5 only, whose resistance is a third of Metal2's. On
+the lower layers the history unit's small tree buffers drove wires that detoured
+between the SRAMs, and their delay after routing strayed by up to 0.3 ns from the
+estimate that the tree was balanced on (run 13).
+
+Each gate's enable setup is reported on its own, because a gate on the trunk sees its
+clock earlier than the flops that launch its enable, and the balance delays some of
+those flops. The figures below are from ``make clock-report`` on the release layout,
+one corner to a session. Insertion delay is the latest arrival at a register or SRAM
+clock pin, counted from the clock edge at the board, so it includes the input pad.
+*Max from pad* leaves the pad out.
 
 .. include:: clock_table.rst
 
-The worst enable at the slow corner is the history unit's own gate, whose enable is the
-OR of 34 signals from its look-ahead, readers, banks, pointers and SRAM wrappers. The host clock's insertion
+The release 1.2 target is 0.40 ns of ``clk_core`` skew at the slow corner over the
+registers and the SRAM clock pins, and the table's skew covers both. The worst enable at
+the slow corner is the history unit's own gate, whose enable is the OR of 34 signals from
+its look-ahead, readers, banks, pointers and SRAM wrappers. The host clock's insertion
 delay from its pad is the figure that the specification limits to 3.5 ns.
 
 Running the stage
@@ -290,6 +322,8 @@ Script                            Purpose
 ``scripts/check_floorplan.py``    Floorplan rules, with ``--self-test``
 ``scripts/floorplan_picture.py``  Picture of the floorplan (``DEF``, ``IMAGE``)
 ``flow/cts.tcl``                  Trunk, gate placement and clock trees
+``flow/clock_balance.tcl``        Balance of the early branches, after the tree and on
+                                  the global routes
 ``scripts/clock_report.tcl``      Insertion delay, skew and gate enables of one corner
 ``scripts/clock_table.py``        Table of the three corners (``doc/clock_table.rst``)
 ================================  ==================================================

@@ -201,8 +201,8 @@ Size                       430.92 um square, a quarter of the core side
 Placement blockage         (1,655.16, 1,651.86) um to (2,086.56, 2,086.56) um, die frame
 Rows                       End at x = 1,655.04 um below y = 2,086.56 um, from the row
                            at y = 1,651.86 um up
-Nearest cell shape         0.36 um west of the keep-out (pSD of a clock buffer)
-Nearest wire below Metal5  0.22 um west of the keep-out (a Metal1 rail end)
+Nearest cell shape         0.36 um west of the keep-out (NWell of a fill cell)
+Nearest wire below Metal5  0.255 um south of the keep-out (Metal4 of a via)
 =========================  ==========================================================
 
 ===============================  ====================================================================
@@ -224,7 +224,8 @@ edges and 0.39 um beyond its top, and the blockage keeps the cell edges at least
 
 ``make check-keepout`` reads the final GDS and fails on any shape of a placed cell on
 any layer, or any wire or via below Metal5, inside the keep-out. It reports both
-clearances above, which were read from the release 1.1 GDS (run 11). The fill takes the keep-out from the layout's DEF, as described in the
+clearances above, which were read from the release 1.2 GDS (run 14). The floorplan stage
+builds the blockage and the shortened rows, so the layout needs no ECO for them. The fill takes the keep-out from the layout's DEF, as described in the
 stream-out, seal ring and fill document (Fill).
 
 Open items

@@ -47,8 +47,15 @@ Workloads
 In the tables below, "release" is release 1.0 (run 10). The keep-out ECO of release 1.1
 (run 11) moved five cells, and with the testbench's new functional power-up, which
 starts every window 500 ns earlier, its figures are within 0.2% of these. The
-two-channel share reads 34.0% there, on the 1.0 layout as well. The full tables of run
-11 are in ``runs/power/``.
+two-channel share reads 34.0% there, on the 1.0 layout as well.
+
+Release 1.2 (run 14) balances the core clock tree to 0.40 ns of skew and removes most
+hold cells. Its standard cells take @FULL@ at full load, @TWO@ of that with two
+channels and @IDLE@ idle, over the same windows. The balanced tree spends more in the
+history unit's tree and in the free-running buffers than the removed repair cells save,
+so release 1.2 misses its own power targets (26.50 mW, 33.0% and 6.7%) while it meets
+the limits of the table below. The full tables of runs 11 to 14 are in
+``runs/power/``.
 
 ==============  ================================================================  ===============  ===================
 Workload        Activity                                                          Testbench run    Window, release (ns)
