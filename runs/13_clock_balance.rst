@@ -88,8 +88,8 @@ unit's tree (1.374 mW, where its branches now wait for the slowest of their own)
 0.20 mW more in the free-running buffers (1.008 mW, 97 buffers against 51), while the
 repair cells save 0.40 mW. The free-running part toggles in every cycle, so idle and
 two-channel power rise more than full load. No trial that met the skew target came
-within the release 1.2 power targets: the best, trial 13j, gives 26.101 mW, 34.9% and
-7.5%. Trial 12b on release 1.1's floorplan, without the balance, gave 25.572 mW, 33.7% and
+within the release 1.2 power targets. The lowest full-load power among them is trial
+13j's, 26.101 mW, with 34.9% and 7.5%. Trial 12b on release 1.1's floorplan, without the balance, gave 25.572 mW, 33.7% and
 6.5%, which is the figure that the tree alone can reach on a good placement.
 
 Trial 13q keeps every SRAM clock pin out of the balance, so the SRAMs keep the builder's
