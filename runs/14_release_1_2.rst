@@ -94,6 +94,11 @@ review of the clock plan (Release 1.2 clock plan) ran on trial 13j's layout; its
 findings on hold at the SRAM pins hold here too, with sign-off hold at 0.085 ns at the
 fast corner in the functional mode and 0.074 ns in shift.
 
+The kit's extra DRC rules ran once on the release GDS, with the command of ``make
+extra-drc`` (``signoff/dpp_chip_extra.toml``, ``--only drc -j 4``): all six parts finished
+with no marker, the longest (the first part, 179 rules) in 109 minutes, and the check
+passed in 6,742 s.
+
 ``make picture`` stopped at ``c600979``, because the picture script took the new buffers
 of the fanout trees and of the clock balance for cells of no unit (1,766, 5.8%). The
 script was mended in ``0a35f27``, which draws the picture of this run's DEF; no other
