@@ -182,3 +182,38 @@ Northeast keep-out                          Clear of cells and of wires below Me
 The power figures come from ``make check-power`` over the windows of release 1.1. The
 release 1.1 figures (run 11) are 0.782 ns of ``clk_core`` skew, 2,481 hold delay cells,
 26.504 mW at full load, 34.0% at two channels and 6.7% idle.
+
+Release 1.3 targets
+-------------------
+
+Release 1.3 keeps the function seen at the pins, the register map, the pinout, the
+outline, the scan chain count and pins, and every target above. It restores margin on
+two-channel power by taking power from the logic and clocks that run whatever the
+channel count, against these targets:
+
+==========================================  =====================================================
+Figure                                      Release 1.3 target
+==========================================  =====================================================
+Two-channel standard-cell power             33.0% of full load at most
+Full-load standard-cell power               26.713 mW at most (release 1.2), so that the ratio
+                                            is never lowered by raising full load
+Idle standard-cell power                    1.925 mW at most (release 1.2)
+``clk_core`` skew, slow corner              0.40 ns at most over the registers and the SRAM clock
+                                            pins (``make clock-report``), unless an SRAM clock
+                                            offset is derived in the floorplan document and
+                                            shown on a line of its own
+``clk_host`` insertion delay from its pad   3.5 ns at most
+``clk_adc`` and ``clk_host`` skew           No worse than release 1.2 (0.211 and 0.165 ns, slow)
+Hold delay cells                            1,240 at most, with a hold repair margin of 0.1 ns
+Hold slack, slow and fast, both modes       0 ns or more at sign-off
+Setup slack, slow corner with OCV           0.244 ns or more
+Northeast keep-out                          As release 1.2: clear of cells and of wires below
+                                            Metal5 from the floorplan on, with no ECO
+==========================================  =====================================================
+
+The power figures come from ``make check-power`` over the same windows as release 1.2.
+The release 1.2 figures (run 14) are 26.713 mW at full load, 9.336 mW (34.9%) at two
+channels and 1.925 mW (7.2%) idle, with 0.323 ns of ``clk_core`` skew, 855 hold delay
+cells and 0.451 ns of setup slack. The limits of 35% two-channel and 15% idle power,
+85% of flops behind clock gates, history SRAM enables in under 10% of full-load cycles
+and none idle, 1.6% static IR drop at full load and 53% utilization hold as before.
