@@ -311,6 +311,45 @@ check-output-states: finish
 	@echo "== check-output-states: four-state outputs after the power-up reset"
 	python3 scripts/output_states.py $(NETLIST_SIM) --netlist $(FINAL_NETLIST)
 
+# ADC receiver alone, with channel enables changing at any phase
+ADC_CAPTURE_DIR   := $(BUILD)/targets/adc_capture
+ADC_CAPTURE_FILES := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                     rtl/dpp_clock_gate.sv rtl/dpp_sync.sv
+ADC_CAPTURE_TB    := tests/adc_capture_tb.sv
+
+# $(call adc_capture_run,NAME,RECEIVER) leaves NAME.log and passes on a clean exit with TEST PASS
+adc_capture_run = printf '%s\n' $(ADC_CAPTURE_FILES) $(2) $(ADC_CAPTURE_TB) > $(ADC_CAPTURE_DIR)/$(1).f && \
+    $(SIM_RUN) -f $(ADC_CAPTURE_DIR)/$(1).f --top adc_capture_tb > $(ADC_CAPTURE_DIR)/$(1).log 2>&1 && \
+    grep -qx 'TEST PASS' $(ADC_CAPTURE_DIR)/$(1).log
+
+.PHONY: check-adc-capture check-adc-capture-selftest
+
+check-adc-capture:
+	@echo "== check-adc-capture: stored samples against the bus pins"
+	@mkdir -p $(ADC_CAPTURE_DIR)
+	@if $(call adc_capture_run,rtl,rtl/dpp_adc_rx.sv); then \
+	    tail -n 6 $(ADC_CAPTURE_DIR)/rtl.log; echo "check-adc-capture: passed"; \
+	else \
+	    tail -n 20 $(ADC_CAPTURE_DIR)/rtl.log; echo "check-adc-capture: FAILED, see $(ADC_CAPTURE_DIR)/rtl.log"; exit 1; \
+	fi
+
+# A receiver that stores lanes its pin register did not load must fail, and the real one pass.
+# The changed copy must reach the bench's verdict, so a copy that does not compile is no catch.
+check-adc-capture-selftest:
+	@echo "== check-adc-capture-selftest: a receiver that stores stale samples must fail"
+	@mkdir -p $(ADC_CAPTURE_DIR)
+	sed "/assign lane_stored/s/&& pin_kept &&/\&\& 1'b1 \&\&/" rtl/dpp_adc_rx.sv > $(ADC_CAPTURE_DIR)/dpp_adc_rx_stale.sv
+	@! cmp -s rtl/dpp_adc_rx.sv $(ADC_CAPTURE_DIR)/dpp_adc_rx_stale.sv || \
+	    { echo "check-adc-capture-selftest: no pin_kept term to change" >&2; exit 1; }
+	@if $(call adc_capture_run,stale,$(ADC_CAPTURE_DIR)/dpp_adc_rx_stale.sv); then \
+	    echo "check-adc-capture-selftest: FAILED, the stale receiver passed"; exit 1; \
+	fi
+	@grep -qx 'TEST FAIL' $(ADC_CAPTURE_DIR)/stale.log || \
+	    { tail -n 20 $(ADC_CAPTURE_DIR)/stale.log; echo "check-adc-capture-selftest: FAILED, the stale receiver did not run to a verdict"; exit 1; }
+	@grep -m 3 '^ERROR' $(ADC_CAPTURE_DIR)/stale.log; true
+	@$(MAKE) check-adc-capture
+	@echo "check-adc-capture-selftest: passed, the stale receiver was caught"
+
 # Each own check must fail on its bad input
 check-selftests:
 	@echo "== check-selftests"
@@ -324,9 +363,10 @@ check-selftests:
 	$(PYTHON_EXE) scripts/placement_picture.py --self-test
 	$(PYTHON_EXE) scripts/tm2_spacing.py --self-test
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_keepout.py --self-test
+	$(MAKE) check-adc-capture-selftest
 
 checks: check-floorplan check-pads check-scan check-scan-shift check-power check-gating check-history-enable \
-        check-tm2 check-keepout check-output-states clock-report
+        check-tm2 check-keepout check-output-states check-adc-capture clock-report
 
 # Full signoff from a clean build
 signoff:

@@ -250,7 +250,20 @@ are aligned and in step, the channel order is 0, 4, 1, 5, 2, 6, 3, 7. A channel 
 exactly every 8 core cycles. After ``rst_n``, a datapath reset, or a missing pair, the
 reader waits until the FIFO holds three entries before it reads again. A read cycle that
 finds the FIFO empty is a missing pair: it counts in ``MISSING`` and primes all
-channels. Samples of disabled channels and discarded samples are read and dropped.
+channels. An entry is read in every second core cycle whatever channels are enabled, and
+its frame errors are counted then. The capture logic stores no sample of a disabled
+channel in the FIFO: the entry carries that lane's slot and frame bits with its valid bit
+clear, and the reader drops it as it drops discarded samples.
+
+A channel's samples are issued from the first sample that the capture logic takes after
+its ``CHAN_EN`` bit has passed the ``clk_adc`` synchronizer, two to three ``clk_adc``
+cycles after the write reaches the core, and that sample is a priming sample. The
+channel's samples already in the FIFO are dropped, unless the bit was low for fewer than
+about 16 core cycles (two writes queued back to back); the channel then resumes from
+samples stored while its bit was high, and the first sample after any that was not
+stored is a priming sample. A channel whose bit falls is dropped from the next entry that
+the sequencer reads. In the first two capture cycles after a restart or a front-end
+reset every sample is stored, and the sequencer drops those of disabled channels.
 
 Resets
 ------

@@ -108,10 +108,35 @@ of every enable below it. Configuration registers are gated by their write strob
 storage per entry, the host side by link activity, and the ``clk_adc`` side stops while
 no channel is enabled. The sequencer's channel flags, the register block's strobes, the
 look-ahead enables of the differentiator and peak, and the core-side FIFO read pointers
-are gated on exactly the conditions under which they can change. The synchronizers, the
-sequencer's read state, valids and channels, and the timestamp's low nibble run freely.
-The sequencer's sample registers load only for issued samples, and the timestamp's upper
-23 bits step behind a gate on each carry out of the low nibble (review item R13).
+are gated on exactly the conditions under which they can change. The synchronizers and
+the timestamp's low nibble run freely. The sequencer's read state and valids run behind
+a gate that closes once reading has stopped and both valids are low, its channels and
+sample registers load only for issued samples, and the timestamp's upper 23 bits step
+behind a gate on each carry out of the low nibble (review item R13).
+
+A disabled channel's samples are not stored. ``CHAN_EN`` reaches the ``clk_adc`` side
+through a two-flop synchronizer for each bit, clocked by the capture clock. Each bus
+loads its pin sample register only while it is unaligned or for a slot whose channel's
+bit is set, and its lane sample register only for a sample that the pin register loaded
+and whose channel's bit is still set; the lane's valid bit is cleared for any other
+sample. Each input FIFO entry loads a lane's 14 sample bits only with the lane's valid
+bit. These gates stand beside the capture gate and the entry gates, with the parent's
+enable in theirs, so no register is two gates deep. The entry itself, with each lane's valid, slot, first
+and frame-error bits, is written in every ``clk_adc`` cycle as before, so the reader's
+rhythm and the frame-error counts do not change. The sequencer issues a lane only if its
+valid bit is set and its channel is enabled in the core. The bits of the synchronized
+enable need not land together: each one decides only its own channel's samples, and the
+valid bit travels with the sample, so a stored sample is never stale and a lane is never
+issued without one. A channel's enable rising therefore takes effect with the first
+sample captured after its bit has passed the synchronizer; earlier samples of it that
+are still in the FIFO are dropped, unless the bit was low for fewer than about 16 core
+cycles (writes queued back to back behind a read), in which case the channel resumes
+from samples that were stored while the bit was high. A sample that passes the lane
+unstored leaves its slot's first flag set, so the next stored sample of the channel is
+a priming sample and no gap passes without one. The synchronizer runs only with the
+capture clock, so its bits may be old in the first two capture cycles after a restart or
+a front-end reset; every sample is stored in those cycles, and the first frame after a
+restart is taken or dropped whole.
 
 The host clock's insertion delay from its pad must stay within 3.5 ns. The event outputs
 must be valid 12 ns after ``clk_host`` at its pad, and the 30 mA output pad takes about

@@ -6,6 +6,7 @@ module dpp_adc_rx (
     input  logic        frontend_rst_n,
     input  logic        test_enable,
     input  logic        capture_request,
+    input  logic [7:0]  channel_request,
     input  logic [13:0] adc_a_data,
     input  logic        adc_a_frame,
     input  logic [13:0] adc_b_data,
@@ -15,6 +16,8 @@ module dpp_adc_rx (
 );
 
     logic             enabled;
+    logic [7:0]       channel_on;
+    logic             capture_enable;
     logic             capture_clk;
     logic             capture_valid;
     logic [1:0]       aligned;
@@ -36,11 +39,24 @@ module dpp_adc_rx (
 
     // The gate stays open after the enable falls until the alignment is cleared, so the
     // buses restart unaligned when a channel is enabled again.
+    assign capture_enable = enabled || capture_valid || entry_write || aligned[0] || aligned[1];
+
     dpp_clock_gate u_capture_gate (
         .clk        (clk),
-        .enable     (enabled || capture_valid || entry_write || aligned[0] || aligned[1]),
+        .enable     (capture_enable),
         .test_enable(test_enable),
         .gated_clk  (capture_clk)
+    );
+
+    // Bring each channel's enable into the ADC domain. Each bit only decides whether its
+    // own channel's samples are stored, and the stored flag travels with the sample, so
+    // the bits need not land together. The synchronizer runs on the capture clock, so it
+    // stops with the capture logic and holds no meaning until a capture restarts.
+    dpp_sync #(.WIDTH(8)) u_channel_sync (
+        .clk     (capture_clk),
+        .rst_n   (rst_n),
+        .async_in(channel_request),
+        .sync_out(channel_on)
     );
 
     always_ff @(posedge capture_clk or negedge frontend_rst_n) begin
@@ -56,6 +72,13 @@ module dpp_adc_rx (
     for (genvar bus = 0; bus < 2; bus++) begin : gen_bus
         logic [13:0] pin_sample;
         logic        pin_frame;
+        logic [3:0]  bus_on;
+        logic        pin_kept;
+        logic        pin_load;
+        logic        pin_clk;
+        logic        lane_stored;
+        logic [3:0]  first_kept;
+        logic        lane_clk;
         logic        bus_aligned;
         logic [1:0]  slot;
         logic [1:0]  candidate_slot;
@@ -147,10 +170,56 @@ module dpp_adc_rx (
             end
         end
 
+        // Store a sample only for an enabled channel. The pin register loads while the bus
+        // is unaligned, and otherwise only for the slot that the counter gives the next
+        // sample. The lane keeps the sample only if the pin register loaded it and its
+        // channel is still on, and its valid bit says so; the sequencer issues no lane
+        // whose valid bit is low. Both gates stand beside the capture gate, with its
+        // enable in theirs, so that no register is two gates deep.
+        // Until the capture clock has run two cycles after a restart or a front-end reset,
+        // the synchronized enables may be old, and every sample is stored
+        assign bus_on      = channel_on[4*bus +: 4] | {4{!entry_write}};
+        assign pin_load    = !aligned_next || bus_on[slot_next];
+        assign lane_stored = lane_valid_next && pin_kept && bus_on[lane_slot_next];
+
+        // A sample that is not stored leaves its slot's first flag set, so that the next
+        // stored sample of the channel is a priming sample
+        assign first_kept  = first_pending_next | ((lane_valid_next && !lane_stored) ? 4'(4'b0001 << lane_slot_next) : 4'b0000);
+
+        dpp_clock_gate u_pin_gate (
+            .clk        (clk),
+            .enable     (capture_enable && pin_load),
+            .test_enable(test_enable),
+            .gated_clk  (pin_clk)
+        );
+
+        dpp_clock_gate u_lane_gate (
+            .clk        (clk),
+            .enable     (capture_enable && lane_stored),
+            .test_enable(test_enable),
+            .gated_clk  (lane_clk)
+        );
+
+        always_ff @(posedge pin_clk or negedge frontend_rst_n) begin
+            if (!frontend_rst_n) begin
+                pin_sample <= '0;
+            end else begin
+                pin_sample <= bus_data[bus];
+            end
+        end
+
+        always_ff @(posedge lane_clk or negedge frontend_rst_n) begin
+            if (!frontend_rst_n) begin
+                lane_sample <= '0;
+            end else begin
+                lane_sample <= pin_sample;
+            end
+        end
+
         always_ff @(posedge capture_clk or negedge frontend_rst_n) begin
             if (!frontend_rst_n) begin
-                pin_sample       <= '0;
                 pin_frame        <= 1'b0;
+                pin_kept         <= 1'b0;
                 bus_aligned      <= 1'b0;
                 slot             <= 2'd0;
                 candidate_slot   <= 2'd0;
@@ -161,21 +230,19 @@ module dpp_adc_rx (
                 lane_slot        <= 2'd0;
                 lane_first       <= 1'b0;
                 lane_frame_error <= 1'b0;
-                lane_sample      <= '0;
             end else begin
-                pin_sample       <= bus_data[bus];
                 pin_frame        <= bus_frame[bus];
+                pin_kept         <= pin_load;
                 bus_aligned      <= aligned_next;
                 slot             <= slot_next;
                 candidate_slot   <= candidate_slot_next;
                 candidate_count  <= candidate_count_next;
                 discard_count    <= discard_count_next;
-                first_pending    <= first_pending_next;
-                lane_valid       <= lane_valid_next;
+                first_pending    <= first_kept;
+                lane_valid       <= lane_stored;
                 lane_slot        <= lane_slot_next;
                 lane_first       <= lane_first_next;
                 lane_frame_error <= lane_frame_error_next;
-                lane_sample      <= pin_sample;
             end
         end
 

@@ -1,8 +1,10 @@
 // Dual-clock FIFO
 
 module dpp_cdc_fifo #(
-    parameter int WIDTH = 8,
-    parameter int DEPTH = 8
+    parameter int WIDTH     = 8,
+    parameter int DEPTH     = 8,
+    parameter int LANES     = 0,
+    parameter int LANE_DATA = 0
 ) (
     input  logic                     write_clk,
     input  logic                     write_rst_n,
@@ -66,11 +68,20 @@ module dpp_cdc_fifo #(
         end
     end
 
-    // Storage, one gate per entry
+    // Storage, one gate per entry. With LANES > 0 the word is LANES equal lanes whose top
+    // bit is a valid flag, and the low LANE_DATA bits of a lane are loaded only with its
+    // flag set, behind a gate of their own beside the entry's: the reader ignores a lane
+    // whose flag is low, so its data may stay stale.
+    localparam int LANE_WIDTH = (LANES > 0) ? WIDTH / LANES : WIDTH;
+    localparam int LANE_COUNT = (LANES > 0) ? LANES : 1;
+    localparam int LANE_BITS  = (LANE_DATA > 0) ? LANE_DATA : 1;
+
     for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
         logic             load;
         logic             entry_clk;
         logic [WIDTH-1:0] value;
+        logic [WIDTH-1:0] word;
+        logic [LANE_COUNT-1:0][LANE_BITS-1:0] lane_word;
 
         assign load = write_accept && write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i);
 
@@ -81,6 +92,7 @@ module dpp_cdc_fifo #(
             .gated_clk  (entry_clk)
         );
 
+        // Lane data bits of value are not read, and synthesis removes them
         always_ff @(posedge entry_clk or negedge write_rst_n) begin
             if (!write_rst_n) begin
                 value <= '0;
@@ -89,7 +101,37 @@ module dpp_cdc_fifo #(
             end
         end
 
-        assign entries[i] = value;
+        for (genvar l = 0; l < LANES; l++) begin : gen_lane
+            logic                 lane_clk;
+            logic [LANE_BITS-1:0] lane_value;
+
+            dpp_clock_gate u_lane_gate (
+                .clk        (write_clk),
+                .enable     (load && write_data[l * LANE_WIDTH + LANE_WIDTH - 1]),
+                .test_enable(test_enable),
+                .gated_clk  (lane_clk)
+            );
+
+            always_ff @(posedge lane_clk or negedge write_rst_n) begin
+                if (!write_rst_n) begin
+                    lane_value <= '0;
+                end else begin
+                    lane_value <= write_data[l * LANE_WIDTH +: LANE_DATA];
+                end
+            end
+
+            assign lane_word[l] = lane_value;
+        end
+
+        for (genvar b = 0; b < WIDTH; b++) begin : gen_word
+            if (LANES > 0 && b % LANE_WIDTH < LANE_DATA) begin : gen_lane_bit
+                assign word[b] = lane_word[b / LANE_WIDTH][b % LANE_WIDTH];
+            end else begin : gen_flag_bit
+                assign word[b] = value[b];
+            end
+        end
+
+        assign entries[i] = word;
     end
 
     // Pointer synchronizers

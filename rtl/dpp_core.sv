@@ -156,6 +156,7 @@ module dpp_core #(
         .frontend_rst_n (frontend_rst_n),
         .test_enable    (scan_en),
         .capture_request(capture_enable),
+        .channel_request(chan_en),
         .adc_a_data     (adc_a_data),
         .adc_a_frame    (adc_a_frame),
         .adc_b_data     (adc_b_data),
@@ -166,7 +167,9 @@ module dpp_core #(
 
     dpp_cdc_fifo #(
         .WIDTH(38),
-        .DEPTH(8)
+        .DEPTH(8),
+        .LANES(2),
+        .LANE_DATA(14)
     ) u_input_fifo (
         .write_clk   (adc_clock),
         .write_rst_n (adc_rst_n),

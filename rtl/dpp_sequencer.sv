@@ -27,7 +27,8 @@ module dpp_sequencer (
 
     logic        waiting;
     logic        second;
-    logic [17:0] held_lane;
+    logic [3:0]  held_flags;
+    logic [13:0] held_sample;
     logic [7:0]  primed;
     logic [7:0]  fresh;
     logic [7:0]  chan_en_previous;
@@ -46,7 +47,10 @@ module dpp_sequencer (
     logic        prime;
     logic        prime_fresh;
     logic        read_clk;
+    logic        held_clk;
     logic        issue_clk;
+    logic        run_enable;
+    logic        run_clk;
     logic        sample_clk;
     logic        state_enable;
     logic        state_clk;
@@ -59,7 +63,7 @@ module dpp_sequencer (
     assign entry_read = !entry_empty && (read_cycle || !capture_enable);
 
     // Pick bus A from the FIFO in the read cycle, bus B from the held lane after it
-    assign lane    = second ? held_lane : {entry_data[18:15], entry_data[13:0]};
+    assign lane    = second ? {held_flags, held_sample} : {entry_data[18:15], entry_data[13:0]};
     assign channel = {second, lane[16:15]};
     assign issue   = (second || (read_cycle && !entry_empty)) && lane[17] && chan_en[channel];
 
@@ -82,8 +86,20 @@ module dpp_sequencer (
         end
     end
 
+    // The read state, valids and channels run on a gate that closes only once reading has
+    // stopped and both valids are low. Then no register on it changes, so the gate is
+    // exact.
+    assign run_enable = capture_enable | !waiting | second | n_valid | s_valid;
+
+    dpp_clock_gate u_run_gate (
+        .clk        (clk),
+        .enable     (run_enable),
+        .test_enable(test_enable),
+        .gated_clk  (run_clk)
+    );
+
     // Read state
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
             waiting <= 1'b1;
             second  <= 1'b0;
@@ -101,12 +117,12 @@ module dpp_sequencer (
         end
     end
 
-    // The data registers below are gated although the sequencer runs freely. Their
-    // enables come from the read state flops, and the read state, valids and
-    // channels stay on the free clock.
+    // The data registers below are gated. Their enables come from the read state flops
+    // and the entry.
 
     // Hold bus B of the entry. A read of an empty FIFO loads a stale lane, which is
-    // never used because the second cycle does not follow.
+    // never used because the second cycle does not follow. The sample loads only with
+    // the lane's valid bit; a lane without it is never issued.
     dpp_clock_gate u_read_gate (
         .clk        (clk),
         .enable     (read_cycle),
@@ -114,18 +130,34 @@ module dpp_sequencer (
         .gated_clk  (read_clk)
     );
 
+    dpp_clock_gate u_held_gate (
+        .clk        (clk),
+        .enable     (read_cycle && entry_data[37]),
+        .test_enable(test_enable),
+        .gated_clk  (held_clk)
+    );
+
     always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
-            held_lane <= '0;
+            held_flags <= '0;
         end else begin
-            held_lane <= {entry_data[37:34], entry_data[32:19]};
+            held_flags <= entry_data[37:34];
         end
     end
 
-    // Clock the channel state only while an enable changes, a sample is issued or read,
-    // a pair is missing, or a status pulse is high. Otherwise no register below
-    // changes, so the gate is exact.
-    assign state_enable = |(chan_en ^ chan_en_previous) | issue | missing | entry_read
+    always_ff @(posedge held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_sample <= '0;
+        end else begin
+            held_sample <= entry_data[32:19];
+        end
+    end
+
+    // Clock the channel state only while an enable changes, a sample is issued, an entry
+    // with a frame error is read, a pair is missing, or a status pulse is high. Otherwise
+    // no register below changes, so the gate is exact.
+    assign state_enable = |(chan_en ^ chan_en_previous) | issue | missing
+                        | (entry_read && (entry_data[14] || entry_data[33]))
                         | frame_error_a | frame_error_b | missing_pair;
 
     dpp_clock_gate u_state_gate (
@@ -155,38 +187,36 @@ module dpp_sequencer (
     end
 
     // Look-ahead stage, then issue stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
-            n_valid   <= 1'b0;
-            n_channel <= 3'd0;
-            s_valid   <= 1'b0;
-            s_channel <= 3'd0;
+            n_valid <= 1'b0;
+            s_valid <= 1'b0;
         end else begin
-            n_valid   <= issue;
-            n_channel <= channel;
-            s_valid   <= n_valid;
-            s_channel <= n_channel;
+            n_valid <= issue;
+            s_valid <= n_valid;
         end
     end
 
-    // Load sample data only on an issue, so that the datapath inputs stay still for
-    // disabled channels. The data is stale while its valid is low.
+    // Load channel and sample data only on an issue, so that the datapath inputs stay
+    // still for disabled channels. Channel and data are stale while their valid is low.
     dpp_clock_gate u_issue_gate (
         .clk        (clk),
-        .enable     (second || read_cycle),
+        .enable     (issue),
         .test_enable(test_enable),
         .gated_clk  (issue_clk)
     );
 
     always_ff @(posedge issue_clk or negedge rst_n) begin
         if (!rst_n) begin
-            n_sample <= '0;
-            n_prime  <= 1'b0;
-            n_fresh  <= 1'b0;
-        end else if (issue) begin
-            n_sample <= lane[13:0];
-            n_prime  <= prime;
-            n_fresh  <= prime_fresh;
+            n_channel <= 3'd0;
+            n_sample  <= '0;
+            n_prime   <= 1'b0;
+            n_fresh   <= 1'b0;
+        end else begin
+            n_channel <= channel;
+            n_sample  <= lane[13:0];
+            n_prime   <= prime;
+            n_fresh   <= prime_fresh;
         end
     end
 
@@ -199,17 +229,19 @@ module dpp_sequencer (
 
     always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
-            s_sample <= '0;
-            s_prime  <= 1'b0;
-            s_fresh  <= 1'b0;
+            s_channel <= 3'd0;
+            s_sample  <= '0;
+            s_prime   <= 1'b0;
+            s_fresh   <= 1'b0;
         end else begin
-            s_sample <= n_sample;
-            s_prime  <= n_prime;
-            s_fresh  <= n_fresh;
+            s_channel <= n_channel;
+            s_sample  <= n_sample;
+            s_prime   <= n_prime;
+            s_fresh   <= n_fresh;
         end
     end
 
     // The datapath opens its gates from the look-ahead
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s_valid == $past(n_valid) && s_channel == $past(n_channel));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s_valid == $past(n_valid) && (!s_valid || s_channel == $past(n_channel)));
 
 endmodule

@@ -74,6 +74,12 @@ scheme = "synchroniser"
 from = ["sync", "u_core.u_regs.capture_enable", "u_core.u_regs.reset_busy"]
 reason = "sync is an outside pin; the capture enable and the reset busy flag are single bits held for many cycles"
 
+# Channel enables into the ADC domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.chan_en"]
+reason = "each channel enable bit has a synchronizer of its own on the capture clock; a bit decides only whether its own channel's samples are stored, and the stored flag travels with the sample, so the bits need not land together"
+
 # Gray pointers
 [[crossing]]
 scheme = "synchroniser"
@@ -90,7 +96,11 @@ reason = "FIFO pointers in Gray code change one bit per step"
 # FIFO words
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_input_fifo.gen_entry*.value", "u_core.u_command_fifo.gen_entry*.value"]
+from = [
+    "u_core.u_input_fifo.gen_entry*.value",
+    "u_core.u_input_fifo.gen_entry*.lane_value",
+    "u_core.u_command_fifo.gen_entry*.value",
+]
 reason = "an entry is read only after the synchronized write pointer has passed it, and holds still until the reader moves on"
 
 # Power
