@@ -10,6 +10,7 @@ namespace eval clock_balance {
     variable children
     variable sinks_of
     variable input_of
+    variable hold_macros 1
 
     proc clock_sinks {clock} {
         set sinks {}
@@ -103,8 +104,12 @@ namespace eval clock_balance {
             }
         }
         if {[dict exists $sinks_of $name]} {
+            variable hold_macros
             set early {}
             foreach pin [dict get $sinks_of $name] {
+                if {!$hold_macros && [[[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+                    continue
+                }
                 if {[dict get $arrivals [get_full_name $pin]] < $goal} {
                     lappend early $pin
                 }
@@ -121,8 +126,11 @@ namespace eval clock_balance {
 # A held-back branch must stay a step clear of the latest sink of the first round, so that the
 # latest sink moves little. One buffer adds about 0.1 to 0.2 ns at the slow corner, and more
 # where it drives a whole leaf, so the step is an aim, not a bound.
-proc balance_clock_tree {clock window buffer_cell rounds update} {
-    set step 0.15
+# With hold_macros 0, macro clock pins at a leaf are never held back: on a small tree the
+# macros lie far apart, and one small buffer at their centroid overshoots by a nanosecond.
+# A stronger buffer adds less, and its step may be smaller.
+proc balance_clock_tree {clock window buffer_cell rounds update {hold_macros 1} {step 0.15}} {
+    set clock_balance::hold_macros $hold_macros
     set added 0
     set limit ""
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -163,9 +171,15 @@ proc balance_clock_tree {clock window buffer_cell rounds update} {
             puts "clock balance: $clock has no branch that can be held back"
             break
         }
-        # Put each buffer at its loads, so that the net it is cut from keeps its length
+        # Put each buffer at its loads, so that the net it is cut from keeps its length.
+        # Loads that must not be touched (lockup latches) stay where they are.
         set block [ord::get_db_block]
         foreach pins $picked {
+            set pins [lmap pin $pins {
+                if {[[$block findInst [get_full_name [get_property $pin instance]]] isDoNotTouch]} continue
+                set pin
+            }]
+            if {[llength $pins] == 0} continue
             set sum_x 0.0
             set sum_y 0.0
             foreach pin $pins {

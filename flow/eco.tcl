@@ -35,6 +35,17 @@ set ::env(SDC_FILE) $functional_sdc
 constrain 1
 report_stage eco_before
 
+# Hold back the early clock branches once more, now on the extracted arrivals of the routed
+# tree, which the balance on the estimates before routing misses by up to 0.16 ns. The
+# functional repairs below then restore hold where a held-back branch captures.
+if {[llength $::env(ECO_BALANCE_WINDOWS)] > 0} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+    foreach {clock window buffer step} $::env(ECO_BALANCE_WINDOWS) {
+        balance_clock_tree $clock $window $buffer $::env(CTS_BALANCE_ROUNDS) {} [expr {$clock eq "clk_core"}] $step
+    }
+    report_stage eco_balanced
+}
+
 # Repair the functional mode
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -45,6 +45,12 @@ setting CLOCK_WIRE_LAYER Metal4
 # built and again on the global routes (0 for off).
 setting CTS_BALANCE_WINDOW 0.25
 setting GRT_BALANCE_WINDOW 0.25
+# Window, buffer and step of the last balance of each clock, in the ECO on the extracted routed
+# tree (empty for off). The ADC and host clocks' SRAM clock pins are left alone there, and
+# their leaves are held back by a stronger buffer with a smaller step: at the slow corner
+# sg13g2_buf_1 adds about 0.3 ns in front of a leaf of eight flops, more than their windows.
+setting ECO_BALANCE_WINDOWS {clk_core 0.28 sg13g2_buf_1 0.15 clk_adc 0.15 sg13g2_buf_2 0.08 \
+    clk_host 0.12 sg13g2_buf_2 0.08}
 setting CTS_BALANCE_BUFFER sg13g2_buf_1
 setting CTS_BALANCE_ROUNDS 8
 setting HOST_CLOCK_PORT clk_host
