@@ -251,3 +251,99 @@ against the sign-off limit of 0.150 ns.
      - Measured in every trial of run 13. Release 1.2 misses the full-load, two-channel
        and idle power targets, and the README lists the misses with their causes.
      - ``make check-power``, run 14.
+
+Release 1.3 power plan
+----------------------
+
+The power plan of release 1.3 (disabled channels' samples kept out of the ADC capture
+registers and the input FIFO, the sequencer's free-running registers and read-and-drop
+path gated, and a history unit with a gate for each channel) was reviewed on its RTL by a
+reviewer who had no part in it. The reviewer ran the locked testbench (12 of 12 runs
+passed) and scratch benches that run the new front end beside release 1.2's on the same
+stimulus, and worked the cases below. The history unit's gate for each channel was later
+dropped (run 15), so the history cases apply to an RTL that is not released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A ``CHAN_EN`` bit low for 12 core cycles or less (two writes queued back to back
+       behind a register read while the event link stalls) leaves a gap in the channel's
+       samples with no priming sample after it: the sequencer primes on an older sample
+       still in the FIFO, the ADC side drops the next one, and the one after is issued
+       unprimed, so one difference spans two samples.
+     - medium
+     - A valid lane that is not stored leaves its slot's first flag set, so the next
+       stored sample of the channel is a priming sample.
+     - The reviewer's side-by-side bench against release 1.2: 0 mismatches over 16 runs
+       at lows of 1 to 12 core cycles. No locked bench run lands such a low.
+   * - P2
+     - The plan said that a re-enabled channel's samples already in the FIFO are
+       dropped. After a low shorter than about 16 core cycles, the channel resumes from
+       samples captured before the write.
+     - low
+     - The specification (Clocks) and the interface document (Sequencer) now state the
+       exception. No RTL change.
+     - The reviewer's bench counts such resumptions: none for lows of 16 core cycles or
+       more.
+   * - P3
+     - The channel synchronizer runs on the capture clock, so after a restart from
+       ``CHAN_EN`` = 0 its bits are old for two capture edges, and slots 0 and 1 of the
+       first aligned frame can be dropped while slots 2 and 3 are kept, which release 1.2
+       never does.
+     - low
+     - Every sample is stored until the capture clock has run two cycles after a restart
+       or a front-end reset, so the first frame is taken or dropped whole as in release
+       1.2, and the sequencer drops the disabled channels' samples.
+     - ``make check-adc-capture`` (549 restarts and 100 front-end resets), and the locked
+       runs ``adc_stop`` and ``alignment``.
+   * - P4
+     - The crossings configuration did not name the new crossings: the channel enables
+       into the ADC domain, and the FIFO lanes' sample bits, whose registers no longer
+       end in ``value``.
+     - medium
+     - Both are listed in the sign-off configuration, the enables as synchronizers with
+       the reason that each bit decides only its own channel's samples.
+     - Sign-off ``crossings``: 8 synchronizer rows from ``chan_en``, 224 qualified rows
+       from the lanes.
+   * - P5
+     - No locked bench run lands an enable write in the one-cycle window between the
+       pin register's load and the lane's store. A mutant that stores a lane whose pin
+       register did not load (``pin_kept`` stuck at 1) survives, and it would issue
+       another slot's sample.
+     - low
+     - The bench is locked, so a directed test of the ADC capture logic alone was added:
+       it changes the enables at every phase and checks every stored lane against the
+       bus pins.
+     - ``make check-adc-capture``, and its self-test, which fails that mutant. The
+       sign-off mutants check still counts it as a survivor (README, Open items).
+   * - P6
+     - The specification's clock gating paragraph, as first changed, gave each history
+       SRAM a gate of its own and let every synchronizer run freely while the event
+       FIFO's read-pointer synchronizer sat behind a gate; both were trial states that
+       the release does not keep.
+     - low
+     - The paragraph describes the released RTL: release 1.2's history unit, and
+       synchronizers that all run freely.
+     - Reading of the specification (Clocks) against the RTL of release 1.3.
+
+A second review, by another reviewer who had no part in the plan, worked the fixes and
+the final RTL against release 1.2 on the same stimulus: 144 runs of about 215,000 core
+cycles with short ``CHAN_EN`` lows, restarts, front-end and datapath resets and bus slips
+gave no mismatch, no unprimed gap and no counter difference (the same runs on the RTL
+before the fixes failed all 144), and 13,852 restarts and 5,712 front-end resets left no
+sample out after a restart. In idle with ``clk_adc`` running no new gate output or new
+flop toggles; only the clock pins of the 20 new ``clk_adc`` gates and the sequencer's two
+new gates do. Every new gate passes every shift edge with ``scan_en`` high. The locked
+testbench passes 36 of 36 runs (three seeds) on the released RTL. One change in
+behaviour is allowed by the interface document and left as it is: a channel switched on
+while ``clk_adc`` is stopped loses one sample after the clock restarts, and is primed on
+the next one, where release 1.2 issues that sample. The event FIFO synchronizer gate of
+run 15's trials 15m and 15p was reviewed as exact (90 runs against release 1.2, no
+mismatch), but the release does not keep it.

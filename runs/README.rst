@@ -37,10 +37,14 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      (trial 13o)
 14   Clean rebuild and release 1.2,  sign-off    0.451      0         0.074      0         0      1,474,279
      commit c600979
+15   Two-channel power at its        finish      0.419      0         0.100      0         0      n/a
+     cause: sample gates, sequencer
+     gates, ECO clock balance
+     (trial 15q)
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
 The sign-off figures of the latest full run (run 14) are in ``signoff.csv``, and the
 verdict of each of its checks in ``signoff_excerpt.txt``. The power tables of runs 06 to
-09, 11 and 12 to 14 are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12
-and 13 are series of trials, and their records give each trial's figures.
+09, 11 and 12 to 15 are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12,
+13 and 15 are series of trials, and their records give each trial's figures.
