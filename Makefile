@@ -390,7 +390,7 @@ early: place
 
 # What CI runs. Every step is tried, but the steps on the placed design are
 # counted as failed without a run once the placement itself has failed.
-CI_STEPS        := stamp-selftest signoff-functional equiv-synth equiv-selftest check-floorplan check-pads place
+CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest equiv-synth equiv-selftest check-floorplan check-pads place
 CI_LAYOUT_STEPS := placed-checks equiv-place early check-scan
 
 ci:

@@ -51,7 +51,7 @@ module dpp_adc_rx (
     // Bring each channel's enable into the ADC domain. Each bit only decides whether its
     // own channel's samples are stored, and the stored flag travels with the sample, so
     // the bits need not land together. The synchronizer runs on the capture clock, so it
-    // stops with the capture logic and holds no meaning until a capture restarts.
+    // stops with the capture logic.
     dpp_sync #(.WIDTH(8)) u_channel_sync (
         .clk     (capture_clk),
         .rst_n   (rst_n),
@@ -175,9 +175,9 @@ module dpp_adc_rx (
         // sample. The lane keeps the sample only if the pin register loaded it and its
         // channel is still on, and its valid bit says so; the sequencer issues no lane
         // whose valid bit is low. Both gates stand beside the capture gate, with its
-        // enable in theirs, so that no register is two gates deep.
-        // Until the capture clock has run two cycles after a restart or a front-end reset,
-        // the synchronized enables may be old, and every sample is stored
+        // enable in theirs, so that no register is two gates deep. Until the capture clock
+        // has run two cycles after a restart or a front-end reset, the synchronized enables
+        // may be old, and every sample is stored.
         assign bus_on      = channel_on[4*bus +: 4] | {4{!entry_write}};
         assign pin_load    = !aligned_next || bus_on[slot_next];
         assign lane_stored = lane_valid_next && pin_kept && bus_on[lane_slot_next];
