@@ -41,10 +41,12 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      cause: sample gates, sequencer
      gates, ECO clock balance
      (trial 15q)
+16   Clean rebuild and release 1.3,  sign-off    0.408      0         0.028      0         0      1,475,130
+     commit 0828128
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
-The sign-off figures of the latest full run (run 14) are in ``signoff.csv``, and the
+The sign-off figures of the latest full run (run 16) are in ``signoff.csv``, and the
 verdict of each of its checks in ``signoff_excerpt.txt``. The power tables of runs 06 to
-09, 11 and 12 to 15 are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12,
+09, 11 and 12 to 16 are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12,
 13 and 15 are series of trials, and their records give each trial's figures.
