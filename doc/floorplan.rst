@@ -4,13 +4,16 @@ Floorplan and power grid
 The chip is one flat level, ``dpp_chip``, on a square die of 2,454 um. The square core
 of 1,723.68 um holds the ten SRAM macros, the standard cells and a keep-out in its
 northeast corner. An 80-pad ring surrounds the core, and a TopMetal1 and TopMetal2 ring
-between the two carries the core supply from the five VDD and five VSS pads.
+between the two carries the core supply from the five VDD and five VSS pads. Release 1.3
+keeps release 1.2's outline, pad ring, macro places, keep-out and grid, so the figures of
+those sections hold for both releases. The placed cells, the clock tree and the IR drop
+at sign-off are release 1.3's own (run 16).
 
 .. figure:: layout.png
    :width: 100%
    :alt: Placed and routed dpp_chip, cells coloured by unit
 
-   The placed and routed chip of run 14 (release 1.2), without fill, drawn from its DEF
+   The placed and routed chip of run 16 (release 1.3), without fill, drawn from its DEF
    by ``make picture``. Standard cells are coloured by unit, the ten SRAMs
    are named and the northeast keep-out is hatched.
 
@@ -26,19 +29,19 @@ and the side *S* is
 
    S = \sqrt{\frac{16\,(A_\mathrm{cells} + A_\mathrm{SRAM})}{15 \cdot 0.53}}
 
-The ten SRAMs take 830,292 um2. The synthesized netlist holds 22,061 cells of
-444,377 um2. Every flop is counted at the size of the scan flop that will replace it
-(117,152 um2 more), and 8% of the cell area is added for the clock tree and repair,
-which gives 597,080 um2 and *S* = 1,694.9 um. This is rounded up to 57 steps of
-30.24 um (eight rows of 3.78 um and 63 sites of 0.48 um), so the core is 1,723.68 um
-and the planned utilization is 51.2%. You can print the same numbers for any netlist
-with ``scripts/core_size.tcl`` (set ``NETLIST``, and ``ALLOWANCE_PCT`` to change the
-8%). The frozen side stays in the settings until the outline is released.
+The ten SRAMs take 830,292 um2. When the outline was set, the synthesized netlist held
+22,061 cells of 444,377 um2 (run 01). Every flop is counted at the size of the scan flop
+that will replace it (117,152 um2 more), and 8% of the cell area is added for the clock
+tree and repair, which gives 597,080 um2 and *S* = 1,694.9 um. This is rounded up to
+57 steps of 30.24 um (eight rows of 3.78 um and 63 sites of 0.48 um), so the core is
+1,723.68 um and the planned utilization is 51.2%. You can print the same numbers for
+any netlist with ``scripts/core_size.tcl`` (set ``NETLIST``, and ``ALLOWANCE_PCT`` to
+change the 8%). The frozen side stays in the settings until the outline is released.
 
-Scan, the clock tree, hold repair and tie cells came to more than the 8% allowance. The
-final layout holds 649,321 um2 of standard cells, so its utilization is
-(649,321 + 830,292) / (1,723.68\ :sup:`2` - 430.92\ :sup:`2`) = 53.1%, from the areas
-that the sign-off run of the release reports.
+Scan, the clock tree, hold repair and tie cells came to more than the 8% allowance.
+Release 1.3's layout (run 16) holds 644,838 um2 of standard cells, so its utilization is
+(644,838 + 830,292) / (1,723.68\ :sup:`2` - 430.92\ :sup:`2`) = 53.0%, from the areas
+that its sign-off run reports. Release 1.2 (run 14) held 643,987 um2, or 52.9%.
 
 The die adds, on each side, the pad ring depth of 320 um (70 um seal-ring space, a
 70 um bond pad and the 180 um pad) and 45 um for the core ring, and is rounded up to a
@@ -50,12 +53,14 @@ rows line up with the Metal1 and Metal2 tracks.
 Placed cells
 ------------
 
-The release layout holds 30,349 placed cells. This is the count that the sign-off run
-reports, which takes every core cell but fill and decap. The 30 antenna diodes are in
-it, while the 80 I/O pads, the corner, filler and bond pad cells of the pad ring and the
-ten SRAMs are not. The kit has no tap cells, and the layout uses no decap cells.
+Release 1.3's layout (run 16) holds 30,489 placed cells. This is the count that the
+sign-off run reports, which takes every core cell but fill and decap. The 29 antenna
+diodes are in it, while the 80 I/O pads, the corner, filler and bond pad cells of the pad
+ring and the ten SRAMs are not. The kit has no tap cells, and the layout uses no decap
+cells.
 ``scripts/cell_breakdown.py`` sorts every cell of the final DEF by its name and master
-into exactly one category and writes the tables below.
+into exactly one category and writes the tables below (``make cell-report``) from the
+release layout.
 
 .. include:: cell_table.rst
 
@@ -66,6 +71,26 @@ the library's fanout limit of 8. The script follows each rebuffer through logic 
 register, SRAM or pad inputs that it reaches, and the second table sorts the rebuffers
 by the net they buffer.
 
+Against release 1.2, the placed cells compare as follows. The cells from synthesis grew
+with release 1.3's RTL, and the timing repair rebuilt no gates.
+
+======================================  ====================  ====================
+Category                                Release 1.2 (run 14)  Release 1.3 (run 16)
+======================================  ====================  ====================
+Cells from synthesis                    20,660                21,029
+Scan lockup latches and their ties      32                    32
+Rebuffers                               2,699                 2,553
+Scan enable and reset tree buffers      1,714                 1,723
+Slew, load and fanout buffers           428                   664
+Gates rebuilt by timing repair          381                   0
+Hold delay cells                        855                   797
+Tie cells                               1,444                 1,444
+Clock tree buffers and gates            2,106                 2,218
+Antenna diodes                          30                    29
+Placed cells                            30,349                30,489
+Standard-cell area                      643,987 um2           644,838 um2
+======================================  ====================  ====================
+
 Scan enable and reset trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -75,10 +100,12 @@ on, because ``scan_en`` is a case constant in the functional mode and nothing pr
 depth. Placement now removes those buffers and builds a balanced tree of fanout 8 on the
 scan enable net and on every reset net of more than 64 loads
 (``flow/fanout_trees.tcl``), sized from load and wire and kept from later repairs. The
-third table counts each tree's buffers and inverters and the depth of its loads. The
-scan enable tree holds 871 buffers, 4 deep. The reset trees are rebuilt on the global
-routes by the router's buffering of long wires ahead of reset pins against crosstalk,
-so the datapath reset tree holds 812 buffers, 28 deep, against 839 and 22 in release 1.1.
+third table counts each tree's buffers and inverters and the depth of its loads. In
+release 1.3 (run 16) the scan enable tree holds 876 buffers, 4 deep, against 871 in
+release 1.2 (run 14). The reset trees are rebuilt on the global routes by the router's
+buffering of long wires ahead of reset pins against crosstalk, so the datapath reset tree
+holds 873 buffers, 31 deep, against 812 and 28 in release 1.2 and 839 and 22 in release
+1.1.
 
 Hold cells
 ~~~~~~~~~~
@@ -95,11 +122,24 @@ Two thirds of release 1.1's 2,481 hold cells delayed scan data pins, and half of
 sat between registers behind two gates. Most came from the ECO's functional repair,
 which padded ends that met the 0.1 ns margin narrowly, and the scan data pins are timed
 in the functional mode too (run 12). Hold repair now pads only the ends below the
-margin, and the clock tree is balanced, so release 1.2 holds 855, of which 418 delay
-scan data pins. The scan chain order was not changed for shift hold, apart from keeping
-synchronizer first stages off the ends of each tree's part of a chain. The 121 cells at
-SRAM data pins remain, because the SRAMs' input hold time is about 0.3 ns at the fast
-corner (see the design review, C2).
+margin, and the clock tree is balanced, so release 1.2 (run 14) held 855, of which 418
+delayed scan data pins. Release 1.3 (run 16) holds 797:
+
+================================  ====================  ====================
+Endpoint                          Release 1.2 (run 14)  Release 1.3 (run 16)
+================================  ====================  ====================
+Scan data, shift                  418                   366
+Register D                        224                   137
+SRAM data in                      121                   145
+SRAM address                      16                    83
+Several kinds                     76                    66
+All                               855                   797
+================================  ====================  ====================
+
+The scan chain order was not changed for shift hold, apart from keeping synchronizer
+first stages off the ends of each tree's part of a chain. The cells at SRAM data pins
+remain, because the SRAMs' input hold time is about 0.3 ns at the fast corner (see the
+design review, C2). The rise at SRAM address pins, from 16 to 83, has not been traced.
 
 You can break down any DEF with ``python3 scripts/cell_breakdown.py DEF --rst FILE``.
 The script stops on a cell that fits no category, a master without a LEF view, a DEF
@@ -229,7 +269,7 @@ IR drop
 Static drop must stay within 1.6% of 1.2 V at full-load power. The grid is sized for
 80 mW, the top of the 30 mW to 80 mW estimate, spread over the cells by area, with the
 five pad pins of each net as the sources. With the synthesized netlist spread evenly
-over the core, the result is:
+over the core, the estimate of run 04 gave:
 
 =======  ==============  ==========  =======
 Net      Worst drop      Share       Limit
@@ -241,7 +281,8 @@ VSS      4.64 mV         0.39%       1.6%
 The drop grows linearly with power, so the grid meets the limit up to about 310 mW.
 At 350 mW the VDD drop is 1.78% and the estimate fails, as it should. Note that the
 estimate leaves out the pads' own current and the real placement, and that the
-sign-off run repeats it with the workload's power.
+sign-off run repeats it with the workload's power. On release 1.3's layout (run 16) the
+sign-off run found 2.09 mV (0.174%) on VDD and 2.29 mV (0.190%) on VSS.
 
 Core clock tree
 ---------------
@@ -265,9 +306,10 @@ gate of its own ahead of its stage and bank gates. The enable of the history and
 baseline unit gates is the OR of every enable below them, so no lower gate loses an
 edge. Flops whose input can only change on a known condition (the sequencer's channel
 flags, the register block's strobes, the look-ahead enables, the FIFO read pointers)
-are gated on exactly that condition. The root is left with 40 gates, 69 flops (the
-synchronizers, the sequencer's read state, valids and channels, the timestamp's low
-count and the single look-ahead flops of some units) and four other sinks.
+are gated on exactly that condition. In release 1.3 (run 16) the root is left with 42
+gates, 59 flops (the synchronizers, the timestamp's low count and the single look-ahead
+flops of some units) and four other sinks. The sequencer's read state, valids and
+channels, 10 of release 1.2's 69 root flops (run 14), now sit behind a gate.
 
 The builder clusters at most eight sinks under a driver (the library's fanout limit)
 and balances the whole tree, the gated branches with the rest, without spending skew on
@@ -283,6 +325,13 @@ their own. It repeats until every sink is within 0.25 ns of the latest, once aft
 tree on the placement estimate, and once on the global routes after the repairs there.
 The SRAM clock pins are balanced with the registers.
 
+The routed tree differs from the estimate by up to 0.16 ns (run 15), so the ECO stage
+balances each clock once more on the extracted arrivals of every corner, before its
+functional repairs. There ``clk_core`` is held within 0.28 ns by ``sg13g2_buf_1``, and
+``clk_adc`` and ``clk_host`` within 0.15 ns and 0.12 ns by ``sg13g2_buf_2`` in steps of
+0.08 ns, with their SRAM clock pins left alone. A ``sg13g2_buf_1`` in front of a leaf of
+eight flops adds about 0.3 ns at the slow corner, more than those two windows.
+
 Clock nets run on Metal4 and Metal5 only, whose resistance is a third of Metal2's. On
 the lower layers the history unit's small tree buffers drove wires that detoured
 between the SRAMs, and their delay after routing strayed by up to 0.3 ns from the
@@ -290,18 +339,22 @@ estimate that the tree was balanced on (run 13).
 
 Each gate's enable setup is reported on its own, because a gate on the trunk sees its
 clock earlier than the flops that launch its enable, and the balance delays some of
-those flops. The figures below are from ``make clock-report`` on the release layout,
-one corner to a session. Insertion delay is the latest arrival at a register or SRAM
-clock pin, counted from the clock edge at the board, so it includes the input pad.
-*Max from pad* leaves the pad out.
+those flops. The figures below are from ``make clock-report`` on release 1.3's layout
+(run 16), one corner to a session. Insertion delay is the latest arrival at a register
+or SRAM clock pin, counted from the clock edge at the board, so it includes the input
+pad. *Max from pad* leaves the pad out.
 
 .. include:: clock_table.rst
 
-The release 1.2 target is 0.40 ns of ``clk_core`` skew at the slow corner over the
-registers and the SRAM clock pins, and the table's skew covers both. The worst enable at
-the slow corner is the history unit's own gate, whose enable is the OR of 34 signals from
-its look-ahead, readers, banks, pointers and SRAM wrappers. The host clock's insertion
-delay from its pad is the figure that the specification limits to 3.5 ns.
+The release 1.3 target, as that of release 1.2, is 0.40 ns of ``clk_core`` skew at the
+slow corner over the registers and the SRAM clock pins, and the table's skew covers both.
+Release 1.3 has 0.270 ns, against 0.323 ns in release 1.2 (run 14), and its ``clk_adc``
+and ``clk_host`` skews of 0.131 ns and 0.114 ns stay below release 1.2's 0.211 ns and
+0.165 ns. The worst enable at the slow corner is still the history unit's own gate, with
+1.207 ns of slack (0.712 ns in release 1.2). Its enable is the OR of 34 signals from its
+look-ahead, readers, banks, pointers and SRAM wrappers. The host clock's insertion delay
+from its pad, 1.953 ns at the slow corner, is the figure that the specification limits
+to 3.5 ns.
 
 Running the stage
 -----------------
@@ -322,8 +375,8 @@ Script                            Purpose
 ``scripts/check_floorplan.py``    Floorplan rules, with ``--self-test``
 ``scripts/floorplan_picture.py``  Picture of the floorplan (``DEF``, ``IMAGE``)
 ``flow/cts.tcl``                  Trunk, gate placement and clock trees
-``flow/clock_balance.tcl``        Balance of the early branches, after the tree and on
-                                  the global routes
+``flow/clock_balance.tcl``        Balance of the early branches, after the tree, on the
+                                  global routes and in the ECO
 ``scripts/clock_report.tcl``      Insertion delay, skew and gate enables of one corner
 ``scripts/clock_table.py``        Table of the three corners (``doc/clock_table.rst``)
 ================================  ==================================================

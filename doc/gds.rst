@@ -80,8 +80,9 @@ Density
 
 The table gives the global density of the finished layout, drawn shapes and fill
 together, against the kit's limits, from the kit's density deck on the stream-out of
-run 09's layout (the layout of the release).
-Every 800 um window also meets the local limits.
+run 09's layout. Every 800 um window also meets the local limits. The densities were not
+tabulated again for later layouts; the sign-off DRC, with the density rules, passed on
+release 1.3's GDS (run 16).
 
 ==========  =========  ============
 Layer       With fill  Limit

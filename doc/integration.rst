@@ -41,7 +41,7 @@ Note these limits of the views:
 * The fast model takes the SRAMs at 1.32 V and -55 C, the kit's only fast SRAM corner.
 * Only capacitance differs between the three SPEF files. Resistance is nominal in all.
 * The netlist holds the bond pads, corner cells and pad fillers, which have no timing
-  model (224 instances in the release layout).
+  model (224 instances in release 1.3, run 16).
 * Both SDC files read ``dpp_chip.common.tcl`` from their own folder, which sets the board
   drivers and loads, the derates and the bounds on ``rst_n`` and ``sync``. ``make views``
   copies it beside them.
@@ -163,18 +163,19 @@ Every flip-flop is a scan flip-flop on one of eight chains. To test the chip:
 ======  ===================  ======================  =======  ==============
 Chain   Scan in              Scan out                Flops    Lockup latches
 ======  ===================  ======================  =======  ==============
-0       ``adc_a_data[0]``    ``host_evt_data[0]``    735      2
-1       ``adc_a_data[1]``    ``host_evt_data[1]``    735      2
-2       ``adc_a_data[2]``    ``host_evt_data[2]``    735      2
-3       ``adc_a_data[3]``    ``host_evt_data[3]``    735      2
-4       ``adc_b_data[0]``    ``host_evt_data[4]``    738      2
-5       ``adc_b_data[1]``    ``host_evt_data[5]``    737      2
-6       ``adc_b_data[2]``    ``host_evt_data[6]``    735      2
-7       ``adc_b_data[3]``    ``host_evt_data[7]``    735      2
+0       ``adc_a_data[0]``    ``host_evt_data[0]``    740      2
+1       ``adc_a_data[1]``    ``host_evt_data[1]``    737      2
+2       ``adc_a_data[2]``    ``host_evt_data[2]``    737      2
+3       ``adc_a_data[3]``    ``host_evt_data[3]``    737      2
+4       ``adc_b_data[0]``    ``host_evt_data[4]``    739      2
+5       ``adc_b_data[1]``    ``host_evt_data[5]``    738      2
+6       ``adc_b_data[2]``    ``host_evt_data[6]``    738      2
+7       ``adc_b_data[3]``    ``host_evt_data[7]``    737      2
 ======  ===================  ======================  =======  ==============
 
-The lengths are those of the release layout, as written by the placement stage to
-``build/place/chains.txt``. The chains are stitched by location after the first global
+The lengths are those of release 1.3's layout (run 16), as written by the placement
+stage to ``build/place/chains.txt``, and hold 5,903 flops in all, against 5,885 in
+release 1.2 (run 14). The chains are stitched by location after the first global
 placement. Each starts on flops of the ADC clock, passes those of the core clock and
 ends on those of the host clock, with a lockup latch at each change of clock tree, and
 none ends on the first stage of a synchronizer.
@@ -190,7 +191,9 @@ Northeast keep-out
 The northeast corner of the core is kept free for a fuse bank of the next revision.
 Its edges are those of the specification. The placement blockage around it is wider
 on the west and south by the cells' own layer overhang, rounded up to whole sites and
-rows, so that no well or implant shape of a cell reaches into the keep-out.
+rows, so that no well or implant shape of a cell reaches into the keep-out. Release 1.3
+keeps release 1.2's keep-out, blockage and rows, and the floorplan check of run 16 found
+them in place.
 
 =========================  ==========================================================
 Item                       Value
@@ -202,7 +205,7 @@ Placement blockage         (1,655.16, 1,651.86) um to (2,086.56, 2,086.56) um, d
 Rows                       End at x = 1,655.04 um below y = 2,086.56 um, from the row
                            at y = 1,651.86 um up
 Nearest cell shape         0.36 um west of the keep-out (NWell of a fill cell)
-Nearest wire below Metal5  0.255 um south of the keep-out (Metal4 of a via)
+Nearest wire below Metal5  0.275 um west of the keep-out (Metal1 of a via)
 =========================  ==========================================================
 
 ===============================  ====================================================================
@@ -224,9 +227,10 @@ edges and 0.39 um beyond its top, and the blockage keeps the cell edges at least
 
 ``make check-keepout`` reads the final GDS and fails on any shape of a placed cell on
 any layer, or any wire or via below Metal5, inside the keep-out. It reports both
-clearances above, which were read from the release 1.2 GDS (run 14). The floorplan stage
-builds the blockage and the shortened rows, so the layout needs no ECO for them. The fill takes the keep-out from the layout's DEF, as described in the
-stream-out, seal ring and fill document (Fill).
+clearances above, which were read from the release 1.3 GDS (run 16). The floorplan
+stage builds the blockage and the shortened rows, so the layout needs no ECO for them.
+The fill takes the keep-out from the layout's DEF, as described in the stream-out, seal
+ring and fill document (Fill).
 
 Open items
 ----------

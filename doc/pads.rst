@@ -64,7 +64,9 @@ microns, so neighbouring centres are 90 um or 91 um apart. A signal's port is th
 bond pad's Metal5 shape, and a supply's port its TopMetal2 shape.
 
 The tables from here on are generated from the layout's DEF by ``scripts/pad_map.py``,
-so they show the ring that the floorplan stage placed.
+so they show the ring that the floorplan stage placed. Release 1.3 keeps release 1.2's
+ring, straps and bond pads, and in run 16 (release 1.3) ``make check-pads`` found these
+tables and the pad order above in agreement with the floorplan.
 
 .. include:: pad_table.rst
 
