@@ -116,3 +116,9 @@ the target of 0 ns. The ECO stage repairs shift hold before its clock balance, a
 shift repair follows the balance's buffers; that order is the likely cause, but no trial
 has tested it. Hold cells at SRAM inputs rise from 137 to 228 while those at scan data
 and flop D pins fall; that shift has not been traced.
+
+The kit's extra DRC rules ran once on the release GDS, with the command of ``make
+extra-drc`` (``signoff/dpp_chip_extra.toml``, ``--only drc -j 4``), on a build of
+``0828128`` whose GDS is byte for byte the release run's: the check passed in 6,908 s,
+with no marker outside the kit's black boxes; the longest part (the first, the maximum
+rule set) took 6,694 s.
