@@ -242,3 +242,52 @@ channels and 1.925 mW (7.2%) idle, with 0.323 ns of ``clk_core`` skew, 855 hold 
 cells and 0.451 ns of setup slack. The limits of 35% two-channel and 15% idle power,
 85% of flops behind clock gates, history SRAM enables in under 10% of full-load cycles
 and none idle, 1.6% static IR drop at full load and 53% utilization hold as before.
+
+Release 1.4 targets
+-------------------
+
+Release 1.4 is the base-layer release: it adds spare cells, so that a later change of
+function can be made in metal alone, and mends two findings of the release 1.3 review. It
+keeps the function at the pins and registers, the register map, the pinout, the outline,
+the scan chain count and pins, and the locked bench, which passes unchanged on the RTL and
+on both netlists. Every release 1.3 target that release 1.3 met stays met:
+
+==========================================  =====================================================
+Figure                                      Release 1.4 target
+==========================================  =====================================================
+Two-channel standard-cell power             33.0% of full load at most
+Full-load standard-cell power               26.713 mW at most
+Idle standard-cell power                    1.968 mW at most (release 1.3, run 16); the release
+                                            1.3 target of 1.925 mW stays listed as missed
+``clk_core`` skew, slow corner              0.40 ns at most over the registers and the SRAM clock
+                                            pins (``make clock-report``)
+``clk_adc`` and ``clk_host`` skew           0.211 and 0.165 ns at most (slow)
+``clk_host`` insertion delay from its pad   3.5 ns at most
+Hold delay cells                            1,240 at most, with a hold repair margin of 0.1 ns
+Hold slack, slow and fast, both modes       0 ns or more at sign-off
+Setup slack, slow corner with OCV           0.244 ns or more
+Spare cells                                 1% to 2% of the placed cells, in clusters over the
+                                            logic, none in the keep-out, the SRAM strips or their
+                                            halos; every input tied, every output open
+Utilization                                 53% (at most 53.5%) without the spares, and reported
+                                            with them
+Northeast keep-out                          Clear of cells and of wires below Metal5
+==========================================  =====================================================
+
+The specification's own limits hold as before: 35% two-channel and 15% idle power, 85% of
+flops behind clock gates, history SRAM enables in under 10% of full-load cycles and none
+idle, and 1.6% static IR drop at full load. The release 1.3 figures (run 16) are 26.555 mW
+at full load, 8.495 mW (32.0%) at two channels and 1.968 mW (7.4%) idle, with 0.270 ns of
+``clk_core`` skew, 797 hold delay cells, 0.408 ns of setup slack and 0.028 ns of shift hold
+slack at the fast corner.
+
+Release 1.4.1 targets
+---------------------
+
+Release 1.4.1 changes the function of the register file in metal alone, on release 1.4's
+base layers: the five status counters are cleared by a read of their own address, and a
+read-only ``REVISION`` register at 0x1A reads 0x0001 (the interface document of release 1.4.1 gives the
+outcome of each case). No cell is added, removed, moved or resized, and the base layers of
+the GDS are those of release 1.4. Every release 1.4 target above holds on the changed
+layout, power included, measured with the changed bench in the same three workloads; the
+cells that the change uses meet setup and hold at the slow and fast corners in both modes.
