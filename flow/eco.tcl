@@ -2,11 +2,18 @@
 
 source [file join [file dirname [info script]] layout_setup.tcl]
 
-# Load under the shift constraints first. The functional mode closes the scan data pins, so
-# shift hold is seen only here, and the functional constraints read later replace every
-# clock, case and port delay that the two modes share.
+# Replace every constraint of the session by those of another mode
+# Reading one mode's file over the other's leaves behind what only the first sets, such as
+# clk_adc, clk_host and their exceptions, or the case value on rst_n that the shift mode holds.
+proc use_constraints {sdc} {
+    delete_clock -all
+    unset_case_analysis [all_inputs]
+    set ::env(SDC_FILE) $sdc
+    constrain 1
+}
+
+# Load under the functional constraints
 set functional_sdc $::env(SDC_FILE)
-set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
 load_stage $::env(ECO_ODB) 1
 set block [ord::get_db_block]
 
@@ -16,7 +23,7 @@ foreach corner $::env(CORNERS) {
     puts "layout: eco: parasitics $spef"
     read_spef -corner $corner $spef
 }
-report_stage eco_shift_before
+report_stage eco_before
 
 # Record every cell as it stands
 remove_fillers
@@ -25,19 +32,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair shift hold within an incremental global route
+# Open an incremental global route for the changes below
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
-report_stage eco_shift_after
-
-# Return to the functional constraints
-set ::env(SDC_FILE) $functional_sdc
-constrain 1
-report_stage eco_before
 
 # Hold back the early clock branches once more, now on the extracted arrivals of the routed
-# tree, which the balance on the estimates before routing misses by up to 0.16 ns. The
-# functional repairs below then restore hold where a held-back branch captures.
+# tree, which the balance on the estimates before routing misses by up to 0.16 ns. Every hold
+# repair follows, so that each mode is repaired on the tree as it is left.
 if {[llength $::env(ECO_BALANCE_WINDOWS)] > 0} {
     source [file join [file dirname [info script]] clock_balance.tcl]
     foreach {clock window buffer step} $::env(ECO_BALANCE_WINDOWS) {
@@ -45,6 +45,19 @@ if {[llength $::env(ECO_BALANCE_WINDOWS)] > 0} {
     }
     report_stage eco_balanced
 }
+
+# Repair shift hold
+# Scan data pins, and the crossings between clk_core and the ADC and host domains that the test
+# muxes clock from clk_core, are timed for hold in shift alone. A balance buffer on the host tree
+# delays the capture of those crossings, so this repair must come after the balance.
+use_constraints $::env(SHIFT_SDC_FILE)
+report_stage eco_shift_before
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+report_stage eco_shift_after
+
+# Return to the functional constraints
+use_constraints $functional_sdc
+report_stage eco_functional_before
 
 # Repair the functional mode
 repair_design -case_ports
