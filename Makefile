@@ -171,7 +171,7 @@ cts: place
 
 groute: cts
 	@mkdir -p $(BUILD)/groute && ln -sf ../cts/cts.odb $(BUILD)/groute/cts.odb
-	$(call layout_stage,groute,$(FLOW_DIR)/groute.tcl $(FLOW_DIR)/clock_balance.tcl $(BUILD)/cts/cts.odb,$(BUILD)/groute/groute.odb $(BUILD)/groute/groute.def,$(call run_layout,groute,,$(FLOW_DIR)/groute.tcl))
+	$(call layout_stage,groute,$(FLOW_DIR)/groute.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/spares.tcl $(BUILD)/cts/cts.odb,$(BUILD)/groute/groute.odb $(BUILD)/groute/groute.def,$(call run_layout,groute,,$(FLOW_DIR)/groute.tcl))
 
 droute: groute
 	@mkdir -p $(BUILD)/droute && ln -sf ../groute/groute.odb $(BUILD)/droute/groute.odb

@@ -32,6 +32,9 @@ if {$::env(GRT_BALANCE_WINDOW) > 0} {
         {estimate_parasitics -global_routing}
     detailed_placement
 }
+# Insert the spare cells into free sites, with every other cell held
+source [file join [file dirname [info script]] spares.tcl]
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/groute_congestion_repair.rpt
 check_placement -verbose
 
