@@ -2,6 +2,7 @@
 # Placed cell breakdown
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -27,6 +28,8 @@ CATEGORIES = [
     ("tie", "Tie cells", True),
     ("clock", "Clock tree buffers and gates", True),
     ("antenna", "Antenna diodes", True),
+    ("spare", "Spare gates", True),
+    ("spare_tie", "Spare tie cells", True),
     ("pad", "I/O pads", False),
     ("ring", "Pad corners, pad fillers and bond pads", False),
     ("sram", "SRAMs", False),
@@ -45,6 +48,8 @@ ADDED = [
     ("hold", re.compile(r"hold\d+"), {"buffer"}),
     ("clock", re.compile(r"(clkbuf|clkload|clkgate)_\S+|clkload\d+|clkbal\d+|\w+_root"), {"buffer", "gate"}),
     ("antenna", re.compile(r"ANTENNA_\S+"), {"antenna"}),
+    ("spare_tie", re.compile(r"spare_[bd]\d{4}_tie\d+"), {"tie"}),
+    ("spare", re.compile(r"spare_[bd]\d{4}_[a-z0-9]+_\d+_\d+"), {"logic", "buffer"}),
 ]
 BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+")
 TIE_MASTER = re.compile(r"sg13g2_tie(hi|lo)")
@@ -82,6 +87,23 @@ SRAM_PIN_GROUPS = [
     ("SRAM enable", re.compile(r"(bist_)?[mwr]en")),
     ("SRAM bit mask", re.compile(r"(bist_)?bm")),
 ]
+
+
+# Spare clusters: their name, the kit of each kind of cluster in the flow script, and what a metal
+# change in the register file needs near it
+SPARE_NAME = re.compile(r"spare_([bd]\d{4})_(?:tie(\d+)|([a-z0-9]+_\d+)_(\d+))")
+SPARE_SCRIPT = Path(__file__).resolve().parent.parent / "flow" / "spares.tcl"
+SPARE_KITS = {"b": "base_kit", "d": "dense_kit"}
+NEAR_UNIT = "u_core.u_regs."
+NEAR_RADIUS = 150.0
+NEAR_NEEDS = "inv:10,nor2:6,nor3+nor4:2,nand4+and4:6,or2:5,mux2:5,and2+and3:2,a21o+a21oi:1,buf:2"
+# Distances from a logic cell to the centre of its nearest cluster, in microns: the largest, and the
+# one that all but a thousandth of the cells keep within. Clock tree cells, tie cells and antenna
+# diodes are not logic that a metal change would rewire.
+MAX_SPARE_DISTANCE = 350.0
+COVER_SHARE = 0.999
+COVER_DISTANCE = 170.0
+LOGIC = ("synthesis", "rebuffer", "tree", "repair", "remap", "hold")
 
 
 class BreakdownError(Exception):
@@ -135,13 +157,18 @@ def read_lef(path, masters):
 
 def def_sections(path):
     """Split a DEF into its sections, each a list of lines, and fail on one left open."""
-    sections = {}
+    sections = {"ROWS": [], "UNITS": None}
     name = None
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if not words:
             continue
-        if name is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and len(words) >= 2:
+        if name is None and words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(words) >= 4:
+            sections["UNITS"] = int(words[3])
+        elif name is None and words[0] == "ROW":
+            sections["ROWS"].append(words)
+        elif name is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES") \
+                and len(words) >= 2:
             name = words[0]
             try:
                 declared = int(words[1])
@@ -171,20 +198,32 @@ def statements(lines):
 
 def read_components(section):
     components = {}
+    locations = {}
     for statement in statements(section["lines"]):
         words = statement.split()
         if words[0] != "-" or len(words) < 3:
             raise BreakdownError(f"cannot read the component {statement[:80]!r}")
         name = unescape(words[1])
-        status = next((word for word in words if word in ("PLACED", "FIXED", "COVER", "UNPLACED")), None)
-        if status in (None, "UNPLACED"):
+        status = next((index for index, word in enumerate(words) if word in ("PLACED", "FIXED", "COVER",
+                                                                            "UNPLACED")), None)
+        if status is None or words[status] == "UNPLACED":
             raise BreakdownError(f"{name} ({words[2]}) is not placed")
         if name in components:
             raise BreakdownError(f"{name} appears twice in COMPONENTS")
+        try:
+            locations[name] = (int(words[status + 2]), int(words[status + 3]))
+        except (IndexError, ValueError):
+            raise BreakdownError(f"cannot read the location of {name}")
         components[name] = words[2]
     if len(components) != section["declared"]:
         raise BreakdownError(f"COMPONENTS declares {section['declared']} cells and holds {len(components)}")
-    return components
+    return components, locations
+
+
+def read_rectangles(words):
+    numbers = [int(float(word)) for word in words if re.fullmatch(r"-?[\d.]+", word)]
+    return [(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+            for x0, y0, x1, y1 in zip(numbers[0::4], numbers[1::4], numbers[2::4], numbers[3::4])]
 
 
 def connections(statement):
@@ -206,7 +245,16 @@ class Design:
         if not Path(def_path).is_file():
             raise BreakdownError(f"{def_path} does not exist")
         sections = def_sections(def_path)
-        self.components = read_components(sections["COMPONENTS"])
+        self.components, self.locations = read_components(sections["COMPONENTS"])
+        self.dbu = sections["UNITS"]
+        if self.dbu is None:
+            raise BreakdownError(f"{def_path} has no UNITS DISTANCE MICRONS line")
+        self.rows = sections["ROWS"]
+        self.routing_blockages = []
+        for statement in statements(sections.get("BLOCKAGES", {"lines": []})["lines"]):
+            words = statement.split()
+            if words[1:3] == ["LAYER", "Metal1"]:
+                self.routing_blockages.extend(read_rectangles(words))
         print(f"{LABEL}: {len(self.components)} components", flush=True)
 
         # Read the cell views, with each macro's LEF from the macro folder
@@ -310,6 +358,14 @@ class Design:
         if net in self.drivers:
             raise BreakdownError(f"net {net} has two drivers, {self.drivers[net]} and {driver}")
         self.drivers[net] = driver
+
+    def centre(self, name):
+        """Return the middle of an instance in microns."""
+        view = self.masters[self.components[name]]
+        x, y = self.locations[name]
+        if view["width"] is None:
+            raise BreakdownError(f"the LEF of {self.components[name]} gives no size")
+        return x / self.dbu + view["width"] / 2, y / self.dbu + view["height"] / 2
 
     def area(self, master):
         view = self.masters[master]
@@ -619,6 +675,203 @@ def buffered_sinks(design, inserted, net, memo):
     return memo[net]
 
 
+def read_kits(path):
+    """Return the masters and counts of each kind of cluster from the settings of the spare script."""
+    if not Path(path).is_file():
+        raise BreakdownError(f"no spare script at {path}")
+    text = Path(path).read_text()
+    kits = {}
+    for letter, variable in SPARE_KITS.items():
+        match = re.search(r"variable\s+" + variable + r"\s+\{([^}]*)\}", text)
+        words = match.group(1).split() if match else []
+        if not words or len(words) % 2 or not all(word.isdigit() for word in words[1::2]):
+            raise BreakdownError(f"cannot read {variable} in {path}")
+        kits[letter] = Counter({master: int(count) for master, count in zip(words[0::2], words[1::2])})
+    return kits
+
+
+def read_needs(text):
+    """Turn 'inv:10,nor3+nor4:2' into [({'inv'}, 10), ({'nor3', 'nor4'}, 2)]."""
+    needs = []
+    for item in text.split(","):
+        kinds, _, count = item.strip().partition(":")
+        if not kinds or not count.isdigit():
+            raise BreakdownError(f"cannot read the need {item!r}")
+        needs.append((set(kinds.split("+")), int(count)))
+    return needs
+
+
+def kind_of(master):
+    return re.sub(r"_\d+$", "", master.replace("sg13g2_", ""))
+
+
+def spare_clusters(design, categories, kits):
+    """Check every spare against its tie net and its kit, and return the clusters with their cells."""
+    problems = []
+    clusters = defaultdict(lambda: {"gates": [], "ties": []})
+    for name, category in categories.items():
+        if category not in ("spare", "spare_tie"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        cluster = match.group(1)
+        master = design.components[name]
+        if category == "spare_tie":
+            clusters[cluster]["ties"].append(name)
+            continue
+        clusters[cluster]["gates"].append(name)
+        if master != "sg13g2_" + match.group(3):
+            problems.append(f"{name} was resized to {master}")
+        pins = design.masters[master]["pins"]
+
+        # Every input on a tie net of its own cluster, every output open
+        for pin, direction in pins.items():
+            net = design.pin_net.get((name, pin))
+            if direction == "INPUT":
+                driver = design.drivers.get(net) if net else None
+                owner = SPARE_NAME.fullmatch(driver[0] or "") if driver else None
+                if net is None:
+                    problems.append(f"{name}/{pin} is not connected")
+                elif not owner or owner.group(2) is None or owner.group(1) != cluster:
+                    problems.append(f"{name}/{pin} is on {net}, which no tie cell of {cluster} drives")
+            elif direction == "OUTPUT" and net is not None and design.sinks.get(net):
+                problems.append(f"{name}/{pin} drives {net}")
+
+    # Each tie net holds spare inputs of its cluster alone
+    for cluster, cells in clusters.items():
+        for tie in cells["ties"]:
+            outputs = design.outputs(tie)
+            loads = [design.sinks[design.pin_net[(tie, pin)]] for pin in outputs]
+            loads = [load for group in loads for load in group]
+            if not loads:
+                problems.append(f"{tie} ties nothing")
+            for instance, pin in loads:
+                owner = SPARE_NAME.fullmatch(instance or "")
+                if not owner or owner.group(1) != cluster or owner.group(2) is not None:
+                    problems.append(f"{tie} also drives {instance or 'port'}/{pin}")
+
+        # The cluster holds its whole kit
+        found = Counter(design.components[name] for name in cells["gates"])
+        planned = kits[cluster[0]]
+        if found != planned:
+            missing = planned - found
+            extra = found - planned
+            problems.append(f"cluster {cluster} differs from its kit: missing {dict(missing) or 'none'}, "
+                            f"extra {dict(extra) or 'none'}")
+    if problems:
+        raise BreakdownError(f"{len(problems)} spare faults, such as {'; '.join(problems[:6])}")
+    return clusters
+
+
+def spare_report(design, categories, kits, near_unit, radius, needs, max_distance, cover_distance):
+    clusters = spare_clusters(design, categories, kits)
+    if not clusters:
+        raise BreakdownError("the layout holds no spare cells")
+    result = {"clusters": {}, "kinds": defaultdict(Counter)}
+    for cluster, cells in sorted(clusters.items()):
+        points = [design.centre(name) for name in cells["gates"] + cells["ties"]]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        spread = max(math.hypot(px - x, py - y) for px, py in points)
+        result["clusters"][cluster] = (x, y, len(cells["gates"]), len(cells["ties"]), spread)
+        for name in cells["gates"]:
+            result["kinds"][kind_of(design.components[name])][cluster[0]] += 1
+
+    # Distance from every logic cell to the nearest cluster
+    centres = [(x, y) for x, y, *_ in result["clusters"].values()]
+    farthest = (0.0, None)
+    distances = []
+    for name, category in categories.items():
+        if category not in LOGIC:
+            continue
+        x, y = design.centre(name)
+        distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+        distances.append(distance)
+        if distance > farthest[0]:
+            farthest = (distance, name)
+    distances.sort()
+    result["farthest"] = farthest
+    result["covered"] = distances[int(COVER_SHARE * (len(distances) - 1))] if distances else 0.0
+    if farthest[0] > max_distance:
+        raise BreakdownError(f"{farthest[1]} lies {farthest[0]:.0f} um from the nearest spare cluster, "
+                             f"over {max_distance:.0f} um")
+    if result["covered"] > cover_distance:
+        raise BreakdownError(f"{100 * COVER_SHARE:.1f}% of the logic cells lie within {result['covered']:.0f} um of "
+                             f"a spare cluster, not within {cover_distance:.0f} um")
+
+    # Gates near the unit that the next metal change rewires
+    members = [design.centre(name) for name in design.components if name.startswith(near_unit)
+               and categories.get(name) == "synthesis"]
+    if not members:
+        raise BreakdownError(f"no cell of {near_unit} to measure the spares against")
+    unit_x = sum(point[0] for point in members) / len(members)
+    unit_y = sum(point[1] for point in members) / len(members)
+    near = Counter()
+    for cluster, cells in clusters.items():
+        for name in cells["gates"]:
+            x, y = design.centre(name)
+            if math.hypot(x - unit_x, y - unit_y) <= radius:
+                near[kind_of(design.components[name])] += 1
+    result["near"] = (near_unit, unit_x, unit_y, radius, [])
+    short = []
+    for kinds, count in needs:
+        have = sum(near[kind] for kind in kinds)
+        result["near"][4].append(["/".join(sorted(kinds)), str(count), str(have)])
+        if have < count:
+            short.append(f"{'/'.join(sorted(kinds))} {have} of {count}")
+    if short:
+        raise BreakdownError(f"within {radius:.0f} um of {near_unit} the spares fall short: {', '.join(short)}")
+    return result
+
+
+def utilization(design, categories):
+    """Return the standard-cell and SRAM area over the core less the keep-out, with and without spares."""
+    if not design.rows:
+        raise BreakdownError("the DEF has no rows to take the core from")
+    boxes = []
+    for words in design.rows:
+        try:
+            x, y = int(words[3]), int(words[4])
+            count_x, count_y = (int(words[7]), int(words[9])) if "DO" in words else (1, 1)
+            step_x, step_y = (int(words[11]), int(words[12])) if "STEP" in words else (0, 0)
+        except (IndexError, ValueError):
+            raise BreakdownError(f"cannot read the row {' '.join(words)[:60]!r}")
+        boxes.append((x, y, x + count_x * max(step_x, 1), y + (count_y - 1) * step_y))
+    heights = sorted({box[1] for box in boxes})
+    steps = [upper - lower for lower, upper in zip(heights, heights[1:])]
+    if not steps:
+        raise BreakdownError("the DEF has a single row, so the row height is unknown")
+    core = (min(box[0] for box in boxes), heights[0], max(box[2] for box in boxes),
+            max(box[3] for box in boxes) + min(steps))
+    if len(design.routing_blockages) != 1:
+        raise BreakdownError(f"the DEF has {len(design.routing_blockages)} Metal1 blockages, not the one keep-out")
+    keepout = design.routing_blockages[0]
+    free = ((core[2] - core[0]) * (core[3] - core[1]) - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])) \
+        / design.dbu ** 2
+    areas = Counter()
+    for name, category in categories.items():
+        if category in COUNTED or category == "sram":
+            areas[category] += design.area(design.components[name])
+    cells = sum(area for category, area in areas.items() if category in COUNTED)
+    spares = areas["spare"] + areas["spare_tie"]
+    return {"core": core, "keepout": keepout, "free": free, "sram": areas["sram"], "cells": cells,
+            "spares": spares, "with": 100.0 * (cells + areas["sram"]) / free,
+            "without": 100.0 * (cells - spares + areas["sram"]) / free}
+
+
+SPARE_HEADINGS = ["Kind", "Base clusters", "Dense clusters", "All"]
+
+
+def spare_rows(spares):
+    rows = []
+    totals = Counter()
+    for kind in sorted(spares["kinds"]):
+        counts = spares["kinds"][kind]
+        totals.update(counts)
+        rows.append([kind, str(counts["b"]), str(counts["d"]), str(counts["b"] + counts["d"])])
+    rows.append(["All gates", str(totals["b"]), str(totals["d"]), str(totals["b"] + totals["d"])])
+    return rows
+
+
 def size_label(count):
     return "1" if count == 1 else "2-8" if count <= 8 else "9-32" if count <= 32 else "33+"
 
@@ -868,8 +1121,32 @@ def distribution_trees(design):
     return rows
 
 
-def report(rows, placement, holds=None):
+def report_spares(spares, usage, placed):
+    gates = sum(cluster[2] for cluster in spares["clusters"].values())
+    ties = sum(cluster[3] for cluster in spares["clusters"].values())
+    print(f"\n{LABEL}: spare gates by kind, {gates:,} gates and {ties:,} tie cells in "
+          f"{len(spares['clusters'])} clusters, {percent(gates, placed)} of the placed cells "
+          f"and {percent(gates, placed - gates - ties)} of those without spares")
+    print(text_table(SPARE_HEADINGS, spare_rows(spares)))
+    print(f"\n{LABEL}: spare clusters, centre, gates, tie cells and the farthest cell from the centre")
+    print(text_table(["Cluster", "x (um)", "y (um)", "Gates", "Ties", "Spread (um)"],
+                     [[name, f"{x:.1f}", f"{y:.1f}", str(gates), str(ties), f"{spread:.1f}"]
+                      for name, (x, y, gates, ties, spread) in spares["clusters"].items()]))
+    distance, name = spares["farthest"]
+    print(f"{LABEL}: farthest logic cell from a spare cluster: {name}, {distance:.1f} um "
+          f"({100 * COVER_SHARE:.1f}% of them within {spares['covered']:.1f} um)")
+    unit, x, y, radius, rows = spares["near"]
+    print(f"\n{LABEL}: spare gates within {radius:.0f} um of the centre of {unit} ({x:.1f}, {y:.1f}) um")
+    print(text_table(["Kinds", "Needed", "Within reach"], rows))
+    print(f"\n{LABEL}: utilization {usage['with']:.2f}% with spares and {usage['without']:.2f}% without: "
+          f"{usage['cells']:,.0f} um2 of cells ({usage['spares']:,.0f} um2 spares) and {usage['sram']:,.0f} um2 "
+          f"of SRAM over {usage['free']:,.0f} um2 of core less keep-out")
+
+
+def report(rows, placement, holds=None, spares=None, usage=None, placed=0):
     print(text_table(["Category", "Cells", "Area (um2)", "Main masters"], rows))
+    if spares is not None:
+        report_spares(spares, usage, placed)
     if placement is None:
         return
     total = placement["total"]
@@ -911,9 +1188,12 @@ def report(rows, placement, holds=None):
     print(text_table(DEPTH_HEADINGS, depth_rows(holds)))
 
 
-def write_rst(path, def_path, rows, placement, holds=None):
+def write_rst(path, def_path, rows, placement, holds=None, spares=None):
     text = [f".. Generated by scripts/cell_breakdown.py from {def_path}. Do not edit by hand.", ""]
     text.append(rst_table(["Category", "Cells", "Area (um2)", "Main masters"], rows))
+    if spares is not None:
+        text.append("")
+        text.append(rst_table(SPARE_HEADINGS, spare_rows(spares)))
     if placement is not None:
         text.append("")
         text.append(rst_table(NET_HEADINGS, net_rows(placement)))
@@ -933,14 +1213,20 @@ def run(args):
     design = Design(args.def_file, args.lef or default_lefs(), args.macro_lef_dir, args.liberty)
     categories = classify(design, synthesized_names(args.netlist))
     counts, rows = breakdown(design, categories, args.expect_placed)
+    spares = usage = None
+    if not args.no_spares:
+        print(f"{LABEL}: checking the spare cells against {args.spare_script}", flush=True)
+        spares = spare_report(design, categories, read_kits(args.spare_script), args.near_unit, args.near_radius,
+                              read_needs(args.near_needs), args.max_spare_distance, args.cover_distance)
+        usage = utilization(design, categories)
     placement = None if args.no_walk else place_rebuffers(design, categories)
     if placement is not None:
         placement["trees"] = distribution_trees(design)
     holds = None if args.no_walk else place_holds(design, categories)
-    report(rows, placement, holds)
+    report(rows, placement, holds, spares, usage, sum(counts[key] for key in COUNTED))
     if args.rst:
-        write_rst(args.rst, args.def_file, rows, placement, holds)
-    return counts, holds
+        write_rst(args.rst, args.def_file, rows, placement, holds, spares)
+    return counts, holds, spares
 
 
 # Small layout for the self-test: one cell of each kind the categories take
@@ -1040,6 +1326,73 @@ SAMPLE_HOLDS = {
 }
 
 
+# Spare clusters added to the sample: a base cluster of an inverter and a NAND, and a dense one of a buffer
+SPARE_KIT_SCRIPT = """namespace eval spares {
+    variable base_kit {
+        sg13g2_inv_1 1 sg13g2_nand2_1 1
+    }
+    variable dense_kit {sg13g2_buf_2 1}
+}
+"""
+SPARE_COMPONENTS = {
+    "spare_b0000_inv_1_0": "sg13g2_inv_1 + PLACED ( 126000 104000 ) N",
+    "spare_b0000_nand2_1_0": "sg13g2_nand2_1 + PLACED ( 128000 104000 ) N",
+    "spare_b0000_tie0": "sg13g2_tielo + PLACED ( 130000 104000 ) N",
+    "spare_d0101_buf_2_0": "sg13g2_buf_2 + PLACED ( 140000 120000 ) N",
+    "spare_d0101_tie0": "sg13g2_tielo + PLACED ( 142000 120000 ) N",
+}
+SPARE_NETS = {
+    "spare_b0000_low0": "( spare_b0000_tie0 L_LO ) ( spare_b0000_inv_1_0 A ) ( spare_b0000_nand2_1_0 A ) "
+                        "( spare_b0000_nand2_1_0 B )",
+    "spare_d0101_low0": "( spare_d0101_tie0 L_LO ) ( spare_d0101_buf_2_0 A )",
+}
+SPARE_LAYOUT = """ROW ROW_0 CoreSite 50000 50000 N DO 500 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 50000 53780 FS DO 500 BY 1 STEP 480 0 ;
+BLOCKAGES 1 ;
+    - LAYER Metal1 RECT ( 250000 250000 ) ( 290000 290000 ) ;
+END BLOCKAGES
+"""
+SPARE_OPTIONS = {"near_unit": "u_unit.", "near_needs": "inv:1,nand2:1,buf:1"}
+
+
+def spare_sample(components=None, nets=None, layout=SPARE_LAYOUT):
+    """Return the sample layout with spare clusters, its counts of components and nets raised to match."""
+    components = SPARE_COMPONENTS if components is None else components
+    nets = SPARE_NETS if nets is None else nets
+    text = SAMPLE_DEF.replace("COMPONENTS 21 ;", f"COMPONENTS {21 + len(components)} ;")
+    text = text.replace("NETS 16 ;", f"NETS {16 + len(nets)} ;")
+    text = text.replace("PINS 1 ;", layout + "PINS 1 ;")
+    text = text.replace("END COMPONENTS", "".join(f"    - {name} {rest} ;\n" for name, rest in components.items())
+                        + "END COMPONENTS")
+    return text.replace("END NETS", "".join(f"    - {name} {rest} ;\n" for name, rest in nets.items()) + "END NETS")
+
+
+def without(table, name):
+    return {key: value for key, value in table.items() if not key.startswith(name)}
+
+
+# Each spoiled copy of the sample with spares, and the message it must fail with
+SPOILED_SPARES = [
+    ("spare input on a logic net", {"nets": {**SPARE_NETS, "spare_b0000_low0": SPARE_NETS["spare_b0000_low0"]
+                                             .replace(" ( spare_b0000_nand2_1_0 B )", "")}},
+     ("( u_unit.flop_b Q ) ( u_unit.flop_a\\[0\\] D )", "( u_unit.flop_b Q ) ( spare_b0000_nand2_1_0 B ) "
+      "( u_unit.flop_a\\[0\\] D )"), "which no tie cell of b0000 drives"),
+    ("spare input left open", {"nets": {**SPARE_NETS, "spare_b0000_low0": SPARE_NETS["spare_b0000_low0"]
+                                        .replace(" ( spare_b0000_nand2_1_0 B )", "")}}, None, "is not connected"),
+    ("spare output in use", {}, ("- n7b ( u_unit.inv Y )", "- n7b ( spare_b0000_inv_1_0 Y )"), "drives n7b"),
+    ("resized spare", {"components": {**SPARE_COMPONENTS, "spare_b0000_nand2_1_0": SPARE_COMPONENTS[
+        "spare_b0000_nand2_1_0"].replace("nand2_1", "nand2_2")}}, None, "was resized"),
+    ("tie net with another load", {"nets": {**SPARE_NETS, "spare_d0101_low0": SPARE_NETS["spare_d0101_low0"]
+                                            + " ( u_unit.flop_c SCE )"}}, None, "also drives u_unit.flop_c/SCE"),
+    ("cluster short of its kit", {"components": without(SPARE_COMPONENTS, "spare_b0000_inv"),
+                                  "nets": {**SPARE_NETS, "spare_b0000_low0": SPARE_NETS["spare_b0000_low0"]
+                                           .replace(" ( spare_b0000_inv_1_0 A )", "")}}, None, "differs from its kit"),
+    ("missing cluster", {"components": without(SPARE_COMPONENTS, "spare_d0101"),
+                         "nets": without(SPARE_NETS, "spare_d0101")}, None, "the spares fall short: buf 0 of 1"),
+    ("no keep-out", {"layout": SPARE_LAYOUT.split("BLOCKAGES")[0]}, None, "Metal1 blockages"),
+]
+
+
 def self_test(args):
     expected = {"synthesis": 7, "rebuffer": 2, "hold": 4, "clock": 1, "tie": 1, "antenna": 1,
                 "pad": 1, "ring": 2, "sram": 1, "fill": 1}
@@ -1047,19 +1400,22 @@ def self_test(args):
     with tempfile.TemporaryDirectory() as folder:
         netlist = Path(folder) / "sample.v"
         netlist.write_text(SAMPLE_NETLIST)
+        kit_script = Path(folder) / "spares.tcl"
+        kit_script.write_text(SPARE_KIT_SCRIPT)
 
         def attempt(name, text, **changes):
             path = Path(folder) / f"{name.replace(' ', '_')}.def"
             path.write_text(text)
             options = argparse.Namespace(**{**vars(args), "def_file": str(path), "netlist": str(netlist),
                                             "rst": str(Path(folder) / "table.rst"), "expect_placed": None,
-                                            "no_walk": False, **changes})
+                                            "no_walk": False, "no_spares": True, "spare_script": str(kit_script),
+                                            **changes})
             return run(options)
 
         # The good sample must give the expected breakdown
         print(f"{LABEL}: self-test: good sample", flush=True)
         try:
-            counts, holds = attempt("good", SAMPLE_DEF, expect_placed=16)
+            counts, holds, _ = attempt("good", SAMPLE_DEF, expect_placed=16)
         except BreakdownError as error:
             print(f"{LABEL}: self-test FAIL, the good sample failed: {error}")
             return False
@@ -1076,11 +1432,34 @@ def self_test(args):
         if failures:
             return False
 
+        # The sample with spares must give its clusters, and pass the reach and kit checks
+        print(f"{LABEL}: self-test: good sample with spares", flush=True)
+        try:
+            counts, _, spares = attempt("good_spares", spare_sample(), expect_placed=21, no_spares=False,
+                                        **SPARE_OPTIONS)
+        except BreakdownError as error:
+            print(f"{LABEL}: self-test FAIL, the good sample with spares failed: {error}")
+            return False
+        if (counts["spare"], counts["spare_tie"], sorted(spares["clusters"])) != (3, 2, ["b0000", "d0101"]):
+            print(f"{LABEL}: self-test FAIL, the sample with spares gave {dict(counts)} and "
+                  f"{sorted(spares['clusters'])}")
+            return False
+
         # Every spoiled copy must fail
         cases = [(name, SAMPLE_DEF.replace(old, new), message, {}) for name, old, new, message in SPOILED]
         cases.append(("wrong expected count", SAMPLE_DEF, "were expected", {"expect_placed": 31556}))
+        cases.append(("layout without spares", SAMPLE_DEF, "holds no spare cells", {"no_spares": False}))
+        for name, parts, swap, message in SPOILED_SPARES:
+            text = spare_sample(**parts)
+            if swap:
+                text = text.replace(*swap)
+            cases.append((name, text, message, {"no_spares": False, **SPARE_OPTIONS}))
+        cases.append(("cell far from every cluster", spare_sample(), "from the nearest spare cluster",
+                      {"no_spares": False, "max_spare_distance": 10.0, **SPARE_OPTIONS}))
+        cases.append(("cells too far from the clusters", spare_sample(), "of the logic cells lie within",
+                      {"no_spares": False, "cover_distance": 10.0, **SPARE_OPTIONS}))
         for name, text, message, changes in cases:
-            if text == SAMPLE_DEF and not changes:
+            if text in (SAMPLE_DEF, spare_sample()) and not changes:
                 print(f"{LABEL}: self-test FAIL, the case '{name}' changed nothing")
                 failures += 1
                 continue
@@ -1115,6 +1494,16 @@ def main():
     parser.add_argument("--expect-placed", type=int, help="fail unless the DEF holds this many placed cells")
     parser.add_argument("--rst", help="write the tables as reStructuredText to this file")
     parser.add_argument("--no-walk", action="store_true", help="count the cells only")
+    parser.add_argument("--no-spares", action="store_true", help="a layout from before the spare cells")
+    parser.add_argument("--spare-script", default=str(SPARE_SCRIPT), help="flow script that holds the spare kits")
+    parser.add_argument("--near-unit", default=NEAR_UNIT, help="name prefix of the unit that needs spares near it")
+    parser.add_argument("--near-radius", type=float, default=NEAR_RADIUS, help="reach from its centre, um")
+    parser.add_argument("--near-needs", default=NEAR_NEEDS, help="kinds and counts needed within reach, "
+                                                                 "as KIND[+KIND]:COUNT,...")
+    parser.add_argument("--max-spare-distance", type=float, default=MAX_SPARE_DISTANCE,
+                        help="fail when a logic cell lies farther than this from every cluster, um")
+    parser.add_argument("--cover-distance", type=float, default=COVER_DISTANCE,
+                        help=f"fail unless {100 * COVER_SHARE:.1f}%% of the logic cells lie this near a cluster, um")
     parser.add_argument("--self-test", action="store_true",
                         help="break down a small sample, then expect each spoiled copy of it to fail")
     args = parser.parse_args()

@@ -35,6 +35,7 @@ UNITS = [
     ("top", "core top, resets, scan", 0x7F7F7F),
     ("clock", "clock tree", 0x000000),
     ("repair", "repair cells, diodes", 0xA8A8A8),
+    ("spare", "spare cells", 0xE6194B),
     ("other", "other", 0xFF00FF),
 ]
 UNIT_KEYS = [key for key, _, _ in UNITS]
@@ -67,15 +68,19 @@ GLUE_BLOCK = re.compile(r"u_\w+_(reset_sync|clock_mux)|u_scan_out")
 
 # Cells the layout tool adds at the top level
 FLAT_PREFIXES = [
+    (re.compile(r"spare_"), "spare"),
     (re.compile(r"(clkbuf|clkload|cts)_|clkbal\d"), "clock"),
     (re.compile(r"(rebuffer|remap|hold|fanout|load_slew|max_cap|max_length|split|wire|ANTENNA_)|\w+_(tree\d+|invert)$"),
      "repair"),
     (re.compile(r"scan_lockup_"), "top"),
 ]
 FILL_MASTER = re.compile(r"fill|decap|tap", re.IGNORECASE)
+SPARE_CLUSTER = re.compile(r"spare_([bd]\d{4})_\w+")
+# Spare clusters are framed this far out from their cells, so that they show at the scale of the die
+SPARE_FRAME_UM = 12
 
 # Drawing layers besides the units
-DIE, CORE, KEEPOUT, MACRO, PAD, PAD_SPACER, BOND_PAD, TEXT = range(100, 108)
+DIE, CORE, KEEPOUT, MACRO, PAD, PAD_SPACER, BOND_PAD, TEXT, SPARE_MARK = range(100, 109)
 SWAPPED = {"E", "W", "FE", "FW"}
 
 
@@ -241,7 +246,7 @@ def classify(design, macros):
         raise PictureError(f"{len(missing)} masters have no size in the LEFs: {', '.join(missing[:10])}")
 
     # Sort the components into macros, pad ring, fill and cells
-    placed = {"cells": [], "fill": 0, "macros": [], "pads": []}
+    placed = {"cells": [], "fill": 0, "macros": [], "pads": [], "spares": {}}
     for name, master, x, y, orient in design["components"]:
         width, height = macros[master]["size"]
         if orient in SWAPPED:
@@ -262,6 +267,11 @@ def classify(design, macros):
             placed["fill"] += 1
         else:
             placed["cells"].append((unit_of(name), box))
+            if name.startswith("spare_"):
+                match = SPARE_CLUSTER.fullmatch(name)
+                if not match:
+                    raise PictureError(f"the spare cell {name} names no cluster")
+                placed["spares"].setdefault(match.group(1), []).append(box)
     return placed
 
 
@@ -298,7 +308,7 @@ def build_layout(design, placed, core, def_name):
     layout.dbu = dbu_um
     top = layout.create_cell("picture")
     layers = {key: layout.layer(number + 1, 0) for number, key in enumerate(UNIT_KEYS)}
-    for number in (DIE, CORE, KEEPOUT, MACRO, PAD, PAD_SPACER, BOND_PAD, TEXT):
+    for number in (DIE, CORE, KEEPOUT, MACRO, PAD, PAD_SPACER, BOND_PAD, TEXT, SPARE_MARK):
         layers[number] = layout.layer(number, 0)
 
     # Draw outlines, pads and cells
@@ -311,6 +321,12 @@ def build_layout(design, placed, core, def_name):
     for unit, box in placed["cells"]:
         top.shapes(layers[unit]).insert(db.Box(*box))
         counts[unit] += 1
+
+    # Frame each spare cluster
+    frame = round(SPARE_FRAME_UM * design["dbu"])
+    for boxes in placed["spares"].values():
+        top.shapes(layers[SPARE_MARK]).insert(db.Box(min(b[0] for b in boxes) - frame, min(b[1] for b in boxes) - frame,
+                                                     max(b[2] for b in boxes) + frame, max(b[3] for b in boxes) + frame))
 
     # Label the macros and the keep-out
     for name, _, box in placed["macros"]:
@@ -339,7 +355,12 @@ def build_layout(design, placed, core, def_name):
     for key, label, _ in UNITS:
         if not counts[key] and key == "other":
             continue
-        top.shapes(layers[key]).insert(db.DBox(left, y, left + 70, y + 40).to_itype(dbu_um))
+        if key == "spare" and not counts[key]:
+            continue
+        layer = layers[SPARE_MARK] if key == "spare" else layers[key]
+        top.shapes(layer).insert(db.DBox(left, y, left + 70, y + 40).to_itype(dbu_um))
+        if key == "spare":
+            label = f"spares, {len(placed['spares'])} clusters"
         add_text(top, layers[TEXT], f"{label:<23}{counts[key]:>6,}", left + 100, y + 2, 36, dbu_um)
         y -= 66
     y -= 20
@@ -381,6 +402,7 @@ def render(layout, out, width):
         layer_style(KEEPOUT, 0xE04040, frame=0xB00000, pattern=9, width=2),
         layer_style(CORE, 0x555555, pattern=1, width=2),
         layer_style(DIE, 0x000000, pattern=1, width=2),
+        layer_style(SPARE_MARK, 0xE6194B, pattern=1, width=3),
         layer_style(TEXT, 0x000000),
     ]
     view.clear_layers()
@@ -422,6 +444,7 @@ def report(design, placed, core):
     for key, label, _ in UNITS:
         print(f"{LABEL}: {label:<24}{counts[key]:>8}{area[key]:>12.0f}")
     print(f"{LABEL}: {'total':<24}{sum(counts.values()):>8}{sum(area.values()):>12.0f}")
+    print(f"{LABEL}: {counts['spare']} spare cells in {len(placed['spares'])} clusters")
     return counts
 
 
@@ -481,8 +504,10 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 200000 200000 ) ;
 ROW ROW_0 CoreSite 50000 50000 N DO 200 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 50000 53780 FS DO 200 BY 1 STEP 480 0 ;
-COMPONENTS 7 ;
+COMPONENTS 9 ;
     - u_core.u_datapath.u_history.gen_channel\\[0\\].u_sram.u_macro sram + FIXED ( 60000 100000 ) N ;
+    - spare_b0000_inv_1_0 cell_a + PLACED ( 60000 53780 ) FS ;
+    - spare_b0000_tie0 cell_a + PLACED ( 62000 53780 ) FS ;
     - u_core.u_datapath.u_history._12_ cell_a + PLACED ( 50000 50000 ) N ;
     - u_core.u_datapath.u_baseline.u_divider._3_ cell_a + PLACED ( 52000 50000 ) N ;
     - u_core.u_regs.value\\[1\\]$_DFF_PNN_ cell_a + PLACED ( 54000 53780 ) FS ;
@@ -501,10 +526,11 @@ END DESIGN
     cases = [
         ("good DEF", good, 0),
         ("missing DEF", None, 1),
-        ("no components", re.sub(r"COMPONENTS 7 ;.*END COMPONENTS\n", "COMPONENTS 0 ;\nEND COMPONENTS\n",
+        ("no components", re.sub(r"COMPONENTS 9 ;.*END COMPONENTS\n", "COMPONENTS 0 ;\nEND COMPONENTS\n",
                                  good, flags=re.S), 1),
         ("name in no unit", good.replace("u_core.u_regs.", "u_core.u_mystery.").replace("clkbuf_0", "stray"), 1),
         ("master not in LEF", good.replace("clkbuf_0_clk cell_a", "clkbuf_0_clk cell_b"), 1),
+        ("spare cell in no cluster", good.replace("spare_b0000_tie0", "spare_tie0"), 1),
     ]
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:

@@ -12,6 +12,10 @@ ROW = re.compile(r"^\s*(-?[0-9.e+-]+)\s+(-?[0-9.e+-]+)\s+(-?[0-9.e+-]+)\s+(-?[0-
 GATE_MASTER = re.compile(r"^sg13g2_(s?lgcp)_")
 FLOP_MASTER = re.compile(r"^sg13g2_(s?dfr|dfrbp|sdfrbp|sdfbbp|dll|dlh)")
 REPAIR = re.compile(r"^(rebuffer|remap|hold|load_slew|fanout|max_cap|split|wire)\d*")
+SPARE = re.compile(r"^spare_[bd]\d{4}_")
+SPARES = "spare cells"
+# Spare inputs are tied, so any internal or switching power above rounding means a spare toggles.
+SPARE_DYNAMIC_LIMIT_MW = 1e-9
 
 
 class BreakdownError(Exception):
@@ -20,6 +24,8 @@ class BreakdownError(Exception):
 
 def unit_of(name):
     """Name the unit that holds an instance, from its hierarchical or clock-net name."""
+    if SPARE.match(name):
+        return SPARES
     match = re.match(r"^u_core\.(?:u_datapath\.)?u_(\w+?)[.\[]", name)
     if match:
         return match.group(1)
@@ -40,11 +46,13 @@ def unit_of(name):
 
 
 def read_instances(path):
+    """Return each instance's total, leakage and internal plus switching power, in mW."""
     power = {}
     for line in path.read_text(errors="replace").splitlines():
         match = ROW.match(line)
         if match:
-            power[match.group(5).replace("\\", "")] = float(match.group(4)) * 1e3
+            internal, switching, leakage, total = (float(match.group(index)) * 1e3 for index in range(1, 5))
+            power[match.group(5).replace("\\", "")] = (total, leakage, internal + switching)
     if not power:
         raise BreakdownError(f"{path}: no instance rows")
     return power
@@ -70,7 +78,12 @@ def breakdown(prefix):
     power = read_instances(Path(f"{prefix}.instances"))
     buffers, sinks = read_root(Path(f"{prefix}.root"))
     groups = defaultdict(float)
-    for name, value in power.items():
+    spares = {"cells": 0, "leakage": 0.0, "dynamic": 0.0}
+    for name, (value, leakage, dynamic) in power.items():
+        if SPARE.match(name):
+            spares["cells"] += 1
+            spares["leakage"] += leakage
+            spares["dynamic"] += dynamic
         if name in buffers:
             group = "clock root: buffers"
         elif name in sinks and GATE_MASTER.match(sinks[name]):
@@ -82,7 +95,11 @@ def breakdown(prefix):
         else:
             group = unit_of(name)
         groups[group] += value
+    if spares["dynamic"] > SPARE_DYNAMIC_LIMIT_MW:
+        raise BreakdownError(f"{prefix}: the spare cells draw {spares['dynamic']:.3e} mW of internal and switching "
+                             f"power, so some spare toggles")
     counts = {
+        "spares": spares,
         "buffers": len(buffers),
         "gates": sum(1 for master in sinks.values() if GATE_MASTER.match(master)),
         "flops": sum(1 for master in sinks.values() if FLOP_MASTER.match(master)),
@@ -104,17 +121,34 @@ def table(workloads):
     standard = {name: sum(value for group, value in results[name][0].items() if group not in ("SRAM", "pads"))
                 for name in names}
     lines.append(f"{'Standard cells':<{width}}" + "".join(f"{standard[name]:>14.3f}" for name in names))
-    counts = results[names[0]][1]
+    counts = dict(results[names[0]][1])
+    spares = counts.pop("spares")
     lines += ["", "Sinks of the free-running core clock root: "
               + ", ".join(f"{count} {kind}" for kind, count in counts.items()) + "."]
+    if spares["cells"]:
+        lines += [f"Leakage of the {spares['cells']} spare cells and their ties (uW): "
+                  + ", ".join(f"{name} {results[name][1]['spares']['leakage'] * 1e3:.3f}" for name in names) + "."]
+    else:
+        lines += ["No spare cells."]
     return "\n".join(lines) + "\n"
 
 
 def self_test():
-    """A report without instance rows, and a root without sinks, must both be refused."""
+    """A good report must give its spare leakage, and each bad one must be refused."""
     import tempfile
     refused = 0
     with tempfile.TemporaryDirectory() as folder:
+        good = Path(folder) / "good"
+        Path(f"{good}.instances").write_text(" 1e-3 0 1e-9 1.000001e-3 clkbuf_0\n 0 0 2e-9 2e-9 spare_b0102_inv_1_0\n"
+                                             " 0 0 3e-9 3e-9 spare_b0102_tie0\n")
+        Path(f"{good}.root").write_text("buffer clkbuf_0 sg13g2_buf_16\nsink u_core.u_x.g sg13g2_slgcp_1\n")
+        groups, counts = breakdown(good)
+        leakage = counts["spares"]["leakage"]
+        if counts["spares"]["cells"] != 2 or abs(leakage - 5e-6) > 1e-12 or abs(groups[SPARES] - 5e-6) > 1e-12:
+            print(f"{LABEL}: self-test FAILED, the good report gave {counts['spares']} and {dict(groups)}")
+            return 1
+        print(f"{LABEL}: self-test: good report read, spare leakage {leakage * 1e3:.3f} uW")
+
         prefix = Path(folder) / "bad"
         Path(f"{prefix}.instances").write_text("no rows here\n")
         Path(f"{prefix}.root").write_text("buffer clkbuf_0 sg13g2_buf_16\nsink u_core.u_x.g sg13g2_slgcp_1\n")
@@ -130,7 +164,14 @@ def self_test():
         except BreakdownError as error:
             print(f"{LABEL}: self-test: refused as expected: {error}")
             refused += 1
-    if refused != 2:
+        Path(f"{prefix}.instances").write_text(" 1e-3 0 0 1e-3 clkbuf_0\n 1e-6 2e-7 2e-9 1.202e-6 spare_d0903_or2_1_1\n")
+        Path(f"{prefix}.root").write_text("buffer clkbuf_0 sg13g2_buf_16\nsink u_core.u_x.g sg13g2_slgcp_1\n")
+        try:
+            breakdown(prefix)
+        except BreakdownError as error:
+            print(f"{LABEL}: self-test: refused as expected: {error}")
+            refused += 1
+    if refused != 3:
         print(f"{LABEL}: self-test FAILED, a bad input was read")
         return 1
     print(f"{LABEL}: self-test passed")
