@@ -19,7 +19,7 @@ namespace eval spares {
         sg13g2_xor2_1 1 sg13g2_mux2_1 1
     }
     variable dense_kit {
-        sg13g2_inv_1 4 sg13g2_nor2_1 2 sg13g2_nor3_1 1 sg13g2_nand4_1 2 sg13g2_and4_1 1
+        sg13g2_inv_1 4 sg13g2_nor2_1 3 sg13g2_nor3_1 1 sg13g2_nand4_1 2 sg13g2_and4_1 1
         sg13g2_or2_1 2 sg13g2_mux2_1 2 sg13g2_and2_1 1 sg13g2_a21oi_1 1 sg13g2_buf_2 1
     }
     variable tie_cell sg13g2_tielo
