@@ -4,16 +4,16 @@ Floorplan and power grid
 The chip is one flat level, ``dpp_chip``, on a square die of 2,454 um. The square core
 of 1,723.68 um holds the ten SRAM macros, the standard cells and a keep-out in its
 northeast corner. An 80-pad ring surrounds the core, and a TopMetal1 and TopMetal2 ring
-between the two carries the core supply from the five VDD and five VSS pads. Release 1.3
-keeps release 1.2's outline, pad ring, macro places, keep-out and grid, so the figures of
-those sections hold for both releases. The placed cells, the clock tree and the IR drop
-at sign-off are release 1.3's own (run 16).
+between the two carries the core supply from the five VDD and five VSS pads. Releases 1.3
+and 1.4 keep release 1.2's outline, pad ring, macro places, keep-out and grid, so the
+figures of those sections hold for all three. The placed cells, the spare cells and the
+IR drop at sign-off are release 1.4's own (run 18); its clock trees are release 1.3's.
 
 .. figure:: layout.png
    :width: 100%
    :alt: Placed and routed dpp_chip, cells coloured by unit
 
-   The placed and routed chip of run 16 (release 1.3), without fill, drawn from its DEF
+   The placed and routed chip of run 18 (release 1.4), without fill, drawn from its DEF
    by ``make picture``. Standard cells are coloured by unit, the ten SRAMs
    are named and the northeast keep-out is hatched.
 
@@ -101,11 +101,13 @@ depth. Placement now removes those buffers and builds a balanced tree of fanout 
 scan enable net and on every reset net of more than 64 loads
 (``flow/fanout_trees.tcl``), sized from load and wire and kept from later repairs. The
 third table counts each tree's buffers and inverters and the depth of its loads. In
-release 1.3 (run 16) the scan enable tree holds 876 buffers, 4 deep, against 871 in
-release 1.2 (run 14). The reset trees are rebuilt on the global routes by the router's
-buffering of long wires ahead of reset pins against crosstalk, so the datapath reset tree
-holds 873 buffers, 31 deep, against 812 and 28 in release 1.2 and 839 and 22 in release
-1.1.
+releases 1.3 and 1.4 (runs 16 and 18) the scan enable tree holds 876 buffers, 4 deep,
+against 871 in release 1.2 (run 14). The layout tool's repair adds buffers ahead of reset
+pins on long nets against noise from switching neighbours, at the place, clock tree and
+global-route stages, so the datapath reset tree holds 874 buffers, 31 deep, in release
+1.4 (873 in release 1.3), against 812 and 28 in release 1.2 and 839 and 22 in release
+1.1. Recovery and removal would hold without them, but the noise analysis would not; run
+17 gives the trace and why they stay.
 
 Hold cells
 ~~~~~~~~~~
@@ -123,30 +125,209 @@ sat between registers behind two gates. Most came from the ECO's functional repa
 which padded ends that met the 0.1 ns margin narrowly, and the scan data pins are timed
 in the functional mode too (run 12). Hold repair now pads only the ends below the
 margin, and the clock tree is balanced, so release 1.2 (run 14) held 855, of which 418
-delayed scan data pins. Release 1.3 (run 16) holds 797:
+delayed scan data pins. Release 1.3 (run 16) holds 797, and release 1.4 (run 18) 805:
 
-================================  ====================  ====================
-Endpoint                          Release 1.2 (run 14)  Release 1.3 (run 16)
-================================  ====================  ====================
-Scan data, shift                  418                   366
-Register D                        224                   137
-SRAM data in                      121                   145
-SRAM address                      16                    83
-Several kinds                     76                    66
-All                               855                   797
-================================  ====================  ====================
+================================  ====================  ====================  ====================
+Endpoint                          Release 1.2 (run 14)  Release 1.3 (run 16)  Release 1.4 (run 18)
+================================  ====================  ====================  ====================
+Scan data, shift                  418                   366                   368
+Register D                        224                   137                   142
+SRAM data in                      121                   145                   140
+SRAM address                      16                    83                    88
+Several kinds                     76                    66                    67
+All                               855                   797                   805
+================================  ====================  ====================  ====================
 
 The scan chain order was not changed for shift hold, apart from keeping synchronizer
 first stages off the ends of each tree's part of a chain. The cells at SRAM data pins
 remain, because the SRAMs' input hold time is about 0.3 ns at the fast corner (see the
-design review, C2). The rise at SRAM address pins, from 16 to 83, has not been traced.
+design review, C2). The rise at SRAM address pins, from 16 to 83 in release 1.3, comes
+from the clock tree stage's hold repair on history SRAM address paths that release 1.3's
+placement made 0.28 ns shorter, against an SRAM clock that arrives about 0.15 ns after
+the registers that launch them (run 17).
 
 You can break down any DEF with ``python3 scripts/cell_breakdown.py DEF --rst FILE``.
 The script stops on a cell that fits no category, a master without a LEF view, a DEF
 that it cannot read and a total that differs from the count of placed cells, and
-``--expect-placed`` compares that count with a given figure. ``--self-test`` breaks down
-a small sample layout, checks its hold rows, and then expects each of eleven bad inputs
-to fail.
+``--expect-placed`` compares that count with a given figure. It also checks the spare
+cells (see Spare cells), so a layout from before release 1.4 needs ``--no-spares``.
+``--self-test`` breaks down a small sample layout, checks its hold rows, breaks down the
+same sample with two spare clusters, and then expects each of 22 bad inputs to fail.
+
+Spare cells
+-----------
+
+Release 1.4 places spare gates in the base layers, so that a later change of function
+can be made in the metal layers alone. ``flow/spares.tcl``, whose settings stand at its
+top, inserts them at the end of the global-route stage, once the clock trees are built
+and the other cells have been placed, repaired and legalized, and legalizes them into the
+free sites around their points.
+Each spare belongs to a cluster that also holds the tie cells of its inputs. The figures
+in this section come from the release 1.4 layout (run 18).
+
+Kinds
+~~~~~
+
+A base cluster holds one gate of each kind that the common small changes call for. A
+dense cluster serves a larger change in the logic most likely to change, and its mix
+follows release 1.4.1's change to the register file, which is mostly decoding and
+selection.
+
+==============  ===================  ============  =============
+Kind            Master               Base cluster  Dense cluster
+==============  ===================  ============  =============
+Inverter        ``sg13g2_inv_1``     1             4
+NAND2           ``sg13g2_nand2_1``   1             0
+NAND4           ``sg13g2_nand4_1``   0             2
+NOR2            ``sg13g2_nor2_1``    1             3
+NOR3            ``sg13g2_nor3_1``    0             1
+AND2            ``sg13g2_and2_1``    0             1
+AND4            ``sg13g2_and4_1``    0             1
+OR2             ``sg13g2_or2_1``     0             2
+AND-OR          ``sg13g2_a21oi_1``   1             1
+OR-AND          ``sg13g2_o21ai_1``   1             0
+XOR             ``sg13g2_xor2_1``    1             0
+Mux             ``sg13g2_mux2_1``    1             2
+Buffer          ``sg13g2_buf_2``     0             1
+All                                  7             18
+==============  ===================  ============  =============
+
+Every gate has the smallest drive but the buffer, because a metal change drives local
+loads and small cells cost the least area and leakage. Where a kind is missing, an
+inverter completes it (an AND2 from a NAND2, a buffer from two inverters).
+
+The spares include no flip-flops. A spare flop would stay off the clock tree with its
+clock and data tied, and it could not be marked dont_touch like the gates, because a
+dont_touch flop stops the tree builder. Once a metal change joined it to a clock leaf, it
+would load a balanced leaf, and its hold could not be repaired, since a metal change adds
+no hold cells. It would also sit outside every scan chain. Release 1.4.1 needs no new
+state: the counters are cleared through their own clock gates and data paths, and the
+``REVISION`` register reads a constant. A change that needs new registers is therefore a
+change of the base layers.
+
+Number
+~~~~~~
+
+A metal revision is meant to absorb one change of the size of release 1.4.1's in one of
+the units most likely to change, and fixes of a few gates anywhere else. Release 1.4.1
+needs about 40 gates within 150 um of the register file, which the cell report measures
+from the centre of the register file's cells:
+
+=======================  ======  ===========================
+Kinds                    Needed  Within 150 um (run 18)
+=======================  ======  ===========================
+Inverter                 10      10
+NOR2                     6       7
+NOR3 or NOR4             2       2
+NAND4 or AND4            6       7
+OR2                      5       6
+MUX2                     5       7
+AND2 or AND3             2       3
+A21O or A21OI            1       4
+Buffer                   2       3
+=======================  ======  ===========================
+
+With half again in reserve, such a unit needs about 60 gates within reach, which four
+dense clusters of 18 and one base cluster of 7 give. The five units most likely to
+change (the register file ``u_core.u_regs``, the command receiver ``u_core.u_cmd_rx``,
+the sequencer ``u_core.u_sequencer``, the event builder
+``u_core.u_datapath.u_event_builder`` and the host transmitter ``u_core.u_host_tx``)
+take 16 dense clusters, or 288 gates. The base grid adds a cluster of 7 to each of its
+46 bins with logic, 322 gates, so that a small fix finds each kind near any logic cell.
+The layout therefore holds 610 spare gates, 1.9% of its 31,295 placed cells, with 188 tie
+cells.
+
+Places
+~~~~~~
+
+The script divides the core into 8 by 8 bins of 215.46 um and counts the logic cells of
+each bin from the legal placement. Every bin with 10 logic cells or more gets a base
+cluster at its centre. Each bin is also cut into quarters of 107.73 um, and every quarter
+that holds 40 cells or more of the five units gets a dense cluster at the centre of those
+cells, so the dense clusters sit over the logic that they serve. The script reads the
+SRAMs, their halos and the keep-out's placement blockage from the database, and every
+cluster point keeps 15 um clear of them and of the core edge. The SRAM strips are the
+macros themselves, which block Metal1 to Metal4; the channels between them hold history
+and FIFO logic and take clusters like any other logic. Where a bin's centre falls
+inside, its cluster moves to the nearest clear logic cell of the bin. The legalizer puts
+the cells into free sites near their point. In run 18 the farthest cell of a cluster lies
+12.5 um from the cluster's centre in the median cluster and 52.8 um in the worst
+(``d1505``).
+
+A cell in a bin whose cluster stands at the centre lies within half the bin's diagonal,
+152 um, of it. In run 18, 99.9% of the logic cells lie within 148.4 um of a cluster, and
+the farthest, 256.2 um away, is a buffer of the layout tool's repair (``load_slew15930``),
+in a bin that held fewer than 10 logic cells when the spares went in. Logic cells
+are here the cells from synthesis and the rebuffers, repair, hold and tree buffers, and
+not the clock tree, tie cells and antenna diodes.
+
+Ties and protection
+~~~~~~~~~~~~~~~~~~~
+
+Each spare input is tied to an ``sg13g2_tielo`` of its own cluster, at most eight inputs
+to a tie cell (the library's fanout limit), and each output is left open. A metal change
+lifts an input off its tie net and wires it to the new signal. The spares are inserted
+after the scan stitch and hold no flops, so no scan chain passes through them. Every
+spare gate, tie cell and tie net is marked dont_touch, which keeps the later repairs, the
+clock tree stage and hold repair from sizing, buffering or removing them, and no spare is
+on a clock net. Note that the database refuses to disconnect or delete a dont_touch cell
+or net, so the metal change must clear the mark on those that it rewires.
+
+The spares go in after the clock trees and the global-route stage's repairs on purpose,
+and every other cell is locked while they are legalized. Up to that point the layout is
+the one that the same netlist gives without spares; only the detailed routing and the
+ECO stage see them. Run 17 records the earlier places that were tried. Inserted ahead of
+the place stage's repair, the spares shifted the placement and the tree builder made a
+51-level tree with 1,723 hold cells. Inserted after that repair, or after the tree, with
+no other cell moved, they still changed the tree: the tree builder's result depends on
+the number of cells in the design, and made 2,299 clock buffers with the spares against
+2,154 without, which raised full-load power to 27.40 mW. Inserted after the tree, the
+global-route stage's repair then took another course (175 cones rebuilt) and idle power
+rose to 1.979 mW. At the end of the global-route stage they cost no power.
+
+You can find every spare by its name:
+
+=============  ==========================  =========================
+Object         Name                        Example
+=============  ==========================  =========================
+Base cluster   ``bCCRR``                   ``b0402``
+Dense cluster  ``dCCRR``                   ``d0803``
+Spare gate     ``spare_CLUSTER_KIND_N``    ``spare_d0803_nand4_1_0``
+Tie cell       ``spare_CLUSTER_tieN``      ``spare_d0803_tie0``
+Tie net        ``spare_CLUSTER_lowN``      ``spare_d0803_low0``
+=============  ==========================  =========================
+
+CC and RR are the column and row of the bin (base) or quarter (dense), counted from the
+southwest corner of the core, and KIND is the master's name without ``sg13g2_``.
+
+Results
+~~~~~~~
+
+The utilization of the specification is the standard-cell area without fill, decap and
+taps plus the SRAM area, over the core less the keep-out (2,785,381 um2).
+
+===================================  ==============================
+Figure (run 18)                      Value
+===================================  ==============================
+Spare gates in base clusters         322 in 46 clusters
+Spare gates in dense clusters        288 in 16 clusters
+Spare tie cells                      188
+Spare cell area                      7,348 um2
+Utilization without spares           52.96%
+Utilization with spares              53.23%
+Leakage of spares and ties, typical  0.079 uW
+===================================  ==============================
+
+``make cell-report`` counts the spares by kind and by cluster, measures the distances
+above and the reach of the register file, and gives the utilization with and without the
+spares. On the final DEF it fails when a spare has been resized, an input is open or on
+a net that no tie cell of its cluster drives, an output drives a load, a tie net reaches
+any other pin (so a buffer on it is caught), or a cluster differs from its kit in the
+script. It also fails when a logic cell lies more than 350 um from every cluster, when
+99.9% of them do not lie within 170 um, or when the register file's reach falls short of
+the table. ``make check-power`` gives the leakage of the spares and their ties as a group
+of its own, and fails if they draw internal or switching power, since a tied spare never
+toggles. ``make picture`` frames each cluster.
 
 Pad ring
 --------

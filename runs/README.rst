@@ -43,10 +43,15 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      (trial 15q)
 16   Clean rebuild and release 1.3,  sign-off    0.408      0         0.028      0         0      1,475,130
      commit 0828128
+17   Spare cells at the end of the   finish      0.426      0         0.099      0         0      n/a
+     global-route stage, ECO order
+     (trials 17a to 17h)
+18   Release 1.4 recording build,    sign-off    0.416      0         0.047      0         0      1,482,583
+     spare cells
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
-The sign-off figures of the latest full run (run 16) are in ``signoff.csv``, and the
+The sign-off figures of the latest full run (run 18) are in ``signoff.csv``, and the
 verdict of each of its checks in ``signoff_excerpt.txt``. The power tables of runs 06 to
-09, 11 and 12 to 16 are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12,
-13 and 15 are series of trials, and their records give each trial's figures.
+09, 11, 12 to 16 and 18 are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12,
+13, 15 and 17 are series of trials, and their records give each trial's figures.
