@@ -121,6 +121,7 @@ picture-gds: gds
 
 help:
 	@echo "Targets: model sim synth $(STAGES) views equiv checks signoff early ci clean"
+	@echo "Release 1.4.1: rev141-src rev141-sim rev141-eco rev141-gds rev141-layers rev141-equiv rev141-checks rev141-signoff"
 
 # Reference model and test cases
 model:
@@ -368,17 +369,21 @@ check-selftests:
 checks: check-floorplan check-pads check-scan check-scan-shift check-power check-gating check-history-enable \
         check-tm2 check-keepout check-output-states check-adc-capture clock-report
 
-# Full signoff from a clean build
+# Full signoff from a clean build: release 1.4, then release 1.4.1 on its layout.
+# SIGNOFF_FLAGS=--release runs both sign-offs under the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@echo "== signoff: clean rebuild to GDS"
 	$(MAKE) clean
 	$(MAKE) gds views equiv-final
 	$(MAKE) signoff-release
 	$(MAKE) checks
+	$(MAKE) rev141-signoff
 	@echo "signoff: done"
 
 signoff-release:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # The kit's extra DRC rules on the final layout, outside the sign-off run
 extra-drc: gds
@@ -390,7 +395,7 @@ early: place
 
 # What CI runs. Every step is tried, but the steps on the placed design are
 # counted as failed without a run once the placement itself has failed.
-CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest equiv-synth equiv-selftest check-floorplan check-pads place
+CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest rev141-sim rev141-model rev141-selftest equiv-synth equiv-selftest check-floorplan check-pads place
 CI_LAYOUT_STEPS := placed-checks equiv-place early check-scan
 
 ci:
@@ -416,7 +421,12 @@ signoff-functional:
 # Stage folders may also hold a scratch folder of their own, which is kept.
 clean:
 	@echo "== clean"
-	rm -rf $(SYNTH_DIR) $(BUILD)/stamps $(BUILD)/checks $(SIM_DIR) $(HANDOFF_DIR) $(EQUIV_ROOT)
+	rm -rf $(SYNTH_DIR) $(BUILD)/stamps $(BUILD)/checks $(SIM_DIR) $(HANDOFF_DIR) $(EQUIV_ROOT) $(BUILD)/rev141
 	for stage in $(STAGES); do \
 	    [ -d $(BUILD)/$$stage ] && find $(BUILD)/$$stage -mindepth 1 -maxdepth 1 ! -name scratch -exec rm -rf {} +; \
 	done; true
+
+# Release 1.4.1: the patches in eco/ on a copy of the sources, and the change in metal alone
+include eco/patch.mk
+include eco/metal.mk
+include eco/checks.mk

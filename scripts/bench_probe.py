@@ -19,7 +19,11 @@ class CheckError(Exception):
 
 
 def design():
-    return json.loads((ROOT / "design.json").read_text())
+    # DESIGN_JSON names another description of the design, such as a patched copy under build/
+    path = ROOT / os.environ.get("DESIGN_JSON", "design.json")
+    if not path.is_file():
+        raise CheckError(f"no design description {path}")
+    return json.loads(path.read_text())
 
 
 def kit_dir():

@@ -150,28 +150,21 @@ def self_test():
         print(f"{LABEL}: self-test: good report read, spare leakage {leakage * 1e3:.3f} uW")
 
         prefix = Path(folder) / "bad"
-        Path(f"{prefix}.instances").write_text("no rows here\n")
-        Path(f"{prefix}.root").write_text("buffer clkbuf_0 sg13g2_buf_16\nsink u_core.u_x.g sg13g2_slgcp_1\n")
-        try:
-            breakdown(prefix)
-        except BreakdownError as error:
-            print(f"{LABEL}: self-test: refused as expected: {error}")
-            refused += 1
-        Path(f"{prefix}.instances").write_text(" 1e-3 0 0 1e-3 clkbuf_0\n")
-        Path(f"{prefix}.root").write_text("buffer clkbuf_0 sg13g2_buf_16\n")
-        try:
-            breakdown(prefix)
-        except BreakdownError as error:
-            print(f"{LABEL}: self-test: refused as expected: {error}")
-            refused += 1
-        Path(f"{prefix}.instances").write_text(" 1e-3 0 0 1e-3 clkbuf_0\n 1e-6 2e-7 2e-9 1.202e-6 spare_d0903_or2_1_1\n")
-        Path(f"{prefix}.root").write_text("buffer clkbuf_0 sg13g2_buf_16\nsink u_core.u_x.g sg13g2_slgcp_1\n")
-        try:
-            breakdown(prefix)
-        except BreakdownError as error:
-            print(f"{LABEL}: self-test: refused as expected: {error}")
-            refused += 1
-    if refused != 3:
+        root = "buffer clkbuf_0 sg13g2_buf_16\nsink u_core.u_x.g sg13g2_slgcp_1\n"
+        bad_inputs = [
+            ("no rows here\n", root),
+            (" 1e-3 0 0 1e-3 clkbuf_0\n", "buffer clkbuf_0 sg13g2_buf_16\n"),
+            (" 1e-3 0 0 1e-3 clkbuf_0\n 1e-6 2e-7 2e-9 1.202e-6 spare_d0903_or2_1_1\n", root),
+        ]
+        for instances, roots in bad_inputs:
+            Path(f"{prefix}.instances").write_text(instances)
+            Path(f"{prefix}.root").write_text(roots)
+            try:
+                breakdown(prefix)
+            except BreakdownError as error:
+                print(f"{LABEL}: self-test: refused as expected: {error}")
+                refused += 1
+    if refused != len(bad_inputs):
         print(f"{LABEL}: self-test FAILED, a bad input was read")
         return 1
     print(f"{LABEL}: self-test passed")
