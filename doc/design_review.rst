@@ -347,3 +347,78 @@ while ``clk_adc`` is stopped loses one sample after the clock restarts, and is p
 the next one, where release 1.2 issues that sample. The event FIFO synchronizer gate of
 run 15's trials 15m and 15p was reviewed as exact (90 runs against release 1.2, no
 mismatch), but the release does not keep it.
+
+Release 1.4.1 change
+--------------------
+
+The change of release 1.4.1 (status counters cleared by a read of their own address, and
+``REVISION`` at 0x1A), its patched interface document, specification, RTL and bench, and
+the netlist change on the spares were reviewed by a reviewer who had no part in them. The
+reviewer applied the four patches of ``eco/`` to release 1.4, worked the cases below with
+scratch probes in the simulator, ran equivalence and scan shift on the changed netlist,
+the changed bench on it (12 of 12 runs), and static timing with the changed layout's
+parasitics; the netlist and layout figures below are from the same change mapped onto an
+earlier release 1.4 candidate, and run 19 gives those of the release. Found sound: a counter event in the cycle before, in or after the read's
+capture cycle counts exactly once (DROPS, both frame-error counters and MISSING; CMD_ERR
+cannot count in its own read's capture cycle); drops during a DROPS record's wait count
+after the read; a saturated counter reads 0xFFFF and restarts at 0, or 1; reads of the
+other 251 addresses clear nothing; ``rst_n`` in mid-read leaves 0 and no record; a read
+and the clear-counters flag cannot meet in one cycle, for any register state (a counter
+read needs ``payload[3]`` at 0, the flag needs it at 1); every new net starts at
+``clk_core`` flops; no scan, clock or reset pin moved, and no test pin feeds the new
+logic. The longest new path, from ``payload[6]`` through five spares to
+``gen_counter[2].value[0]``, has 1.071 ns of setup slack at the slow corner, the changed
+clock-gate enables 1.576 ns of setup (slow) and 0.478 ns of hold (fast), and hold through
+the new nets is 0.312 ns at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A read waits at a full event FIFO with a run-control packet with the link-reset
+       flag queued behind it. A counter read sent over 1 µs after that packet is not
+       dropped, and the core takes it right after the run-control packet, while the link
+       reset lasts. The reset discards its record, but the counter has been cleared: its
+       count is lost (release 1.4 loses only the record).
+     - medium
+     - The interface document (Registers) states the case and the rule that avoids it:
+       no link reset while a record is to come, and a counter read only after the records
+       of every earlier read and 1 µs more. The RTL is left as it is.
+     - The reviewer's probe of the chip RTL with the event FIFO held full (count 3 lost
+       on release 1.4.1). No bench run covers it (README, Open items).
+   * - R2
+     - The interface document said that a link reset discards the records that have not
+       left the event FIFO, and the Event link section that a record is never lost. A
+       record on its way out and one written while the link reset lasts are lost too.
+     - low
+     - Both sentences now say which records a link reset discards.
+     - Reading of the changed interface document against the probe.
+   * - R3
+     - The locked bench of release 1.4 fails on the RTL of release 1.4.1 (``registers``
+       reads 0x0001 at 0x1A, ``adc_stop`` reads cleared counters).
+     - none
+     - As intended: the function changed. Release 1.4.1's sign-off configuration names
+       the changed copy of the sources and bench (``build/rev141/src/design.json``), and
+       the locked files stay release 1.4's.
+     - ``make rev141-sim`` and sign-off ``bench`` of ``signoff/dpp_chip_1_4_1.toml``; CI
+       runs both benches.
+   * - R4
+     - "Eight cycles after the read reaches the core" named no starting event; the value
+       is taken in the ninth ``clk_core`` cycle after the core takes the packet.
+     - low
+     - The interface document and the specification name the event.
+     - The reviewer's probe of ``dpp_regs``.
+   * - R5
+     - In the changed bench MISSING never counts in its read's capture cycle (0 of 10
+       reads), and no case queues a clear-counters flag behind a stalled read or covers
+       R1. DROPS and both frame-error counters do count in that cycle (9, 22 and 9
+       times).
+     - low
+     - Listed: the same logic serves all five counters, and the probe covers MISSING.
+     - The reviewer's monitor on the changed bench. Open (README).
