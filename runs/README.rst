@@ -48,10 +48,13 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      (trials 17a to 17h)
 18   Release 1.4 recording build,    sign-off    0.416      0         0.047      0         0      1,482,583
      spare cells
+19   Release 1.4.1 on release 1.4's  sign-off    0.416      0         0.048      0         0      1,482,583
+     spares, metal only (recording
+     build)
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
-The sign-off figures of the latest full run (run 18) are in ``signoff.csv``, and the
+The sign-off figures of the latest full runs (runs 18 and 19) are in ``signoff.csv``, and the
 verdict of each of its checks in ``signoff_excerpt.txt``. The power tables of runs 06 to
 09, 11, 12 to 16 and 18 are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12,
 13, 15 and 17 are series of trials, and their records give each trial's figures.
