@@ -11,6 +11,25 @@ and the bench, model and cases. The copy's ``design.json`` names its own files a
 five directed cases, each run after an existing case in the same run so that the bench
 keeps twelve runs.
 
+Clean rebuild and release
+-------------------------
+
+From a clean clone of commit ``4009a1e`` in the project's tree, with an empty ``build/``
+and the pinned 8 layout threads, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt release
+1.4, proved its final netlist equal to the RTL and gave ``SIGNOFF PASS`` under the release
+bars on ``signoff/dpp_chip.toml`` (30 checks passed, lock and record among them; frozen,
+rebuilt, levels and faults not applicable), then passed every own check of release 1.4.
+It went on with release 1.4.1: the patches on a copy, synthesis of the patched RTL, the
+netlist change and the metal-only route on release 1.4's database, the GDS, the layer
+compare (every base layer identical), equivalence with the synthesized patched RTL, and
+``SIGNOFF PASS`` under the release bars on ``signoff/dpp_chip_1_4_1.toml`` (31 checks
+passed, frozen, goals, lock and record among them; rebuilt, levels and faults not
+applicable), and then every release 1.4.1 check (``make rev141-checks``). The build took
+86 minutes. Both layouts equal the recording builds' to the last digit: the same
+setup, hold and power figures, and the same netlist change. CI (``.ci/run``, 15 steps)
+passed with an empty HOME on a clean clone of the same commit in 281 s. The console
+output of both sign-off runs is in ``runs/signoff_excerpt.txt``.
+
 Netlist change
 --------------
 
@@ -84,6 +103,15 @@ Verification
   cases again and they are equal (``make rev141-model``); a patch applied twice, a changed
   case and a case with no run to follow fail (``make rev141-selftest``). The locked bench
   still passes on release 1.4.
+- Mutants: five hand mutants of the new logic (no clear on read, the event of the read's
+  cycle lost, the clear on another counter's address, ``REVISION`` reading 0, the clear at
+  the read's start instead of its capture) each fail at least two runs of the changed
+  bench. The sign-off mutants check on the changed design catches 28 of 30 and 18 of 20,
+  and its survivors lie outside the new logic: two registers without a reset (as in
+  release 1.4), the ADC capture's ``pin_kept`` stuck at 1 (as in release 1.4, caught by
+  ``make check-adc-capture``) and the event FIFO's ``draining`` without its reset, which
+  the changed draw adds. Coverage on the changed design: 98.99% of lines, 98.03% of
+  branches.
 - Timing through the 57 spares (``make rev141-timing``), worst over the spares:
 
   =========  ===========  ============  ==========

@@ -48,9 +48,10 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      (trials 17a to 17h)
 18   Release 1.4 recording build,    sign-off    0.416      0         0.047      0         0      1,482,583
      spare cells
-19   Release 1.4.1 on release 1.4's  sign-off    0.416      0         0.048      0         0      1,482,583
-     spares, metal only (recording
-     build)
+19   Clean rebuild and releases      sign-off    0.416      0         0.048      0         0      1,482,583
+     1.4 and 1.4.1 (metal only on
+     release 1.4's spares), commit
+     4009a1e
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
