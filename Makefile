@@ -115,18 +115,40 @@ picture-gds: gds
 
 .PHONY: check-power check-gating check-history-enable check-tm2 check-output-states check-selftests \
         check-pads clock-report picture-gds cell-report check-keepout signoff-release extra-drc
-.PHONY: picture help model sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
+.PHONY: picture help model model-check model-check-selftest sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
         $(STAGES) placed-checks views check-floorplan check-scan check-scan-shift checks \
         signoff early ci stamp-selftest signoff-functional clean
 
 help:
-	@echo "Targets: model sim synth $(STAGES) views equiv checks signoff early ci clean"
-	@echo "Release 1.4.1: rev141-src rev141-sim rev141-eco rev141-gds rev141-layers rev141-equiv rev141-checks rev141-signoff"
+	@echo "Targets: model model-check sim synth $(STAGES) views equiv checks signoff early ci clean"
 
 # Reference model and test cases
 model:
 	@echo "== model: generating tests/cases"
 	python3 model/dpp_model.py --out tests/cases
+
+# The model writes the cases again into the build folder, and they must equal the committed
+# ones; a case that is missing on either side differs too
+MODEL_DIR := $(BUILD)/model
+
+model-check:
+	@echo "== model-check: the committed cases against the model's"
+	@rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)
+	python3 model/dpp_model.py --out $(MODEL_DIR)/cases > $(MODEL_DIR)/model.log
+	@diff -r tests/cases $(MODEL_DIR)/cases > $(MODEL_DIR)/cases.diff || \
+	    { head -n 20 $(MODEL_DIR)/cases.diff; echo "model-check: FAILED, the cases differ from the model's"; exit 1; }
+	@echo "model-check: passed, $$(ls $(MODEL_DIR)/cases | wc -l) cases equal the model's"
+
+# A changed case must differ from the model's
+model-check-selftest: model-check
+	@echo "== model-check-selftest: a changed case must fail"
+	@rm -rf $(MODEL_DIR)/selftest && cp -r tests/cases $(MODEL_DIR)/selftest
+	@sed -i '0,/^3003/s/^3003/3013/' $(MODEL_DIR)/selftest/registers.hex
+	@! cmp -s tests/cases/registers.hex $(MODEL_DIR)/selftest/registers.hex || \
+	    { echo "model-check-selftest: no line to change" >&2; exit 1; }
+	@if diff -r $(MODEL_DIR)/selftest $(MODEL_DIR)/cases > $(MODEL_DIR)/selftest.diff; then \
+	    echo "model-check-selftest: FAILED, a changed case equals the model's"; exit 1; fi
+	@echo "model-check-selftest: passed, the changed case was caught"
 
 # Testbench runs in the simulator
 sim:
@@ -369,8 +391,7 @@ check-selftests:
 checks: check-floorplan check-pads check-scan check-scan-shift check-power check-gating check-history-enable \
         check-tm2 check-keepout check-output-states check-adc-capture clock-report
 
-# Full signoff from a clean build: release 1.4, then release 1.4.1 on its layout.
-# SIGNOFF_FLAGS=--release runs both sign-offs under the release bars.
+# Full signoff from a clean build. SIGNOFF_FLAGS=--release runs it under the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -379,7 +400,6 @@ signoff:
 	$(MAKE) gds views equiv-final
 	$(MAKE) signoff-release
 	$(MAKE) checks
-	$(MAKE) rev141-signoff
 	@echo "signoff: done"
 
 signoff-release:
@@ -395,7 +415,7 @@ early: place
 
 # What CI runs. Every step is tried, but the steps on the placed design are
 # counted as failed without a run once the placement itself has failed.
-CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest rev141-sim rev141-model rev141-selftest equiv-synth equiv-selftest check-floorplan check-pads place
+CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest model-check-selftest equiv-synth equiv-selftest check-floorplan check-pads place
 CI_LAYOUT_STEPS := placed-checks equiv-place early check-scan
 
 ci:
@@ -421,12 +441,7 @@ signoff-functional:
 # Stage folders may also hold a scratch folder of their own, which is kept.
 clean:
 	@echo "== clean"
-	rm -rf $(SYNTH_DIR) $(BUILD)/stamps $(BUILD)/checks $(SIM_DIR) $(HANDOFF_DIR) $(EQUIV_ROOT) $(BUILD)/rev141
+	rm -rf $(SYNTH_DIR) $(BUILD)/stamps $(BUILD)/checks $(SIM_DIR) $(HANDOFF_DIR) $(EQUIV_ROOT)
 	for stage in $(STAGES); do \
 	    [ -d $(BUILD)/$$stage ] && find $(BUILD)/$$stage -mindepth 1 -maxdepth 1 ! -name scratch -exec rm -rf {} +; \
 	done; true
-
-# Release 1.4.1: the patches in eco/ on a copy of the sources, and the change in metal alone
-include eco/patch.mk
-include eco/metal.mk
-include eco/checks.mk

@@ -65,15 +65,15 @@
       "+test=idle",
       "+test=two_channel",
       "+test=workload",
-      "+test=registers",
-      "+test=commands +power_up=test",
-      "+test=resets",
+      "+test=registers +then=counter_traffic",
+      "+test=commands +power_up=test +then=counter_clear",
+      "+test=resets +then=counter_resets",
       "+test=alignment",
       "+test=refit",
       "+test=single",
-      "+test=backpressure",
+      "+test=backpressure +then=counter_cycle",
       "+test=adc_stop",
-      "+test=extremes"
+      "+test=extremes +then=counter_saturation"
     ]
   },
   "spec": "doc/interface.rst",
