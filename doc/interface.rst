@@ -164,7 +164,7 @@ Address  Name             Access  Reset      Content
 0x14     ``CMD_ERR``      ro      0          Command packets dropped
 0x18     ``ID``           ro      0x4450     Device code
 0x19     ``POLES``        ro      0x0005     Number of shaper poles
-0x1A     ``REVISION``     ro      0x0001     Metal revision of the design
+0x1A     ``REVISION``     ro      0x0100     Revision of the design
 0x20+c   ``SLOPE[c]``     ro      0          Bits 31:16 of channel *c*'s slope
 =======  ===============  ======  =========  ================================================
 
@@ -190,21 +190,34 @@ read from a counter and its count at the end is the number of its events since t
   read's record is in the event FIFO, and clears the events counted since the read.
 - A read of another address clears nothing. A register write to a counter's address is
   ignored as before.
-- A link reset discards the records that are in the event FIFO or on their way out, and
-  also the record of a read that the core takes while the link reset lasts (see Resets).
-  The counter of a read whose record is discarded has been cleared all the same, and its
-  count is lost. A read packet queued behind a run-control packet with the link-reset flag
-  is taken as soon as the run-control packet is, so a counter read can meet the link
-  reset even when it is sent more than 1 µs after the run-control packet, if both wait
-  behind a read at a full event FIFO. So send no link reset while a record is still to
-  come, and send a counter read only once the records of every read before a link reset
-  have arrived and 1 µs has passed since.
+- A link reset discards the records that are in the event FIFO or on their way out. The
+  counter of a read whose record is discarded has been cleared all the same, and its count
+  is lost, so send no link reset while a record is still to come.
+- A read packet that the core takes from the command queue while a link reset lasts,
+  from the cycle after it takes the run-control packet on, is dropped, counted in
+  ``CMD_ERR``, and clears nothing. Such a read can only be one that waited in the queue
+  behind the run-control packet, because the core takes no packet while it serves a read
+  and the link rejects packets for 1 µs after a run-control packet. A read taken after the
+  link reset ends is one that the link took after the reset, and its record reaches the
+  event FIFO after the reader has stopped discarding, so the record arrives.
 - A read packet that arrives during a domain reset is dropped and counted in ``CMD_ERR``
   (see Resets), and clears nothing.
 
-``REVISION`` counts changes of the design made after its base layers: 0x0001 is the first
-such change, which brought the clear on read and the register itself. A design without
-it reads 0 at 0x1A, like any unused address.
+``REVISION`` tells the releases apart. Its bits 15:8 count new base layers since release
+1.4 and bits 7:0 the changes in metal on those base layers. A design without the register
+reads 0 at 0x1A, like any unused address.
+
+============  ==========  ===============================================================
+``REVISION``  Release     Behaviour
+============  ==========  ===============================================================
+0x0000        1.4         Counters clear only on ``rst_n`` and the clear-counters flag
+0x0001        1.4.1       Counters also clear on read. A read taken from the queue while
+                          a link reset lasts is served: its record is discarded and its
+                          counter cleared, so the count is lost
+0x0100        1.5         As 1.4.1, but a read taken while a link reset lasts is dropped
+                          and counted in ``CMD_ERR``, and its counter keeps its count
+============  ==========  ===============================================================
+
 ``SLOPE[c]`` is sampled at an unspecified cycle while the read is served.
 
 Sample processing

@@ -50,7 +50,9 @@ module dpp_regs #(
     localparam logic [2:0] CODE_READ   = 3'd4;
 
     localparam logic [15:0] DEVICE_ID = 16'h4450;
-    localparam logic [15:0] REVISION  = 16'h0001;
+    // Bits 15:8 count the design's base layers after release 1.4's, bits 7:0 its changes
+    // in metal on those base layers
+    localparam logic [15:0] REVISION  = 16'h0100;
 
     // Read wait, long enough for the slope read of the datapath
     localparam logic [2:0] READ_WAIT = 3'd7;
@@ -74,6 +76,15 @@ module dpp_regs #(
     logic        read_capture;
     logic        control_enable;
     logic        control_clk;
+
+    // A read that the core takes while a link reset lasts would leave a record that the
+    // reset discards, after it had cleared its counter. Such a read is dropped instead and
+    // counted in CMD_ERR. The link reset starts in the cycle after the run-control packet
+    // is taken, so that cycle counts too.
+    logic [2:0] pulse;
+    logic       link_busy;
+
+    assign link_busy     = (run_strobe && payload[2]) || pulse[2];
 
     assign code          = command_data[29:27];
     assign write_address = command_data[23:16];
@@ -105,8 +116,8 @@ module dpp_regs #(
                 write_strobe[i] <= command_read && code == CODE_WRITE && write_address == 8'(i);
             end
             run_strobe   <= command_read && code == CODE_RUN;
-            read_start   <= command_read && code == CODE_READ;
-            error_strobe <= command_read && code == CODE_ERROR;
+            read_start   <= command_read && code == CODE_READ && !link_busy;
+            error_strobe <= command_read && (code == CODE_ERROR || (code == CODE_READ && link_busy));
             preset_write <= command_read && code == CODE_PRESET;
         end
     end
@@ -253,7 +264,6 @@ module dpp_regs #(
     end
 
     // Domain reset pulses of 32 cycles: front end, datapath, link
-    logic [2:0] pulse;
     logic [2:0] pulse_next;
     logic       pulse_clk;
 
