@@ -92,6 +92,10 @@ SIM_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_s
 
 # Signoff and own checks
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# The 150 MHz grade: same sources and bench, its own clocks; not laid out yet
+GRADE_CONFIG   := signoff/$(DESIGN)_150.toml
+GRADE_DESIGN   := design_150.json
+GRADE_CHECKS   := lock,design,bench
 EXTRA_CONFIG   := signoff/$(DESIGN)_extra.toml
 # Coverage is held from RTL freeze on, which the outline has passed
 RTL_FREEZE     := 1
@@ -115,12 +119,12 @@ picture-gds: gds
 
 .PHONY: check-power check-gating check-history-enable check-tm2 check-output-states check-selftests \
         check-pads clock-report picture-gds cell-report check-keepout signoff-release extra-drc
-.PHONY: picture help model model-check model-check-selftest sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
+.PHONY: picture help model model-check model-check-selftest design-grades design-grades-check signoff-150 sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
         $(STAGES) placed-checks views check-floorplan check-scan check-scan-shift checks \
         signoff early ci stamp-selftest signoff-functional clean
 
 help:
-	@echo "Targets: model model-check sim synth $(STAGES) views equiv checks signoff early ci clean"
+	@echo "Targets: model model-check design-grades signoff-150 sim synth $(STAGES) views equiv checks signoff early ci clean"
 
 # Reference model and test cases
 model:
@@ -435,8 +439,21 @@ ci:
 stamp-selftest:
 	python3 scripts/stamp.py --self-test
 
-signoff-functional:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+signoff-functional: design-grades-check
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/functional
+	signoff run $(GRADE_CONFIG) --only $(GRADE_CHECKS) --out $(BUILD)/signoff/functional_150
+
+# The 150 MHz grade's functional sign-off: its bench, coverage and mutants at its clocks
+signoff-150: design-grades-check
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/grade_150
+
+# design_150.json is generated from design.json by this target and committed
+design-grades:
+	python3 scripts/speed_grade.py --grade 150 --out $(GRADE_DESIGN)
+
+design-grades-check:
+	python3 scripts/speed_grade.py --self-test
+	python3 scripts/speed_grade.py --grade 150 --out $(GRADE_DESIGN) --check
 
 # Stage folders may also hold a scratch folder of their own, which is kept.
 clean:
