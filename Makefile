@@ -155,8 +155,11 @@ model-check-selftest: model-check
 	@echo "model-check-selftest: passed, the changed case was caught"
 
 # Testbench runs in the simulator
+# SIM_PERIOD=6.667 runs the bench at the 150 MHz grade's clk_core period
+SIM_PERIOD ?= $(FIRST_PERIOD)
+
 sim:
-	@echo "== sim: $(BENCH_TOP) in four states"
+	@echo "== sim: $(BENCH_TOP) in four states, clk_core at $(SIM_PERIOD) ns"
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/files.f
 	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
