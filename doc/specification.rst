@@ -138,6 +138,14 @@ capture clock, so its bits may be old in the first two capture cycles after a re
 a front-end reset; every sample is stored in those cycles, and the first frame after a
 restart is taken or dropped whole.
 
+A faster speed grade of the same die runs ``clk_core`` at 150 MHz (6.667 ns, 0.20 ns of
+setup margin) and ``clk_adc`` at 75 MHz (13.334 ns, 0.40 ns); one board oscillator drives
+both, so they keep their 2:1 ratio. ``clk_host`` stays at 40 MHz with 0.75 ns, and shift
+stays at 50 ns. The pads, pinout, outline, keep-out, scan chains and the I/O budgets in
+nanoseconds are those of the 120 MHz grade, crossings must land within 6.667 ns, and
+every other limit is the same. The bench runs at either grade's clocks with the same
+cases. Release 1.5 lays out the 120 MHz grade only.
+
 The host clock's insertion delay from its pad must stay within 3.5 ns. The event outputs
 must be valid 12 ns after ``clk_host`` at its pad, and the 30 mA output pad takes about
 4.1 ns into 10 pF at the slow corner, which leaves about 4 ns for the clock-to-output
@@ -297,3 +305,15 @@ value, the ninth ``clk_core`` cycle after ``dpp_regs`` takes the read packet fro
 command queue, and before the record waits for room in the event FIFO; an event of that
 cycle becomes the first count after the read. ``REVISION`` reads 0x0001. Both changes sit in ``dpp_regs`` and use spare cells near
 it; the ECO and its masks are in the run record of the release.
+
+Release 1.5 targets
+-------------------
+
+Release 1.5 builds release 1.4.1's function on new base layers at 120 MHz: the counters'
+clear on read becomes part of the RTL, ``REVISION`` reads 0x0100, and a read that the core
+takes from the command queue while a link reset lasts is dropped and counted in
+``CMD_ERR`` rather than served with its count lost (the interface document, Registers).
+Spare cells follow release 1.4's plan (the floorplan document, Spare cells). Every release
+1.4 target above holds at 120 MHz, with release 1.3's idle target of 1.925 mW still listed
+as missed, and the bench, model and cases pass at both grades' clocks: ``clk_core`` at
+8.333 ns and at 6.667 ns, ``clk_adc`` at half of it, ``clk_host`` at 25 ns.
