@@ -96,9 +96,17 @@ check_placement -verbose
 
 # Build the trees
 # Non-default rules on the tree made the later repair stop with ODB-0445, so none are applied.
+# The leaves aim at CTS_LEAF_SLEW at the registers, which the builder takes from the clock
+# path's transition limit; the limit lasts for this session only.
+set cts_args {}
+if {$::env(CTS_BUF_DISTANCE) > 0} {
+    lappend cts_args -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+}
+if {$::env(CTS_LEAF_SLEW) > 0} {
+    set_max_transition $::env(CTS_LEAF_SLEW) -clock_path [all_clocks]
+}
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none \
-    {*}$::env(CTS_EXTRA_ARGS)
+    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none {*}$cts_args {*}$::env(CTS_EXTRA_ARGS)
 
 # Buffer clocks that the builder left without a tree
 # A clock of a few registers can come out of the builder bare, and sign-off wants a built tree on every clock.

@@ -30,7 +30,15 @@ setting SCAN_STITCH_TCL ""
 # Clock tree
 # IHP's Liberty caps fanout at 8, clock buffers included.
 setting CTS_CLUSTER_SIZE 8
-setting CTS_BUF_DISTANCE 160
+# No bound on the span between tree cells (0). Bounded at 160 um, the builder strung chains
+# of single-fanout repeaters, up to 27 levels below the root, and still could not keep the
+# bound (run 20).
+setting CTS_BUF_DISTANCE 0
+# Transition limit on the clock paths while the tree is built, in ns. The leaves then aim at
+# 116 ps on the register clock pins, where the libraries alone gave 84 ps and the builder
+# drove 390 leaves with sg13g2_inv_8. The clock trees are the largest share of the core's
+# power, and the registers need no such edge (run 20).
+setting CTS_LEAF_SLEW 0.15
 setting CTS_MAX_SKEW 0.30
 setting CTS_SMALL_CLOCK 10
 setting CTS_BUFFER sg13g2_buf_4

@@ -7,6 +7,9 @@ namespace eval spares {
     # Each quarter bin that holds this many cells of the units below gets a dense cluster as well,
     # at the centre of those cells
     variable dense_min_cells 40
+    # At most this many dense clusters, in the quarters with the most such cells, so that the
+    # spares stay within 2% of the placed cells however the units fall on the quarters
+    variable dense_clusters 16
     variable dense_units {
         u_core.u_regs.
         u_core.u_cmd_rx.
@@ -230,10 +233,24 @@ foreach key [lsort -dictionary [array names spares::bin_points]] {
     lappend spares::clusters [list [format b%02d%02d $i $j] {*}$site $spares::base_kit [llength $points]]
 }
 
-# Place dense clusters over the likely changes in each quarter
+# Place dense clusters over the likely changes in the busiest quarters
+set spares::dense_candidates {}
 foreach key [lsort -dictionary [array names spares::quarter_points]] {
+    set count [llength $spares::quarter_points($key)]
+    if {$count >= $spares::dense_min_cells} {
+        lappend spares::dense_candidates [list $key $count]
+    }
+}
+set spares::dense_keys {}
+foreach candidate [lrange [lsort -integer -decreasing -index 1 $spares::dense_candidates] \
+        0 [expr {$spares::dense_clusters - 1}]] {
+    lappend spares::dense_keys [lindex $candidate 0]
+}
+if {[llength $spares::dense_candidates] > $spares::dense_clusters} {
+    puts "spares: [llength $spares::dense_candidates] quarters qualify for a dense cluster, the busiest $spares::dense_clusters take one"
+}
+foreach key [lsort -dictionary $spares::dense_keys] {
     set points $spares::quarter_points($key)
-    if {[llength $points] < $spares::dense_min_cells} continue
     lassign [split $key ,] i j
     set x 0.0
     set y 0.0
