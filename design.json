@@ -69,7 +69,7 @@
       "+test=commands +power_up=test +then=counter_clear",
       "+test=resets +then=counter_resets",
       "+test=alignment",
-      "+test=refit",
+      "+test=refit +then=counter_queue",
       "+test=single",
       "+test=backpressure +then=counter_cycle",
       "+test=adc_stop",
