@@ -72,7 +72,7 @@
       "+test=refit +then=counter_queue",
       "+test=single",
       "+test=backpressure +then=counter_cycle",
-      "+test=adc_stop",
+      "+test=adc_stop +then=counter_missing",
       "+test=extremes +then=counter_saturation"
     ]
   },
