@@ -167,7 +167,7 @@ sim:
 	while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); total=$$((total + 1)); \
 	    echo "sim: $$plusargs"; \
-	    if $(SIM_RUN) -f $(SIM_DIR)/files.f --top $(BENCH_TOP) $$plusargs +period_ns=$(FIRST_PERIOD) \
+	    if $(SIM_RUN) -f $(SIM_DIR)/files.f --top $(BENCH_TOP) $$plusargs +period_ns=$(SIM_PERIOD) \
 	        > $(SIM_DIR)/$$name.log 2>&1 && [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then \
 	        echo "sim: $$name passed"; \
 	    else \
