@@ -321,8 +321,10 @@ dropped (run 15), so the history cases apply to an RTL that is not released.
      - The bench is locked, so a directed test of the ADC capture logic alone was added:
        it changes the enables at every phase and checks every stored lane against the
        bus pins.
-     - ``make check-adc-capture``, and its self-test, which fails that mutant. The
-       sign-off mutants check still counts it as a survivor (README, Open items).
+     - ``make check-adc-capture``, and its self-test, which fails that mutant. Up to
+       release 1.4.1 the sign-off mutants check counted it as a survivor; from release
+       1.5 the bench's ``counter_missing`` case toggles channel enables at twelve phases
+       against their slot and catches it at both grades' clocks.
    * - P6
      - The specification's clock gating paragraph, as first changed, gave each history
        SRAM a gate of its own and let every synchronizer run freely while the event
@@ -387,11 +389,14 @@ the new nets is 0.312 ns at the fast corner.
        reset lasts. The reset discards its record, but the counter has been cleared: its
        count is lost (release 1.4 loses only the record).
      - medium
-     - The interface document (Registers) states the case and the rule that avoids it:
-       no link reset while a record is to come, and a counter read only after the records
-       of every earlier read and 1 µs more. The RTL is left as it is.
+     - Release 1.4.1: the interface document (Registers) states the case and the rule
+       that avoids it, and the RTL is left as it is. Release 1.5: the core drops a read
+       that it takes while a link reset lasts, counts it in ``CMD_ERR``, and the counter
+       keeps its count; ``REVISION`` (0x0100) tells the two apart.
      - The reviewer's probe of the chip RTL with the event FIFO held full (count 3 lost
-       on release 1.4.1). No bench run covers it (README, Open items).
+       on release 1.4.1). From release 1.5 the bench's ``counter_queue`` case, behind
+       the ``refit`` run, which fails on release 1.4.1's RTL (``FRAME_ERR_B`` reads 0
+       for 3 and ``CMD_ERR`` 0 for 1, twice each).
    * - R2
      - The interface document said that a link reset discards the records that have not
        left the event FIFO, and the Event link section that a record is never lost. A
@@ -420,5 +425,13 @@ the new nets is 0.312 ns at the fast corner.
        R1. DROPS and both frame-error counters do count in that cycle (9, 22 and 9
        times).
      - low
-     - Listed: the same logic serves all five counters, and the probe covers MISSING.
-     - The reviewer's monitor on the changed bench. Open (README).
+     - Release 1.5: the bench's ``counter_missing`` case, behind the ``adc_stop`` run,
+       reads ``MISSING`` 48 times, each read followed by a ``clk_adc`` stop 3 to 5 of its
+       edges later, so that a missing pair can fall in the read's capture cycle; each
+       read must return its count or one more, and the reads must add up to 48.
+       ``counter_queue`` queues a clear-counters flag behind a read of ``FRAME_ERR_A``
+       that waits at a full event FIFO while bus A counts frame errors.
+     - A scratch probe counted 6 to 11 of the 48 reads with a missing pair in their
+       capture cycle, in both simulators and at both periods. The bench cannot see
+       which reads those are, so a change of its timing could lose them without a
+       failure (README, Open items).

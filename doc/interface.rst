@@ -121,8 +121,9 @@ Bits     Field      Meaning
 15:0                0
 =======  =========  ==========================================================
 
-Events and records share one FIFO of 256 entries. A pulse event that finds the FIFO full
-is dropped and counted in ``DROPS``. A record waits until there is room, so a full FIFO
+Events and records share one FIFO of 256 entries. Behind it the link holds the event on
+the pins and one more, so a stalled link keeps at most 258. A pulse event that finds the
+FIFO full is dropped and counted in ``DROPS``. A record waits until there is room, so a full FIFO
 never loses it (a link reset does, see Resets), and it is written in a cycle in which no
 pulse event is written. A record leaves after every event that was already in the FIFO
 when the read reached the core.
