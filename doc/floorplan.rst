@@ -5,15 +5,16 @@ The chip is one flat level, ``dpp_chip``, on a square die of 2,454 um. The squar
 of 1,723.68 um holds the ten SRAM macros, the standard cells and a keep-out in its
 northeast corner. An 80-pad ring surrounds the core, and a TopMetal1 and TopMetal2 ring
 between the two carries the core supply from the five VDD and five VSS pads. Releases 1.3
-and 1.4 keep release 1.2's outline, pad ring, macro places, keep-out and grid, so the
-figures of those sections hold for all three. The placed cells, the spare cells and the
-IR drop at sign-off are release 1.4's own (run 18); its clock trees are release 1.3's.
+to 1.5 keep release 1.2's outline, pad ring, macro places, keep-out and grid, so the
+figures of those sections hold for all of them. Release 1.5 has new base layers: its
+placed cells, spare cells, clock trees and IR drop at sign-off are its own (run 20), where
+the sections below name that run; figures that name earlier runs are those releases'.
 
 .. figure:: layout.png
    :width: 100%
    :alt: Placed and routed dpp_chip, cells coloured by unit
 
-   The placed and routed chip of run 18 (release 1.4), without fill, drawn from its DEF
+   The placed and routed chip of run 20 (release 1.5), without fill, drawn from its DEF
    by ``make picture``. Standard cells are coloured by unit, the ten SRAMs
    are named and the northeast keep-out is hatched.
 
@@ -162,8 +163,9 @@ can be made in the metal layers alone. ``flow/spares.tcl``, whose settings stand
 top, inserts them at the end of the global-route stage, once the clock trees are built
 and the other cells have been placed, repaired and legalized, and legalizes them into the
 free sites around their points.
-Each spare belongs to a cluster that also holds the tie cells of its inputs. The figures
-in this section come from the release 1.4 layout (run 18).
+Each spare belongs to a cluster that also holds the tie cells of its inputs. Release 1.5
+keeps the plan on its new base layers. The figures in this section come from release
+1.5's layout (run 20), except where run 18 (release 1.4) is named.
 
 Kinds
 ~~~~~
@@ -213,19 +215,19 @@ the units most likely to change, and fixes of a few gates anywhere else. Release
 needs about 40 gates within 150 um of the register file, which the cell report measures
 from the centre of the register file's cells:
 
-=======================  ======  ===========================
-Kinds                    Needed  Within 150 um (run 18)
-=======================  ======  ===========================
-Inverter                 10      10
-NOR2                     6       7
-NOR3 or NOR4             2       2
-NAND4 or AND4            6       7
-OR2                      5       6
-MUX2                     5       7
-AND2 or AND3             2       3
-A21O or A21OI            1       4
-Buffer                   2       3
-=======================  ======  ===========================
+=======================  ======  ======================  ======================
+Kinds                    Needed  Within 150 um (run 18)  Within 150 um (run 20)
+=======================  ======  ======================  ======================
+Inverter                 10      10                      14
+NOR2                     6       7                       10
+NOR3 or NOR4             2       2                       2
+NAND4 or AND4            6       7                       7
+OR2                      5       6                       6
+MUX2                     5       7                       6
+AND2 or AND3             2       3                       3
+A21O or A21OI            1       4                       5
+Buffer                   2       3                       3
+=======================  ======  ======================  ======================
 
 With half again in reserve, such a unit needs about 60 gates within reach, which four
 dense clusters of 18 and one base cluster of 7 give. The five units most likely to
@@ -233,31 +235,35 @@ change (the register file ``u_core.u_regs``, the command receiver ``u_core.u_cmd
 the sequencer ``u_core.u_sequencer``, the event builder
 ``u_core.u_datapath.u_event_builder`` and the host transmitter ``u_core.u_host_tx``)
 take 16 dense clusters, or 288 gates. The base grid adds a cluster of 7 to each of its
-46 bins with logic, 322 gates, so that a small fix finds each kind near any logic cell.
-The layout therefore holds 610 spare gates, 1.9% of its 31,295 placed cells, with 188 tie
-cells.
+bins with logic, so that a small fix finds each kind near any logic cell: 46 bins and
+322 gates in release 1.4, 44 and 308 in release 1.5. Release 1.4 held 610 spare gates,
+1.9% of its 31,295 placed cells, with 188 tie cells; release 1.5 holds 596, 1.93% of its
+30,882, with 184.
 
 Places
 ~~~~~~
 
 The script divides the core into 8 by 8 bins of 215.46 um and counts the logic cells of
 each bin from the legal placement. Every bin with 10 logic cells or more gets a base
-cluster at its centre. Each bin is also cut into quarters of 107.73 um, and every quarter
-that holds 40 cells or more of the five units gets a dense cluster at the centre of those
-cells, so the dense clusters sit over the logic that they serve. The script reads the
+cluster at its centre. Each bin is also cut into quarters of 107.73 um, and of the
+quarters that hold 40 cells or more of the five units the 16 with the most get a dense
+cluster at the centre of those cells, so the dense clusters sit over the logic that they
+serve. Release 1.4's placement had 16 such quarters; release 1.5's has 18, and before the
+limit of 16 its 632 spare gates were 2.04% of the placed cells (run 20). The script reads the
 SRAMs, their halos and the keep-out's placement blockage from the database, and every
 cluster point keeps 15 um clear of them and of the core edge. The SRAM strips are the
 macros themselves, which block Metal1 to Metal4; the channels between them hold history
 and FIFO logic and take clusters like any other logic. Where a bin's centre falls
 inside, its cluster moves to the nearest clear logic cell of the bin. The legalizer puts
-the cells into free sites near their point. In run 18 the farthest cell of a cluster lies
-12.5 um from the cluster's centre in the median cluster and 52.8 um in the worst
-(``d1505``).
+the cells into free sites near their point. In run 20 the farthest cell of a cluster lies
+13.2 um from the cluster's centre in the median cluster and 25.6 um in the worst
+(``d1005``); in run 18, 12.5 and 52.8 um.
 
 A cell in a bin whose cluster stands at the centre lies within half the bin's diagonal,
-152 um, of it. In run 18, 99.9% of the logic cells lie within 148.4 um of a cluster, and
-the farthest, 256.2 um away, is a buffer of the layout tool's repair (``load_slew15930``),
-in a bin that held fewer than 10 logic cells when the spares went in. Logic cells
+152 um, of it. In run 20, 99.9% of the logic cells lie within 150.4 um of a cluster, and
+the farthest, 337.6 um away, is a rebuffer (``rebuffer2674``); in run 18 the figures were
+148.4 um and 256.2 um, a buffer of the layout tool's repair in a bin that held fewer than
+10 logic cells when the spares went in. Logic cells
 are here the cells from synthesis and the rebuffers, repair, hold and tree buffers, and
 not the clock tree, tie cells and antenna diodes.
 
@@ -306,17 +312,17 @@ Results
 The utilization of the specification is the standard-cell area without fill, decap and
 taps plus the SRAM area, over the core less the keep-out (2,785,381 um2).
 
-===================================  ==============================
-Figure (run 18)                      Value
-===================================  ==============================
-Spare gates in base clusters         322 in 46 clusters
-Spare gates in dense clusters        288 in 16 clusters
-Spare tie cells                      188
-Spare cell area                      7,348 um2
-Utilization without spares           52.96%
-Utilization with spares              53.23%
-Leakage of spares and ties, typical  0.079 uW
-===================================  ==============================
+===================================  ====================  ====================
+Figure                               Release 1.4 (run 18)  Release 1.5 (run 20)
+===================================  ====================  ====================
+Spare gates in base clusters         322 in 46 clusters    308 in 44 clusters
+Spare gates in dense clusters        288 in 16 clusters    288 in 16 clusters
+Spare tie cells                      188                   184
+Spare cell area                      7,348 um2             7,178 um2
+Utilization without spares           52.96%                52.73%
+Utilization with spares              53.23%                52.98%
+Leakage of spares and ties, typical  0.079 uW              0.077 uW
+===================================  ====================  ====================
 
 ``make cell-report`` counts the spares by kind and by cluster, measures the distances
 above and the reach of the register file, and gives the utilization with and without the
@@ -494,7 +500,13 @@ channels, 10 of release 1.2's 69 root flops (run 14), now sit behind a gate.
 
 The builder clusters at most eight sinks under a driver (the library's fanout limit)
 and balances the whole tree, the gated branches with the rest, without spending skew on
-the data paths. In release 1.1 it spent 0.78 ns of skew on them, and the repairs after
+the data paths. From release 1.5 on it has no bound on the span between two tree cells,
+and a clock transition limit of 0.15 ns while it builds, so the leaves aim at 116 ps on
+the register clock pins. On release 1.5's placement a bound of 160 um gave chains of
+single-fanout repeaters, 2,327 clock buffers up to 27 levels deep, and the libraries'
+own aim of 84 ps put ``sg13g2_inv_8`` on 390 leaves; the clock trees cost 0.95 mW more
+at full load than release 1.4's, and the layout missed three release 1.4 targets (run
+20). In release 1.1 it spent 0.78 ns of skew on them, and the repairs after
 it kept that. The tree still leaves the free-running flops and the flops right behind
 unit gates early, because their paths from the pad hold fewer cells than those through
 two or three gates, and it makes the history unit, whose registers lie farthest from the
@@ -520,22 +532,22 @@ estimate that the tree was balanced on (run 13).
 
 Each gate's enable setup is reported on its own, because a gate on the trunk sees its
 clock earlier than the flops that launch its enable, and the balance delays some of
-those flops. The figures below are from ``make clock-report`` on release 1.3's layout
-(run 16), one corner to a session. Insertion delay is the latest arrival at a register
+those flops. The figures below are from ``make clock-report`` on release 1.5's layout
+(run 20), one corner to a session. Insertion delay is the latest arrival at a register
 or SRAM clock pin, counted from the clock edge at the board, so it includes the input
 pad. *Max from pad* leaves the pad out.
 
 .. include:: clock_table.rst
 
-The release 1.3 target, as that of release 1.2, is 0.40 ns of ``clk_core`` skew at the
-slow corner over the registers and the SRAM clock pins, and the table's skew covers both.
-Release 1.3 has 0.270 ns, against 0.323 ns in release 1.2 (run 14), and its ``clk_adc``
-and ``clk_host`` skews of 0.131 ns and 0.114 ns stay below release 1.2's 0.211 ns and
-0.165 ns. The worst enable at the slow corner is still the history unit's own gate, with
-1.207 ns of slack (0.712 ns in release 1.2). Its enable is the OR of 34 signals from its
-look-ahead, readers, banks, pointers and SRAM wrappers. The host clock's insertion delay
-from its pad, 1.953 ns at the slow corner, is the figure that the specification limits
-to 3.5 ns.
+The target since release 1.2 is 0.40 ns of ``clk_core`` skew at the slow corner over the
+registers and the SRAM clock pins, and the table's skew covers both. Release 1.5 has
+0.328 ns, against 0.281 ns in release 1.4 (run 18) and 0.270 ns in release 1.3 (run 16),
+and its ``clk_adc`` and ``clk_host`` skews of 0.183 ns and 0.082 ns stay below release
+1.2's 0.211 ns and 0.165 ns, which the Release 1.4 targets keep. The worst enable at the
+slow corner is still the history unit's own gate, with 1.005 ns of slack (1.207 ns in
+release 1.3). Its enable is the OR of 34 signals from its look-ahead, readers, banks,
+pointers and SRAM wrappers. The host clock's insertion delay from its pad, 1.477 ns at
+the slow corner, is the figure that the specification limits to 3.5 ns.
 
 Running the stage
 -----------------

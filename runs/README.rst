@@ -52,10 +52,20 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      1.4 and 1.4.1 (metal only on
      release 1.4's spares), commit
      4009a1e
+20   Release 1.5 netlist, release    sign-off    0.345      0         0.008      0         0      1,490,469
+     1.4's flow (trial 20a)
+20   No span bound in the tree       finish      -0.091     n/a       0.095      0         0      n/a
+     (trial 20b)
+20   No span bound, 0.15 ns clock    sign-off    0.435      0         0.073      0         n/a    1,476,327
+     transition limit (trial 20c)
+20   Release 1.5 recording build,    sign-off    0.418      0         0.082      0         0      1,475,792
+     16 dense spare clusters
+     (trial 20d)
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
-The sign-off figures of the latest full runs (runs 18 and 19) are in ``signoff.csv``, and the
-verdict of each of its checks in ``signoff_excerpt.txt``. The power tables of runs 06 to
-09, 11, 12 to 16 and 18 are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12,
-13, 15 and 17 are series of trials, and their records give each trial's figures.
+The sign-off figures of the latest recording build (run 20) are in ``signoff.csv``, and the
+verdict of each check of the latest clean run in ``signoff_excerpt.txt``. The power tables
+of runs 06 to 09, 11, 12 to 16, 18 and 20 are in ``power/``, each written by
+``scripts/power_ratios.py``. Runs 12, 13, 15, 17 and 20 are series of trials, and their
+records give each trial's figures.
