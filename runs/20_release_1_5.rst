@@ -154,3 +154,20 @@ release 1.4.1's ``dpp_regs`` the bench fails three runs at both periods: ``regis
 with ``counter_traffic`` (3 errors, ``REVISION`` reads 0x0001), ``resets`` with
 ``counter_resets`` (6, the same), and ``refit`` with ``counter_queue`` (4: ``FRAME_ERR_B``
 reads 0 for 3 and ``CMD_ERR`` 0 for 1).
+
+Clean rebuild (run 21)
+----------------------
+
+From a clean clone of commit ``db4464a`` in the project's tree, with ``build/`` a link to
+an empty folder, at the pinned 8 layout threads, ``make signoff`` rebuilt the chip from
+synthesis to GDS, proved the final netlist equal to the RTL, gave ``SIGNOFF PASS`` on
+``signoff/dpp_chip.toml`` (30 passed, the record among them; frozen, rebuilt, levels and
+faults not applicable) and passed every own check; ``signoff run signoff/dpp_chip.toml
+--release`` on that build then gave ``SIGNOFF PASS`` under the release bars (30 passed,
+the same checks not applicable). The final DEF is the recording
+build's file, and the sign-off figures (setup 0.418 ns, hold 0.082 ns, power 37.014 mW,
+30,882 placed cells, 28 of 30 and 20 of 20 mutants) and the power table are the same to
+the last digit. The rebuild, the two sign-off runs and the own checks took 68 minutes in all;
+``runs/signoff_excerpt.txt`` holds their verdicts. CI (``.ci/run``) passed its 13 steps
+with an empty ``HOME`` on a clean clone of ``db4464a`` in 5 minutes 49 seconds.
+

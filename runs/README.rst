@@ -61,11 +61,14 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
 20   Release 1.5 recording build,    sign-off    0.418      0         0.082      0         0      1,475,792
      16 dense spare clusters
      (trial 20d)
+21   Clean rebuild and release 1.5,  sign-off    0.418      0         0.082      0         0      1,475,792
+     commit db4464a
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
 The sign-off figures of the latest recording build (run 20) are in ``signoff.csv``, and the
-verdict of each check of the latest clean run in ``signoff_excerpt.txt``. The power tables
+verdict of each check of the latest clean run (run 21, recorded in run 20's file) in
+``signoff_excerpt.txt``. The power tables
 of runs 06 to 09, 11, 12 to 16, 18 and 20 are in ``power/``, each written by
 ``scripts/power_ratios.py``. Runs 12, 13, 15, 17 and 20 are series of trials, and their
 records give each trial's figures.
