@@ -18,10 +18,15 @@ RTL_FILES    := $(call design_field," ".join(d["files"]))
 MACROS       := $(call design_field," ".join(d["macros"]))
 CLOCK_PORTS  := $(call design_field," ".join(c["port"] for c in d["clocks"]))
 FIRST_PERIOD := $(call design_field,d["clocks"][0]["period_ns"])
-SDC_FILES    := $(call design_field," ".join(d["flow"]["sdc"]))
 BENCH_TOP    := $(call design_field,d["bench"]["top"])
 BENCH_FILES  := $(call design_field," ".join(d["bench"]["files"]))
-SDC_FUNC     := $(firstword $(SDC_FILES))
+
+# The layout is built against the faster grade's constraints and signed off at both grades
+LAYOUT_DESIGN := design_150.json
+SDC_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["flow"]["sdc"]))')
+SDC_FUNC      := $(firstword $(SDC_FILES))
+SDC_SHIFT     := $(word 2,$(SDC_FILES))
+SDC_GRADES    := $(wildcard constraints/*.sdc)
 
 ifeq ($(RTL_FILES),)
 $(error design.json could not be read)
@@ -65,7 +70,7 @@ GDS_SCRIPT := $(firstword $(wildcard $(FLOW_DIR)/gds.py $(FLOW_DIR)/gds.tcl) $(F
 GDS_FILE   := $(BUILD)/gds/$(DESIGN).gds
 FINAL_DIR  := $(BUILD)/finish
 
-LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) THREADS=$(PNR_THREADS) SDC_FILE=$(SDC_FUNC) \
+LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) THREADS=$(PNR_THREADS) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
              STAGE_HOOKS="$(PNR_HOOKS)" CTS_EXTRA_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" \
              QT_QPA_PLATFORM=offscreen
 LAYOUT_INPUTS = $(wildcard $(FLOW_DIR)/*settings*.tcl $(FLOW_DIR)/layout_setup.tcl) $(PNR_HOOKS) $(SDC_FILES) $(wildcard constraints/*.tcl) tools/tools.mk
@@ -92,7 +97,7 @@ SIM_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_s
 
 # Signoff and own checks
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-# The 150 MHz grade: same sources and bench, its own clocks; not laid out yet
+# The 150 MHz grade: same sources, bench and layout, its own clocks
 GRADE_CONFIG   := signoff/$(DESIGN)_150.toml
 GRADE_DESIGN   := design_150.json
 GRADE_CHECKS   := lock,design,bench
@@ -118,7 +123,7 @@ picture-gds: gds
 
 
 .PHONY: check-power check-gating check-history-enable check-tm2 check-output-states check-selftests \
-        check-pads clock-report picture-gds cell-report check-keepout signoff-release extra-drc
+        check-pads clock-report unit-slack picture-gds cell-report check-keepout signoff-release extra-drc
 .PHONY: picture help model model-check model-check-selftest design-grades design-grades-check signoff-150 sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
         $(STAGES) placed-checks views check-floorplan check-scan check-scan-shift checks \
         signoff early ci stamp-selftest signoff-functional clean
@@ -182,7 +187,7 @@ synth:
 	@echo "== synth: $(DESIGN) at the slow corner"
 	@test -f $(SDC_FUNC) || { echo "synth: $(SDC_FUNC) does not exist yet" >&2; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
-	@$(STAMP) --stage synth --inputs $(RTL_FILES) $(SDC_FUNC) $(wildcard constraints/*.tcl) $(SYNTH_SCRIPT) tools/tools.mk design.json \
+	@$(STAMP) --stage synth --inputs $(RTL_FILES) $(SDC_FUNC) $(wildcard constraints/*.tcl) $(SYNTH_SCRIPT) tools/tools.mk design.json $(LAYOUT_DESIGN) \
 	    --settings '$(SYNTH_ENV)' --outputs $(SYNTH_NETLIST) $(SYNTH_DIR)/$(DESIGN).ref.v \
 	    -- env $(SYNTH_ENV) $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@tail -n 1 $(SYNTH_DIR)/reports/units.txt
@@ -257,7 +262,7 @@ views: gds
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@set -e; for pair in gds/$(DESIGN).gds:$(DESIGN).gds finish/final.lef:$(DESIGN).lef finish/final.v:$(DESIGN).v \
 	    $(foreach corner,$(CORNERS),finish/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib finish/final_$(corner).spef:$(DESIGN)_$(corner).spef) \
-	    $(foreach sdc,$(SDC_FILES) constraints/$(DESIGN).common.tcl,$(sdc):$(notdir $(sdc))); do \
+	    $(foreach sdc,$(SDC_GRADES) $(wildcard constraints/*.tcl),$(sdc):$(notdir $(sdc))); do \
 	    source=$${pair%%:*}; target=$${pair#*:}; \
 	    case $$source in constraints/*) ;; *) source=$(BUILD)/$$source ;; esac; \
 	    if [ ! -s $$source ]; then echo "views: no $$source" >&2; exit 1; fi; \
@@ -298,6 +303,13 @@ clock-report: finish
 	        $(PNR_RUN) -log $(CLOCK_DIR)/clock_$$corner.log scripts/clock_report.tcl || exit 1; \
 	done
 	python3 scripts/clock_table.py --dir $(CLOCK_DIR) --corners $(CORNERS) --out doc/clock_table.rst
+
+# Setup slack by unit on the placed design, against the layout grade's constraints
+unit-slack: place
+	@echo "== unit-slack: placed design at the slow corner"
+	@mkdir -p $(BUILD)/checks
+	env $(call stage_env,checks) CORNERS=slow UNIT_ODB=$(BUILD)/place/place.odb UNIT_REPORT=$(BUILD)/checks/unit_slack.txt \
+	    $(PNR_RUN) -log $(BUILD)/checks/unit_slack.log scripts/unit_slack.tcl
 
 check-scan: place
 	@echo "== check-scan"
@@ -417,8 +429,9 @@ extra-drc: gds
 	signoff run $(EXTRA_CONFIG) --only drc
 
 early: place
-	@echo "== early: constraints and taps on the placed design"
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
+	@echo "== early: constraints and taps on the placed design, at both grades"
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out $(BUILD)/signoff/early
+	signoff run $(GRADE_CONFIG) --early $(BUILD)/place/place.def --out $(BUILD)/signoff/early_150
 
 # What CI runs. Every step is tried, but the steps on the placed design are
 # counted as failed without a run once the placement itself has failed.

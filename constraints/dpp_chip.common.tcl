@@ -15,7 +15,7 @@ set_timing_derate -late 1.05
 
 # Bound rst_n and sync to one core period. They change at any time and enter only through
 # synchronizers, and hold is cut because no clock launches them.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n sync}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n sync}]
 
 # Give sync a zero delay on the core clock as the start of that bound. Without a clock the
 # timer reports its synchronizer's first stage as an unconstrained endpoint, while the bound

@@ -12,8 +12,8 @@ setting THREADS 4
 setting CORNERS "slow typ fast"
 setting RESULTS_DIR build/pnr/results
 setting REPORTS_DIR build/pnr/reports
-setting SDC_FILE constraints/dpp_chip.func.sdc
-setting SHIFT_SDC_FILE constraints/dpp_chip.shift.sdc
+setting SDC_FILE constraints/dpp_chip_150.func.sdc
+setting SHIFT_SDC_FILE constraints/dpp_chip_150.shift.sdc
 setting STAGE_HOOKS ""
 # The output pin of sg13g2_dlygate4sd2_1 lies so near its VDD rail that the router left Metal1
 # spacing markers on two of them, so hold repair uses the other delay cells.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design description of a speed grade: design.json with the grade's clock periods.
+"""Design description of a speed grade: design.json with the grade's clock periods and constraints.
 
 Every other key, the sources and the bench among them, is copied, so that a grade can
 never drift from the design it was derived from. --check compares a committed file with
@@ -15,6 +15,9 @@ GRADES = {
     "150": {"clk_core": 6.667, "clk_adc": 13.334, "clk_host": 25.0},
 }
 
+# Each grade's constraint files take the design's name with the grade appended
+SDC_STEM = "constraints/dpp_chip."
+
 HEADER_KEY = "generated"
 
 
@@ -22,7 +25,8 @@ class GradeError(Exception):
     pass
 
 
-def derive(design, periods):
+def derive(design, name):
+    periods = GRADES[name]
     clocks = {clock["port"]: clock for clock in design["clocks"]}
     if set(clocks) != set(periods):
         raise GradeError("clock ports %s do not match the grade's %s"
@@ -31,6 +35,10 @@ def derive(design, periods):
     grade.pop(HEADER_KEY, None)
     for clock in grade["clocks"]:
         clock["period_ns"] = clock["target_ns"] = periods[clock["port"]]
+    sdc = grade["flow"]["sdc"]
+    if not sdc or not all(path.startswith(SDC_STEM) for path in sdc):
+        raise GradeError("constraint files %s do not all start with %s" % (sdc, SDC_STEM))
+    grade["flow"]["sdc"] = [path.replace(SDC_STEM, SDC_STEM[:-1] + "_%s." % name) for path in sdc]
     return grade
 
 
@@ -43,18 +51,29 @@ def text(grade, name):
 def self_test():
     design = {"top": "t", "clocks": [{"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
                                      {"port": "clk_adc", "period_ns": 16.666, "target_ns": 16.666},
-                                     {"port": "clk_host", "period_ns": 25.0, "target_ns": 25.0}]}
-    good = text(derive(design, GRADES["150"]), "150")
+                                     {"port": "clk_host", "period_ns": 25.0, "target_ns": 25.0}],
+              "flow": {"sdc": [SDC_STEM + "func.sdc", SDC_STEM + "shift.sdc"]}}
+    good = text(derive(design, "150"), "150")
+    if "constraints/dpp_chip_150.shift.sdc" not in good:
+        raise GradeError("self-test: the grade's constraint files were not named")
     stale = good.replace("6.667", "8.333")
     if stale == good or json.loads(stale) == json.loads(good):
         raise GradeError("self-test: the stale copy did not differ")
     try:
-        derive({"clocks": [{"port": "clk", "period_ns": 1, "target_ns": 1}]}, GRADES["150"])
+        derive({"clocks": [{"port": "clk", "period_ns": 1, "target_ns": 1}],
+                "flow": {"sdc": [SDC_STEM + "func.sdc"]}}, "150")
     except GradeError:
         pass
     else:
         raise GradeError("self-test: a design with other clocks was accepted")
-    print("speed_grade: self-test passed, a stale grade and a design with other clocks were caught")
+    try:
+        derive(dict(design, flow={"sdc": ["other.sdc"]}), "150")
+    except GradeError:
+        pass
+    else:
+        raise GradeError("self-test: a constraint file of another name was accepted")
+    print("speed_grade: self-test passed, a stale grade, a design with other clocks and a foreign"
+          " constraint file were caught")
 
 
 def main():
@@ -70,7 +89,7 @@ def main():
         return
     if not args.grade or not args.out:
         parser.error("give --grade and --out")
-    wanted = text(derive(json.load(open(args.design)), GRADES[args.grade]), args.grade)
+    wanted = text(derive(json.load(open(args.design)), args.grade), args.grade)
     out = Path(args.out)
     if args.check:
         if not out.is_file():

@@ -21,15 +21,6 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/dpp_chip.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dpp_chip.shift.sdc"]
-
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -3,6 +3,15 @@
 include = ["signoff/dpp_chip.limits.toml", "signoff/dpp_chip.common.toml"]
 design = "design.json"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dpp_chip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpp_chip.shift.sdc"]
+
 [files]
 synth = "build/synth/dpp_chip.synth.v"
 def = "build/finish/final.def"

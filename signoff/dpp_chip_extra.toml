@@ -13,3 +13,12 @@ gds = "build/gds/dpp_chip.gds"
 
 [decks]
 extra_rules = true
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dpp_chip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpp_chip.shift.sdc"]
