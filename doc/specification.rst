@@ -317,3 +317,177 @@ Spare cells follow release 1.4's plan (the floorplan document, Spare cells). Eve
 1.4 target above holds at 120 MHz, with release 1.3's idle target of 1.925 mW still listed
 as missed, and the bench, model and cases pass at both grades' clocks: ``clk_core`` at
 8.333 ns and at 6.667 ns, ``clk_adc`` at half of it, ``clk_host`` at 25 ns.
+
+Release 2.0 targets
+-------------------
+
+Release 2.0 is the 150 MHz grade of the same die on new base layers: ``clk_core`` at
+150 MHz and ``clk_adc`` at 75 MHz from one board oscillator, ``clk_host`` at 40 MHz. One
+layout is signed off at both grades, at 120 MHz against ``signoff/dpp_chip.toml`` and at
+150 MHz against ``signoff/dpp_chip_150.toml``, each with its limits unchanged. The pinout,
+pads, outline, keep-out, SRAM strips, scan chains and pins, every I/O budget in
+nanoseconds and every cycle count stay as in release 1.5: each channel every 8 cycles,
+every pole re-seeded within 7 core cycles, each pole's update in one cycle, the test-mode
+record at the 21st core edge and the counter capture at the ninth cycle. The function is
+release 1.5's, so ``REVISION`` still reads 0x0100 (the interface document, Registers).
+
+Clocks and budgets at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ==========  ============  =============================================
+Clock or interface          Period      Setup margin  Budget
+==========================  ==========  ============  =============================================
+``clk_core``                6.667 ns    0.20 ns       Register to register, hold margin 50 ps
+``clk_adc``                 13.334 ns   0.40 ns       Inputs valid 7.5 ns after the forwarded clock
+                                                      and held 1.5 ns after the next edge, a window
+                                                      of 7.334 ns (10.666 ns at 60 MHz)
+``clk_host``                25.0 ns     0.75 ns       Commands 10 ns in and 2 ns hold, events valid
+                                                      12 ns after the clock at its pad into 10 pF
+Crossings                   6.667 ns    none          Every crossing, ``rst_n`` and ``sync``
+``clk_core``, shift         50.0 ns     1.50 ns       Scan shift at 20 MHz, as at 120 MHz
+==========================  ==========  ============  =============================================
+
+Both grades' constraints come from one source (``constraints/dpp_chip.grades.tcl`` holds
+the periods), so the grades differ in their periods alone. The layout is built against the
+150 MHz constraints. At 6.667 ns a path has about 5.4 ns for logic and wires after the
+margin, the flop's clock-to-output and setup, and the 5% derate.
+
+History SRAM reads
+~~~~~~~~~~~~~~~~~~
+
+The 512x32 SRAM gives read data 6.43 ns after its clock at the slow corner (2.3 ns fast),
+6.75 ns with the 5% derate. With about 0.3 ns of wire and buffer to the capture flop, its
+0.38 ns setup and 0.20 ns of margin, a single-cycle read needs 7.6 ns against 6.667 ns, so
+it would need the SRAM clock about 1.0 ns ahead of the capture flops, plus margin. That
+offset breaks the 0.40 ns ``clk_core`` skew target over the registers and the SRAM clock
+pins, and the derate grows with it, so release 2.0 reads in two cycles instead:
+
+* The read data register captures at the second edge after the SRAM's read edge, under a
+  two-cycle setup and a one-cycle hold exception from the history SRAMs to their read data
+  registers only. That path then has 13.334 ns, about 5.7 ns of margin at the slow corner.
+* The SRAM has no access at the edge in between. A refit reader issues a read at most every
+  other cycle, and never in the cycle before or at its channel's write, which it sees one
+  cycle ahead. Writes keep their slot. An assertion in ``dpp_history`` fails if a history
+  SRAM is enabled in the cycle after a read, or if its read data loads at any other edge,
+  and the bench's refit and reset runs exercise it.
+* A reader then takes at most 7 reads in 16 cycles (8 at half rate, less the one lost to
+  the write), so 128 words take at most 293 cycles, against about 137 in release 1.5. The
+  shared divider serves the eight channels one after another at 18 cycles a job, so eight
+  coincident refits of 128 words land their last result about 300 + 8 x 18 = 444 cycles
+  after the reset sample. Blanking lasts at least 64 samples (512 cycles), which leaves
+  about 68 cycles. The reader's differences gain one register stage, which adds a cycle.
+* Each access is still one enabled cycle, so the enable duty stays at
+  1/16 + 128/8,192 = 7.8% at full load and none idle.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5's worst enable slack is 1.005 ns at the slow corner at 120 MHz (clock table),
+about -0.66 ns at 6.667 ns and 0.76 ns short of a 0.1 ns margin. Taking the release 1.5
+gate groups 1.666 ns closer:
+
+==================================  ==============  ===============  ==============================
+Gate group                          120 MHz (ns)    150 MHz (ns)     Plan
+==================================  ==============  ===============  ==============================
+History trunk gate                  1.005           -0.66            Enable from a few registers
+                                                                     set a cycle ahead from
+                                                                     look-ahead terms
+Register counters (13 gates)        1.596           -0.07            Enable terms registered or
+                                                                     taken from registers
+Sequencer issue and state gates     1.676, 1.732    0.01, 0.07       As the counters
+Every other group                   3.039 or more   1.37 or more     Unchanged
+==================================  ==============  ===============  ==============================
+
+Each group is read in the clock report at 6.667 ns before routing, and sign-off's gating
+slack at 150 MHz closes it.
+
+Register paths
+~~~~~~~~~~~~~~
+
+Release 1.5's worst register paths by unit, re-timed on run 20's slow parasitics with the
+derate at both periods, and the change that fixes each. A fix is an RTL change, never a
+constraint.
+
+=====================  =========  =========  ====================================================
+Unit                   8.333 ns   6.667 ns   Change
+=====================  =========  =========  ====================================================
+History reader         0.311      -1.305     One register stage between the read data and the
+                                             kept sum (latency allowed in the reader)
+History SRAM read      0.473      -1.143     Two-cycle reads, above
+Shaper poles           0.701      -0.915     Each channel's entry holds the decayed state
+                                             ``y - (y >>> k)``, written a cycle after the update
+                                             and next read seven cycles on, so the prefetch is a
+                                             select; saturation from carry and sign
+Differentiator         0.916      -0.700     Previous sample prefetched by the look-ahead
+                                             channel, and its difference with the threshold
+                                             formed a cycle ahead
+Refit divider          1.119      -0.497     Within its 18 cycles a job
+Baseline banks         1.339      -0.277     Within the cycle
+Sequencer              1.547      -0.069     Within the cycle
+=====================  =========  =========  ====================================================
+
+Latency is never added in S0 to S6, since five poles already fill the 7-cycle re-seed
+limit, nor on the command-to-record path, whose cycles the bench fixes. It may be added
+after the last pole, in the refit reader and divider, and in the SRAM read. Placed timing
+at the slow corner, with scan flops, clock gates, the derate and the margin in, comes
+within 5% of 6.667 ns (0.33 ns) in every unit (``make unit-slack``) before routing work
+starts.
+
+Power and area budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade costs registers and larger cells. Per unit of release 1.5's full-load figure of
+25.883 mW (run 20), the plan budgets at 120 MHz: 0.3 mW for the reader's new stage and
+the look-ahead enables (about 300 flops, clocked only while a refit reads), 0.1 mW for the
+differentiator's prefetch, nothing for the poles, whose decay moves to another cycle
+without growing, and 0.5 mW for repair and sizing at 6.667 ns (release 1.5's repair cells
+draw 1.716 mW). Full load at 120 MHz is then at most 26.8 mW, above release 1.4's
+26.713 mW by at most this cost, and idle at most 1.75 mW, since the new registers are
+gated off in idle and only sizing adds to it. At 150 MHz the dynamic power scales with the
+clock and leakage does not, so full load is at most 1.25 x 26.8 = 33.5 mW. The release
+reports both grades against release 1.5's 25.883 and 1.671 mW.
+
+The core less the keep-out is 2,785,381 um2. The SRAMs and their 10 um halos take
+965,166 um2 of it, which leaves 1,820,215 um2 of rows. Release 1.5 fills them with
+645,500 um2 of cells, 35.5% on average, for 52.98% utilization with spares and 52.73%
+without. The grade's registers (about 350 scan flops, 22,000 um2) and repair (about
+20,000 um2) take it to about 54.5%. Global placement packs cells to a local density of
+0.60, and release 1.5 routed with no overflow, so the plan allows up to 55.0% with spares
+(701,700 um2 of cells, 38.5% of the rows on average), beyond which the crowded pole and
+baseline banks between the SRAM strips would be the first to overflow at global route.
+This replaces release 1.4's bound of 53.5% without spares for release 2.0, and the release
+reports utilization with and without spares.
+
+Targets
+~~~~~~~
+
+==========================================  ========================  ===========================
+Figure                                      150 MHz                   120 MHz, same layout
+==========================================  ========================  ===========================
+Setup slack, slow corner with OCV           0.1 ns or more            0.244 ns or more
+Hold slack, slow and fast, both modes       0 ns or more              0 ns or more
+``clk_host`` insertion delay from its pad   3.5 ns at most            3.5 ns at most
+Flops behind clock gates                    85% at least              85% at least
+History SRAM enables                        Under 10% at full load,   Under 10% at full load,
+                                            none idle                 none idle
+Static IR drop at full load                 1.6% at most              1.6% at most
+Two-channel standard-cell power             35% of full load at most  33.0% of full load at most
+Idle standard-cell power                    15% of full load at most  15% of full load and
+                                                                      1.75 mW at most
+Full-load standard-cell power               33.5 mW at most           26.8 mW at most
+``clk_core`` skew, slow corner, over the    0.40 ns at most           0.40 ns at most
+registers and the SRAM clock pins
+``clk_adc`` and ``clk_host`` skew, slow     0.211 and 0.165 ns        0.211 and 0.165 ns
+Hold delay cells, 0.1 ns repair margin      1,240 at most             1,240 at most
+Spare cells                                 1% to 2% of the placed    As at 150 MHz
+                                            cells, as release 1.4
+Utilization with spares                     55.0% at most, also       As at 150 MHz
+                                            reported without them
+Northeast keep-out                          Clear of cells and of     As at 150 MHz
+                                            wires below Metal5
+==========================================  ========================  ===========================
+
+Power at 150 MHz comes from the bench's runs at 6.667 ns, at 120 MHz from its runs at
+8.333 ns, in the same three workloads. A 150 MHz target that three different,
+well-founded attempts miss is listed with its best figure and cause, and the release goes
+on; no target of the specification may be missed at 120 MHz.
