@@ -122,7 +122,7 @@ picture-gds: gds
 	GDS=$(GDS_FILE) IMAGE=doc/layout_gds.png $(PYTHON_EXE) scripts/layout_picture.py
 
 
-.PHONY: check-power check-gating check-history-enable check-tm2 check-output-states check-selftests \
+.PHONY: check-power check-power-150 check-gating check-history-enable check-history-enable-150 check-tm2 check-output-states check-selftests \
         check-pads clock-report unit-slack picture-gds cell-report check-keepout signoff-release extra-drc
 .PHONY: picture help model model-check model-check-selftest design-grades design-grades-check signoff-150 sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
         $(STAGES) placed-checks views check-floorplan check-scan check-scan-shift checks \
@@ -326,10 +326,20 @@ check-scan-shift: placed-checks
 FINAL_NETLIST := $(FINAL_DIR)/final.v
 NETLIST_SIM   := --simulator "sh $(CURDIR)/$(SIM_NETLIST)"
 
+# Power and SRAM enables at each grade: the bench runs at the grade's periods
+SDC_FUNC_120 := $(call design_field,d["flow"]["sdc"][0])
+GRADE_ENV    := DESIGN_JSON=$(GRADE_DESIGN)
+
 check-power: finish
-	@echo "== check-power: idle and two-channel against full load"
-	python3 scripts/power_ratios.py $(NETLIST_SIM) --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC) \
+	@echo "== check-power: idle and two-channel against full load, 120 MHz"
+	python3 scripts/power_ratios.py $(NETLIST_SIM) --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC_120) \
 	    --spef $(FINAL_DIR)/final_typ.spef --work $(BUILD)/targets/power --out $(BUILD)/targets/power.txt --jobs 3 \
+	    --breakdown
+
+check-power-150: finish
+	@echo "== check-power-150: idle and two-channel against full load, 150 MHz"
+	$(GRADE_ENV) python3 scripts/power_ratios.py $(NETLIST_SIM) --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC) \
+	    --spef $(FINAL_DIR)/final_typ.spef --work $(BUILD)/targets/power_150 --out $(BUILD)/targets/power_150.txt --jobs 3 \
 	    --breakdown
 
 check-gating: finish
@@ -337,8 +347,12 @@ check-gating: finish
 	python3 scripts/gated_flops.py $(FINAL_NETLIST)
 
 check-history-enable:
-	@echo "== check-history-enable: SRAM enable duty"
+	@echo "== check-history-enable: SRAM enable duty, 120 MHz"
 	python3 scripts/history_enable.py $(NETLIST_SIM)
+
+check-history-enable-150:
+	@echo "== check-history-enable-150: SRAM enable duty, 150 MHz"
+	$(GRADE_ENV) python3 scripts/history_enable.py $(NETLIST_SIM) --work $(BUILD)/targets/history_enable_150
 
 check-tm2: gds
 	@echo "== check-tm2: TopMetal2 spacing"
@@ -407,7 +421,8 @@ check-selftests:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_keepout.py --self-test
 	$(MAKE) check-adc-capture-selftest
 
-checks: check-floorplan check-pads check-scan check-scan-shift check-power check-gating check-history-enable \
+checks: check-floorplan check-pads check-scan check-scan-shift check-power check-power-150 check-gating \
+        check-history-enable check-history-enable-150 \
         check-tm2 check-keepout check-output-states check-adc-capture clock-report
 
 # Full signoff from a clean build. SIGNOFF_FLAGS=--release runs it under the release bars.
@@ -421,8 +436,10 @@ signoff:
 	$(MAKE) checks
 	@echo "signoff: done"
 
+# One layout, signed off at each grade in turn
 signoff-release:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
 
 # The kit's extra DRC rules on the final layout, outside the sign-off run
 extra-drc: gds

@@ -204,9 +204,13 @@ read from a counter and its count at the end is the number of its events since t
 - A read packet that arrives during a domain reset is dropped and counted in ``CMD_ERR``
   (see Resets), and clears nothing.
 
-``REVISION`` tells the releases apart. Its bits 15:8 count new base layers since release
-1.4 and bits 7:0 the changes in metal on those base layers. A design without the register
-reads 0 at 0x1A, like any unused address.
+``REVISION`` tells apart the functions that the host can see. Its bits 15:8 count changes
+of that function on new base layers since release 1.4, and bits 7:0 the changes in metal on
+those base layers. A design without the register reads 0 at 0x1A, like any unused address.
+Release 2.0 is new base layers with release 1.5's function, so it also reads 0x0100.
+``REVISION`` does not tell the speed grades apart, because both grades are the same die
+and the same function: a part's grade is the clock at which it was tested, which its
+marking states, and a system running at 120 MHz can use parts of either grade.
 
 ============  ==========  ===============================================================
 ``REVISION``  Release     Behaviour
@@ -215,7 +219,7 @@ reads 0 at 0x1A, like any unused address.
 0x0001        1.4.1       Counters also clear on read. A read taken from the queue while
                           a link reset lasts is served: its record is discarded and its
                           counter cleared, so the count is lost
-0x0100        1.5         As 1.4.1, but a read taken while a link reset lasts is dropped
+0x0100        1.5, 2.0    As 1.4.1, but a read taken while a link reset lasts is dropped
                           and counted in ``CMD_ERR``, and its counter keeps its count
 ============  ==========  ===============================================================
 
