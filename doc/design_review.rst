@@ -435,3 +435,93 @@ the new nets is 0.312 ns at the fast corner.
        capture cycle, in both simulators and at both periods. The bench cannot see
        which reads those are, so a change of its timing could lose them without a
        failure (README, Open items).
+
+Release 2.0 plan
+----------------
+
+The plan of release 2.0, the 150 MHz grade (the specification, Release 2.0 targets), was
+reviewed by a reviewer who had no part in it and worked from the requirements, the
+specification with the plan, the interface document, release 1.5's RTL, both limits files
+and the SRAM's Liberty. S1 and S2 come from the earlier review of the grade's draft plan,
+T1 to T6 from this one. The reviewer checked by a cycle model of the read rules, reader
+and divider queue, and by a small shaper bench of the pole's re-seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - At 6.667 ns every path with under about 1.62 ns of slack at 120 MHz fails (the
+       worst, 0.31 ns on run 20's parasitics, goes to -1.31 ns). Five poles fill the
+       7-cycle re-seed, and the bench fixes the test-mode record at the 21st core edge
+       and the counter capture at the ninth cycle, so a register added in the front end,
+       a pole or the command-to-record path breaks a requirement or the bench.
+     - high
+     - A latency budget per unit: none added in S0 to S6 or on the command-to-record
+       path, which are fixed within the cycle; latency only after the last pole, in the
+       refit reader and divider, and in the SRAM read.
+     - The locked bench, unchanged, at both grades; placed timing by unit at 6.667 ns
+       (``make unit-slack``) before routing.
+   * - S2
+     - The draft's enable baseline was release 1.3's. Release 1.5's clock table gives
+       1.005 ns at the slow corner, so about -0.66 ns at 6.667 ns; the worst is the
+       history trunk gate, whose enable ORs 34 terms, and a two-cycle read adds one.
+     - high
+     - Trunk enable from registers set a cycle ahead from look-ahead terms; each group
+       read at 6.667 ns before routing.
+     - ``make unit-slack`` (gate enables by group) at placement and global route, and
+       sign-off's gating slack at 150 MHz.
+   * - T1
+     - With the decayed state written a cycle after the update, the fifth pole's entry
+       takes a priming seed at the eighth edge after arrival, the edge of the channel's
+       next sample, against the seventh in release 1.5 and the requirement's 7 cycles.
+     - medium
+     - The decay stays in the prefetch cycle and every entry is written at the update
+       edge, as in release 1.5; the prefetch is shortened by a one-hot channel select
+       registered a cycle ahead.
+     - An assertion in ``dpp_pole`` that a seeding update leaves the channel's entry at
+       0 at the next edge, which every bench run with a priming sample exercises at both
+       grades.
+   * - T2
+     - A stored decay would use the pole's shift of the entry's write, up to 7 cycles
+       before the update's, so a ``SHAPE`` write while channels run would give an update
+       that neither setting gives (y lower by 131,072 for y = 2^20, shift 2 to 3).
+     - low
+     - Removed with T1's fix: the decay is formed in the prefetch cycle from the state,
+       so a ``SHAPE`` write mixes the shifts only when it lands in that one cycle, as in
+       release 1.5.
+     - Reading of the pole's RTL; no locked case writes ``SHAPE`` while channels run.
+   * - T3
+     - If the history trunk's registered enable holds only the readers' busy and start
+       terms and the unit look-ahead, a refit cancelled while a read is in flight closes
+       the trunk before the read's capture edge, and the read data loads late.
+     - low
+     - The trunk's look-ahead terms include the SRAM wrappers' read-in-flight flags.
+     - The assertions in ``dpp_history`` and ``dpp_sram_history`` on the capture edge,
+       in every bench run.
+   * - T4
+     - The interface's corner case "the read waits a cycle" no longer holds: a read due
+       in the cycle before a write goes two cycles later.
+     - low
+     - The row now says that writes keep their slot and a read waits up to two cycles.
+     - Reading of the interface document against the RTL's issue rule.
+   * - T5
+     - ``REVISION`` was defined by base layers, so release 2.0 on new base layers would
+       read 0x0200, while the locked bench wants 0x0100; the Ports table and the
+       specification's opening gave only 120 and 60 MHz.
+     - low
+     - ``REVISION`` names the function that the host sees, which releases 1.5 and 2.0
+       share; the grade is the tested clock, on the marking. Both grades are in the
+       Ports table and the opening.
+     - The locked ``registers`` case (0x1A reads 0x0100) at both grades.
+   * - T6
+     - The area budget took 350 scan flops as 22,000 um2; at 68.95 um2 each they are
+       24,132 um2, so utilization 54.57%, and the power budget counted 300 flops.
+     - low
+     - Both budgets restated with one flop count and the flop's area.
+     - ``make cell-report`` and the utilization figures of the release run.

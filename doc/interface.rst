@@ -15,12 +15,12 @@ All inputs are sampled on the rising edge of the clock named in the table.
 ============================  ====  ==========  ==============================================
 Port                          Dir   Clock       Function
 ============================  ====  ==========  ==============================================
-``clk_core``                  in    (clock)     Core clock, 120 MHz; scan clock in test mode
+``clk_core``                  in    (clock)     Core clock, 120 or 150 MHz by grade; scan clock in test mode
 ``rst_n``                     in    async       Chip reset, active low
 ``sync``                      in    async       Timestamp load, rising edge
 ``test_mode``                 in    static      0 in operation, 1 for scan
 ``scan_en``                   in    static      0 in operation; scan shift enable in test mode
-``clk_adc``                   in    (clock)     ADC forwarded clock, 60 MHz
+``clk_adc``                   in    (clock)     ADC forwarded clock, half of ``clk_core``
 ``adc_a_data[13:0]``          in    clk_adc     Bus A sample, unsigned
 ``adc_a_frame``               in    clk_adc     1 with the bus A sample of slot 0
 ``adc_b_data[13:0]``          in    clk_adc     Bus B sample, unsigned
@@ -394,7 +394,10 @@ Refit result and slope tracking on one sample     Cannot happen: the result land
                                                   blanked sample, which is never tracked
 Eight refits at once                              All finish before their blanking ends,
                                                   since blanking lasts at least 64 samples
-History write and refit read on one SRAM          The write goes first; the read waits a cycle
+History write and refit read on one SRAM          The write keeps its slot. Reads are at least
+                                                  two cycles apart and never in the cycle of a
+                                                  write or the one before it, so a read waits
+                                                  up to two cycles
 Event FIFO write and read on one address          Cannot happen: an entry is read only after
                                                   its write pointer has crossed
 Reset sample while blanked                        Not a reset sample; treated as blanked

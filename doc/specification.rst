@@ -6,7 +6,8 @@ preamplifier X-ray detectors, built as one IHP SG13G2 chip with an 80-pad ring. 
 external ADCs deliver four channels each at 60 MHz. One interleaved pipeline at 120 MHz
 takes a sample every core cycle, so each channel returns every 8 cycles (15 MSPS per
 channel), and turns each channel's staircase into 48-bit pulse events. The events leave
-through an 8-bit host link at 40 MHz. What you see at the pins and registers is in the
+through an 8-bit host link at 40 MHz. The faster grade runs the ADCs at 75 MHz and the
+pipeline at 150 MHz (18.75 MSPS per channel) with the same host link. What you see at the pins and registers is in the
 Henfield-DPP interface document; the pad order is in the pad and supply map.
 
 Units
@@ -144,7 +145,7 @@ both, so they keep their 2:1 ratio. ``clk_host`` stays at 40 MHz with 0.75 ns, a
 stays at 50 ns. The pads, pinout, outline, keep-out, scan chains and the I/O budgets in
 nanoseconds are those of the 120 MHz grade, crossings must land within 6.667 ns, and
 every other limit is the same. The bench runs at either grade's clocks with the same
-cases. Release 1.5 lays out the 120 MHz grade only.
+cases. From release 2.0 one layout serves both grades (Release 2.0 targets).
 
 The host clock's insertion delay from its pad must stay within 3.5 ns. The event outputs
 must be valid 12 ns after ``clk_host`` at its pad, and the 30 mA output pad takes about
@@ -414,10 +415,11 @@ Unit                   8.333 ns   6.667 ns   Change
 History reader         0.311      -1.305     One register stage between the read data and the
                                              kept sum (latency allowed in the reader)
 History SRAM read      0.473      -1.143     Two-cycle reads, above
-Shaper poles           0.701      -0.915     Each channel's entry holds the decayed state
-                                             ``y - (y >>> k)``, written a cycle after the update
-                                             and next read seven cycles on, so the prefetch is a
-                                             select; saturation from carry and sign
+Shaper poles           0.701      -0.915     Prefetch select from a one-hot channel registered a
+                                             cycle ahead, and saturation from carry and sign.
+                                             The decay stays in the prefetch cycle, so each
+                                             entry is still written at the update edge and the
+                                             last pole's seed lands at the seventh edge
 Differentiator         0.916      -0.700     Previous sample prefetched by the look-ahead
                                              channel, and its difference with the threshold
                                              formed a cycle ahead
@@ -438,10 +440,10 @@ Power and area budgets
 
 The grade costs registers and larger cells. Per unit of release 1.5's full-load figure of
 25.883 mW (run 20), the plan budgets at 120 MHz: 0.3 mW for the reader's new stage and
-the look-ahead enables (about 300 flops, clocked only while a refit reads), 0.1 mW for the
-differentiator's prefetch, nothing for the poles, whose decay moves to another cycle
-without growing, and 0.5 mW for repair and sizing at 6.667 ns (release 1.5's repair cells
-draw 1.716 mW). Full load at 120 MHz is then at most 26.8 mW, above release 1.4's
+the look-ahead enables (about 300 of the 350 new flops, clocked only while a refit reads),
+0.1 mW for the differentiator's prefetch and the poles' one-hot channels (about 50 flops,
+clocked with every sample), and 0.5 mW for repair and sizing at 6.667 ns (release 1.5's
+repair cells draw 1.716 mW). Full load at 120 MHz is then at most 26.8 mW, above release 1.4's
 26.713 mW by at most this cost, and idle at most 1.75 mW, since the new registers are
 gated off in idle and only sizing adds to it. At 150 MHz the dynamic power scales with the
 clock and leakage does not, so full load is at most 1.25 x 26.8 = 33.5 mW. The release
@@ -450,8 +452,8 @@ reports both grades against release 1.5's 25.883 and 1.671 mW.
 The core less the keep-out is 2,785,381 um2. The SRAMs and their 10 um halos take
 965,166 um2 of it, which leaves 1,820,215 um2 of rows. Release 1.5 fills them with
 645,500 um2 of cells, 35.5% on average, for 52.98% utilization with spares and 52.73%
-without. The grade's registers (about 350 scan flops, 22,000 um2) and repair (about
-20,000 um2) take it to about 54.5%. Global placement packs cells to a local density of
+without. The grade's registers (about 350 scan flops of 68.95 um2, 24,132 um2) and repair
+(about 20,000 um2) take it to 54.57%. Global placement packs cells to a local density of
 0.60, and release 1.5 routed with no overflow, so the plan allows up to 55.0% with spares
 (701,700 um2 of cells, 38.5% of the rows on average), beyond which the crowded pole and
 baseline banks between the SRAM strips would be the first to overflow at global route.
