@@ -47,3 +47,14 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_host] -to
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
+
+# Find the history SRAMs and their read data registers
+set history_srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist" *]
+set history_read_data [get_cells -hierarchical -filter "full_name =~ *u_history*u_sram*read_data*" *]
+
+# Give each history SRAM's read data two cycles to its capture register. The reader issues a read
+# at most every other cycle and never beside a write, and the register loads only at the second
+# edge after the read. The assertions read_gap, read_capture and capture_read in dpp_sram_history
+# check both in every bench run.
+set_multicycle_path -setup 2 -from $history_srams -to $history_read_data
+set_multicycle_path -hold 1 -from $history_srams -to $history_read_data

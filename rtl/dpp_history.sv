@@ -30,6 +30,7 @@ module dpp_history (
     logic        unit_clk;
     logic [7:0]  reader_wake;
     logic [7:0]  sram_active;
+    logic [7:0]  sram_settling;
     logic [7:0]  bank_enable;
     logic [7:0]  bank_clk;
     logic        stage_clk;
@@ -44,6 +45,7 @@ module dpp_history (
     logic        phase_next;
     logic [13:0] first_next;
     logic [7:0]  pairs_next;
+    logic [7:0]  write_ahead;
     logic [7:0]  write_onehot;
     logic [7:0]  start_onehot;
     logic [27:0] write_word;
@@ -139,14 +141,20 @@ module dpp_history (
         assign pairs[c] = entry_pairs;
     end
 
-    // Register the write and refit requests
+    // Register the write and refit requests. A reader looks ahead at the write request too.
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            write_ahead[c] = in_valid && !in_prime && phase_now && (in_channel == 3'(c));
+        end
+    end
+
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_onehot <= '0;
             start_onehot <= '0;
         end else begin
+            write_onehot <= write_ahead;
             for (int c = 0; c < 8; c++) begin
-                write_onehot[c] <= in_valid && !in_prime && phase_now && (in_channel == 3'(c));
                 start_onehot[c] <= in_reset && (in_channel == 3'(c));
             end
         end
@@ -181,6 +189,7 @@ module dpp_history (
         logic [8:0]         address;
         logic [7:0]         remaining;
         logic               issued;
+        logic               captured;
         logic               arrived;
         logic               first_word;
         logic [13:0]        last_second;
@@ -221,8 +230,11 @@ module dpp_history (
 
         assign pointer[i] = write_address;
 
-        // Give the port to a write, so a read waits a cycle
-        assign issue        = busy && !ready && (remaining != '0) && !write_onehot[i];
+        // Read at most every other cycle, and only where no write takes this edge or the next,
+        // because the read data is captured two edges later and the macro must stay idle between.
+        // A write never waits.
+        assign issue        = busy && !ready && (remaining != '0) && !write_onehot[i] && !write_ahead[i]
+                            && !sram_settling[i];
         assign sram_enable  = write_onehot[i] | issue;
         assign sram_address = write_onehot[i] ? write_address : address;
 
@@ -235,6 +247,7 @@ module dpp_history (
             .write_data ({4'd0, write_word}),
             .test_enable(scan_en),
             .active     (sram_active[i]),
+            .settling   (sram_settling[i]),
             .read_data  (read_data)
         );
 
@@ -245,7 +258,7 @@ module dpp_history (
         assign gap_difference  = $signed({1'b0, word_first}) - $signed({1'b0, last_second});
         assign keep_pair       = (pair_difference > -step_limit) && (pair_difference < step_limit);
         assign keep_gap        = !first_word && (gap_difference > -step_limit) && (gap_difference < step_limit);
-        assign drained         = (remaining == '0) && !issued && !arrived && !kept_valid;
+        assign drained         = (remaining == '0) && !issued && !captured && !arrived && !kept_valid;
 
         // Run the refit reader
         assign reader_wake[i] = busy | start_onehot[i];
@@ -264,6 +277,7 @@ module dpp_history (
                 address     <= '0;
                 remaining   <= '0;
                 issued      <= 1'b0;
+                captured    <= 1'b0;
                 arrived     <= 1'b0;
                 first_word  <= 1'b0;
                 last_second <= '0;
@@ -276,6 +290,7 @@ module dpp_history (
                 busy       <= 1'b0;
                 ready      <= 1'b0;
                 issued     <= 1'b0;
+                captured   <= 1'b0;
                 arrived    <= 1'b0;
                 kept_valid <= 1'b0;
             end else if (start_onehot[i]) begin
@@ -284,6 +299,7 @@ module dpp_history (
                 address    <= start_address;
                 remaining  <= start_count;
                 issued     <= 1'b0;
+                captured   <= 1'b0;
                 arrived    <= 1'b0;
                 first_word <= 1'b1;
                 kept_valid <= 1'b0;
@@ -291,7 +307,8 @@ module dpp_history (
                 count      <= '0;
             end else begin
                 issued     <= issue;
-                arrived    <= issued;
+                captured   <= issued;
+                arrived    <= captured;
                 kept_valid <= arrived;
 
                 // Step the read address

@@ -9,11 +9,14 @@ module dpp_sram_history (
     input  logic [31:0] write_data,
     input  logic        test_enable,
     output logic        active,
+    output logic        settling,
     output logic [31:0] read_data
 );
 
     logic [31:0] macro_dout;
+    logic        read;
     logic        read_pending;
+    logic        capture_due;
     logic        capture_clk;
 
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
@@ -36,21 +39,28 @@ module dpp_sram_history (
         .A_BIST_BM  (32'd0)
     );
 
-    // Capture read data in the cycle after a read, at the pin edge
+    assign read = enable & ~write;
+
+    // Capture read data at the second edge after the read. The output takes most of a cycle
+    // to settle at 150 MHz, so the constraints give this path two cycles, and the macro must
+    // not be accessed at the edge in between.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
+            capture_due  <= 1'b0;
         end else begin
-            read_pending <= enable & ~write;
+            read_pending <= read;
+            capture_due  <= read_pending;
         end
     end
 
     // Ask for the clock while an access or a capture is due
-    assign active = enable | read_pending;
+    assign active   = enable | read_pending | capture_due;
+    assign settling = read_pending;
 
     dpp_clock_gate u_capture_gate (
         .clk        (clk),
-        .enable     (read_pending),
+        .enable     (capture_due),
         .test_enable(test_enable),
         .gated_clk  (capture_clk)
     );
@@ -62,5 +72,10 @@ module dpp_sram_history (
             read_data <= macro_dout;
         end
     end
+
+    // Check the two-cycle read, on which the multicycle exception from the macro rests
+    read_gap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_pending |-> !enable);
+    read_capture: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(read, 2) |-> capture_due);
+    capture_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) capture_due |-> $past(read, 2));
 
 endmodule
