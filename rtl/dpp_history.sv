@@ -191,8 +191,13 @@ module dpp_history (
         logic               issued;
         logic               captured;
         logic               arrived;
+        logic               checked;
         logic               first_word;
         logic [13:0]        last_second;
+        logic signed [11:0] pair_kept;
+        logic signed [11:0] gap_kept;
+        logic               keep_pair_q;
+        logic               keep_gap_q;
         logic               kept_valid;
         logic signed [11:0] kept_sum;
         logic [1:0]         kept_number;
@@ -258,7 +263,7 @@ module dpp_history (
         assign gap_difference  = $signed({1'b0, word_first}) - $signed({1'b0, last_second});
         assign keep_pair       = (pair_difference > -step_limit) && (pair_difference < step_limit);
         assign keep_gap        = !first_word && (gap_difference > -step_limit) && (gap_difference < step_limit);
-        assign drained         = (remaining == '0) && !issued && !captured && !arrived && !kept_valid;
+        assign drained         = (remaining == '0) && !issued && !captured && !arrived && !checked && !kept_valid;
 
         // Run the refit reader
         assign reader_wake[i] = busy | start_onehot[i];
@@ -279,11 +284,9 @@ module dpp_history (
                 issued      <= 1'b0;
                 captured    <= 1'b0;
                 arrived     <= 1'b0;
+                checked     <= 1'b0;
                 first_word  <= 1'b0;
-                last_second <= '0;
                 kept_valid  <= 1'b0;
-                kept_sum    <= '0;
-                kept_number <= '0;
                 sum         <= '0;
                 count       <= '0;
             end else if (refit_cancel[i]) begin
@@ -292,6 +295,7 @@ module dpp_history (
                 issued     <= 1'b0;
                 captured   <= 1'b0;
                 arrived    <= 1'b0;
+                checked    <= 1'b0;
                 kept_valid <= 1'b0;
             end else if (start_onehot[i]) begin
                 busy       <= 1'b1;
@@ -301,6 +305,7 @@ module dpp_history (
                 issued     <= 1'b0;
                 captured   <= 1'b0;
                 arrived    <= 1'b0;
+                checked    <= 1'b0;
                 first_word <= 1'b1;
                 kept_valid <= 1'b0;
                 sum        <= '0;
@@ -309,7 +314,8 @@ module dpp_history (
                 issued     <= issue;
                 captured   <= issued;
                 arrived    <= captured;
-                kept_valid <= arrived;
+                checked    <= arrived;
+                kept_valid <= checked;
 
                 // Step the read address
                 if (issue) begin
@@ -317,12 +323,9 @@ module dpp_history (
                     remaining <= remaining - 8'd1;
                 end
 
-                // Keep the small differences
+                // Take the gaps from the second word on
                 if (arrived) begin
-                    kept_sum    <= (keep_pair ? 12'(pair_difference) : 12'sd0) + (keep_gap ? 12'(gap_difference) : 12'sd0);
-                    kept_number <= {1'b0, keep_pair} + {1'b0, keep_gap};
-                    last_second <= word_second;
-                    first_word  <= 1'b0;
+                    first_word <= 1'b0;
                 end
 
                 // Accumulate the kept differences
@@ -343,6 +346,32 @@ module dpp_history (
                     end else begin
                         busy <= 1'b0;
                     end
+                end
+            end
+        end
+
+        // Register the differences and their keep flags, then add the kept ones of each word.
+        // These load on their valid alone, because a cancel or start clears the valids behind them.
+        always_ff @(posedge reader_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                last_second <= '0;
+                pair_kept   <= '0;
+                gap_kept    <= '0;
+                keep_pair_q <= 1'b0;
+                keep_gap_q  <= 1'b0;
+                kept_sum    <= '0;
+                kept_number <= '0;
+            end else begin
+                if (arrived) begin
+                    last_second <= word_second;
+                    pair_kept   <= 12'(pair_difference);
+                    gap_kept    <= 12'(gap_difference);
+                    keep_pair_q <= keep_pair;
+                    keep_gap_q  <= keep_gap;
+                end
+                if (checked) begin
+                    kept_sum    <= (keep_pair_q ? pair_kept : 12'sd0) + (keep_gap_q ? gap_kept : 12'sd0);
+                    kept_number <= {1'b0, keep_pair_q} + {1'b0, keep_gap_q};
                 end
             end
         end
