@@ -27,6 +27,7 @@ module dpp_history (
     logic        history_enable;
     logic        history_clk;
     logic        unit_enable;
+    logic        refit_enable;
     logic        unit_clk;
     logic [7:0]  reader_wake;
     logic [7:0]  sram_active;
@@ -53,19 +54,21 @@ module dpp_history (
     logic [8:0]  start_address;
     logic signed [14:0] step_limit;
 
-    // Open the unit clock from the look-ahead
+    // Open the unit clock from the look-ahead, and the refit clock while a reader or read runs
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            unit_enable <= 1'b0;
+            unit_enable  <= 1'b0;
+            refit_enable <= 1'b0;
         end else begin
-            unit_enable <= n_valid | s_valid | in_valid;
+            unit_enable  <= n_valid | s_valid | in_valid;
+            refit_enable <= (|reader_busy) | (|start_onehot) | (|sram_settling);
         end
     end
 
-    // Gate the whole unit ahead of its own gates. The enable is the OR of every gate
-    // enable below it, so each of them still sees exactly the edges it asks for.
-    assign history_enable = unit_enable | in_valid | (|bank_enable) | (|write_onehot)
-                          | (|reader_wake) | (|sram_active);
+    // Gate the whole unit ahead of its own gates. Both enables are registered a cycle ahead,
+    // so that the gate's enable path stays short, and together they cover every gate and
+    // macro below in each cycle (trunk_cover below).
+    assign history_enable = unit_enable | refit_enable;
 
     dpp_clock_gate u_history_gate (
         .clk        (clk),
@@ -381,5 +384,9 @@ module dpp_history (
         assign job_sum[i]     = sum;
         assign job_count[i]   = count;
     end
+
+    // Check that the trunk gate passes every edge that a gate or macro below it asks for
+    trunk_cover: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (unit_enable | in_valid | (|bank_enable) | (|write_onehot) | (|reader_wake) | (|sram_active)) |-> history_enable);
 
 endmodule
