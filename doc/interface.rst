@@ -394,7 +394,8 @@ Refit result and slope tracking on one sample     Cannot happen: the result land
                                                   blanked sample, which is never tracked
 Eight refits at once                              All finish before their blanking ends,
                                                   since blanking lasts at least 64 samples
-History write and refit read on one SRAM          The write goes first; the read waits a cycle
+History write and refit read on one SRAM          The write keeps its slot; the read waits
+                                                  until its edge and the next are free
 Event FIFO write and read on one address          Cannot happen: an entry is read only after
                                                   its write pointer has crossed
 Reset sample while blanked                        Not a reset sample; treated as blanked

@@ -71,17 +71,17 @@ Memories
 Each channel has a 512x32 single-port history SRAM holding its last 1,024 raw samples,
 two to a word. The channel writes one word per pair, that is once every 16 core cycles,
 at its own word pointer. On a reset sample the channel's own refit reader reads back the
-complete pairs before the reset, at most 128 words, in cycles in which its SRAM is not
-written, and sums the differences that carry no step. One shared divider turns each sum
-into a slope. With resets at most once per 1,024 samples, each SRAM is enabled on
-1/16 + 128/8,192 = 7.8% of cycles at full load, and never while its channel is
-disabled.
+complete pairs before the reset, at most 128 words, at most every other cycle and never
+beside a write of its SRAM, and sums the differences that carry no step. One shared
+divider turns each sum into a slope. With resets at most once per 1,024 samples, each
+SRAM is enabled on 1/16 + 128/8,192 = 7.8% of cycles at full load, and never while its
+channel is disabled.
 
 The event FIFO holds 256 events of 48 bits in two 256x32 two-port SRAMs side by side,
 written on ``clk_core`` and read on ``clk_host``. Both wrappers register the read data
 at the SRAM's pins. The 512x32 memory gives read data about 6.4 ns after its clock at
-the slow corner, which leaves about 1 ns of an 8.333 ns cycle for the capture flops'
-wires and setup.
+the slow corner, so the history wrapper captures it at the second edge after the read
+(History SRAM reads, below).
 
 Clocks
 ------
@@ -103,16 +103,19 @@ Clock gating has three levels, each with registered enables. Unit gates near the
 open in the cycles in which an enabled channel's sample enters the unit, decided one
 cycle ahead. Stage gates on pipeline data registers open on their slot's valid. Bank
 gates on each channel's state entry open one cycle ahead of its slot. The history and
-the baseline each have one more gate in front of all of theirs, whose enable is the OR
-of every enable below it. Configuration registers are gated by their write strobe, FIFO
-storage per entry, the host side by link activity, and the ``clk_adc`` side stops while
-no channel is enabled. The sequencer's channel flags, the register block's strobes, the
-look-ahead enables of the differentiator and peak, and the core-side FIFO read pointers
-are gated on exactly the conditions under which they can change. The synchronizers and
-the timestamp's low nibble run freely. The sequencer's read state and valids run behind
-a gate that closes once reading has stopped and both valids are low, its channels and
-sample registers load only for issued samples, and the timestamp's upper 23 bits step
-behind a gate on each carry out of the low nibble (review item R13).
+the baseline each have one more gate in front of all of theirs. The baseline's enable is
+the OR of every enable below it. The history's is the OR of two registers, set a cycle
+ahead from the look-ahead, the busy readers, the starting refits and the SRAM reads
+still settling, which cover every enable below it in each cycle. Configuration registers
+are gated by their write strobe, FIFO storage per entry, the host side by link activity,
+and the ``clk_adc`` side stops while no channel is enabled. The sequencer's channel
+flags, the register block's strobes, the look-ahead enables of the differentiator and
+peak, and the core-side FIFO read pointers are gated on exactly the conditions under
+which they can change. The synchronizers and the timestamp's low nibble run freely. The
+sequencer's read state and valids run behind a gate that closes once reading has stopped
+and both valids are low, its channels and sample registers load only for issued samples,
+and the timestamp's upper 23 bits step behind a gate on each carry out of the low nibble
+(review item R13).
 
 A disabled channel's samples are not stored. ``CHAN_EN`` reaches the ``clk_adc`` side
 through a two-flop synchronizer for each bit, clocked by the capture clock. Each bus
@@ -367,17 +370,29 @@ pins, and the derate grows with it, so release 2.0 reads in two cycles instead:
   registers only. That path then has 13.334 ns, about 5.7 ns of margin at the slow corner.
 * The SRAM has no access at the edge in between. A refit reader issues a read at most every
   other cycle, and never in the cycle before or at its channel's write, which it sees one
-  cycle ahead. Writes keep their slot. An assertion in ``dpp_history`` fails if a history
-  SRAM is enabled in the cycle after a read, or if its read data loads at any other edge,
-  and the bench's refit and reset runs exercise it.
+  cycle ahead. Writes keep their slot. In ``dpp_sram_history`` the assertion ``read_gap``
+  fails if a history SRAM is enabled in the cycle after a read, and ``read_capture`` and
+  ``capture_read`` fail if its read data loads at any edge but the second after a read. In
+  ``dpp_history``, ``trunk_cover`` fails if the trunk gate is shut in a cycle in which a
+  gate or SRAM below it needs an edge. The refit and resets runs pass 1,011 and 2,057
+  reads through them at 8.333 ns, and 1,010 and 2,053 at 6.667 ns.
 * A reader then takes at most 7 reads in 16 cycles (8 at half rate, less the one lost to
-  the write), so 128 words take at most 293 cycles, against about 137 in release 1.5. The
-  shared divider serves the eight channels one after another at 18 cycles a job, so eight
-  coincident refits of 128 words land their last result about 300 + 8 x 18 = 444 cycles
-  after the reset sample. Blanking lasts at least 64 samples (512 cycles), which leaves
-  about 68 cycles. The reader's differences gain one register stage, which adds a cycle.
+  the write). It starts one cycle after the reset sample enters the history, and its last
+  read of 128 words comes at most 291 cycles later, against about 137 in release 1.5. The
+  read takes three cycles, the differences, kept sum and accumulation one each, and the
+  reader is ready one cycle after that, 298 cycles after its start.
+* The shared divider takes at most 20 cycles a job, from one take to the next and from a
+  take to its result. A ready reader waits for at most seven other jobs, the first of them
+  already running, so its result lands at most 298 + 7 x 20 + 20 = 458 cycles after its
+  start. With the shortest blanking, 64 samples, the last blanked sample applies the result
+  512 cycles after the start, and it needs the result one cycle earlier, which leaves 53
+  cycles. With the divider of release 1.5 (16 cycles between takes, the result 18 cycles
+  after its take) the margin is 83 cycles. In the refit run seven refits of 128 words and one of 47 start
+  in one frame, and the last result lands 92 cycles before it is needed at both periods,
+  against 248 in release 1.5.
 * Each access is still one enabled cycle, so the enable duty stays at
-  1/16 + 128/8,192 = 7.8% at full load and none idle.
+  1/16 + 128/8,192 = 7.8% at full load and none idle. The workload run enables each SRAM
+  on exactly as many cycles as in release 1.5.
 
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
