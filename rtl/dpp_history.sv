@@ -27,9 +27,11 @@ module dpp_history (
     logic        history_enable;
     logic        history_clk;
     logic        unit_enable;
+    logic        refit_enable;
     logic        unit_clk;
     logic [7:0]  reader_wake;
     logic [7:0]  sram_active;
+    logic [7:0]  sram_settling;
     logic [7:0]  bank_enable;
     logic [7:0]  bank_clk;
     logic        stage_clk;
@@ -44,6 +46,7 @@ module dpp_history (
     logic        phase_next;
     logic [13:0] first_next;
     logic [7:0]  pairs_next;
+    logic [7:0]  write_ahead;
     logic [7:0]  write_onehot;
     logic [7:0]  start_onehot;
     logic [27:0] write_word;
@@ -51,19 +54,21 @@ module dpp_history (
     logic [8:0]  start_address;
     logic signed [14:0] step_limit;
 
-    // Open the unit clock from the look-ahead
+    // Open the unit clock from the look-ahead, and the refit clock while a reader or read runs
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            unit_enable <= 1'b0;
+            unit_enable  <= 1'b0;
+            refit_enable <= 1'b0;
         end else begin
-            unit_enable <= n_valid | s_valid | in_valid;
+            unit_enable  <= n_valid | s_valid | in_valid;
+            refit_enable <= (|reader_busy) | (|start_onehot) | (|sram_settling);
         end
     end
 
-    // Gate the whole unit ahead of its own gates. The enable is the OR of every gate
-    // enable below it, so each of them still sees exactly the edges it asks for.
-    assign history_enable = unit_enable | in_valid | (|bank_enable) | (|write_onehot)
-                          | (|reader_wake) | (|sram_active);
+    // Gate the whole unit ahead of its own gates. Both enables are registered a cycle ahead,
+    // so that the gate's enable path stays short, and together they cover every gate and
+    // macro below in each cycle (trunk_cover below).
+    assign history_enable = unit_enable | refit_enable;
 
     dpp_clock_gate u_history_gate (
         .clk        (clk),
@@ -139,14 +144,20 @@ module dpp_history (
         assign pairs[c] = entry_pairs;
     end
 
-    // Register the write and refit requests
+    // Register the write and refit requests. A reader looks ahead at the write request too.
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            write_ahead[c] = in_valid && !in_prime && phase_now && (in_channel == 3'(c));
+        end
+    end
+
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_onehot <= '0;
             start_onehot <= '0;
         end else begin
+            write_onehot <= write_ahead;
             for (int c = 0; c < 8; c++) begin
-                write_onehot[c] <= in_valid && !in_prime && phase_now && (in_channel == 3'(c));
                 start_onehot[c] <= in_reset && (in_channel == 3'(c));
             end
         end
@@ -181,9 +192,15 @@ module dpp_history (
         logic [8:0]         address;
         logic [7:0]         remaining;
         logic               issued;
+        logic               captured;
         logic               arrived;
+        logic               checked;
         logic               first_word;
         logic [13:0]        last_second;
+        logic signed [11:0] pair_kept;
+        logic signed [11:0] gap_kept;
+        logic               keep_pair_q;
+        logic               keep_gap_q;
         logic               kept_valid;
         logic signed [11:0] kept_sum;
         logic [1:0]         kept_number;
@@ -221,8 +238,11 @@ module dpp_history (
 
         assign pointer[i] = write_address;
 
-        // Give the port to a write, so a read waits a cycle
-        assign issue        = busy && !ready && (remaining != '0) && !write_onehot[i];
+        // Read at most every other cycle, and only where no write takes this edge or the next,
+        // because the read data is captured two edges later and the macro must stay idle between.
+        // A write never waits.
+        assign issue        = busy && !ready && (remaining != '0) && !write_onehot[i] && !write_ahead[i]
+                            && !sram_settling[i];
         assign sram_enable  = write_onehot[i] | issue;
         assign sram_address = write_onehot[i] ? write_address : address;
 
@@ -235,6 +255,7 @@ module dpp_history (
             .write_data ({4'd0, write_word}),
             .test_enable(scan_en),
             .active     (sram_active[i]),
+            .settling   (sram_settling[i]),
             .read_data  (read_data)
         );
 
@@ -245,7 +266,7 @@ module dpp_history (
         assign gap_difference  = $signed({1'b0, word_first}) - $signed({1'b0, last_second});
         assign keep_pair       = (pair_difference > -step_limit) && (pair_difference < step_limit);
         assign keep_gap        = !first_word && (gap_difference > -step_limit) && (gap_difference < step_limit);
-        assign drained         = (remaining == '0) && !issued && !arrived && !kept_valid;
+        assign drained         = (remaining == '0) && !issued && !captured && !arrived && !checked && !kept_valid;
 
         // Run the refit reader
         assign reader_wake[i] = busy | start_onehot[i];
@@ -264,19 +285,20 @@ module dpp_history (
                 address     <= '0;
                 remaining   <= '0;
                 issued      <= 1'b0;
+                captured    <= 1'b0;
                 arrived     <= 1'b0;
+                checked     <= 1'b0;
                 first_word  <= 1'b0;
-                last_second <= '0;
                 kept_valid  <= 1'b0;
-                kept_sum    <= '0;
-                kept_number <= '0;
                 sum         <= '0;
                 count       <= '0;
             end else if (refit_cancel[i]) begin
                 busy       <= 1'b0;
                 ready      <= 1'b0;
                 issued     <= 1'b0;
+                captured   <= 1'b0;
                 arrived    <= 1'b0;
+                checked    <= 1'b0;
                 kept_valid <= 1'b0;
             end else if (start_onehot[i]) begin
                 busy       <= 1'b1;
@@ -284,15 +306,19 @@ module dpp_history (
                 address    <= start_address;
                 remaining  <= start_count;
                 issued     <= 1'b0;
+                captured   <= 1'b0;
                 arrived    <= 1'b0;
+                checked    <= 1'b0;
                 first_word <= 1'b1;
                 kept_valid <= 1'b0;
                 sum        <= '0;
                 count      <= '0;
             end else begin
                 issued     <= issue;
-                arrived    <= issued;
-                kept_valid <= arrived;
+                captured   <= issued;
+                arrived    <= captured;
+                checked    <= arrived;
+                kept_valid <= checked;
 
                 // Step the read address
                 if (issue) begin
@@ -300,12 +326,9 @@ module dpp_history (
                     remaining <= remaining - 8'd1;
                 end
 
-                // Keep the small differences
+                // Take the gaps from the second word on
                 if (arrived) begin
-                    kept_sum    <= (keep_pair ? 12'(pair_difference) : 12'sd0) + (keep_gap ? 12'(gap_difference) : 12'sd0);
-                    kept_number <= {1'b0, keep_pair} + {1'b0, keep_gap};
-                    last_second <= word_second;
-                    first_word  <= 1'b0;
+                    first_word <= 1'b0;
                 end
 
                 // Accumulate the kept differences
@@ -330,10 +353,40 @@ module dpp_history (
             end
         end
 
+        // Register the differences and their keep flags, then add the kept ones of each word.
+        // These load on their valid alone, because a cancel or start clears the valids behind them.
+        always_ff @(posedge reader_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                last_second <= '0;
+                pair_kept   <= '0;
+                gap_kept    <= '0;
+                keep_pair_q <= 1'b0;
+                keep_gap_q  <= 1'b0;
+                kept_sum    <= '0;
+                kept_number <= '0;
+            end else begin
+                if (arrived) begin
+                    last_second <= word_second;
+                    pair_kept   <= 12'(pair_difference);
+                    gap_kept    <= 12'(gap_difference);
+                    keep_pair_q <= keep_pair;
+                    keep_gap_q  <= keep_gap;
+                end
+                if (checked) begin
+                    kept_sum    <= (keep_pair_q ? pair_kept : 12'sd0) + (keep_gap_q ? gap_kept : 12'sd0);
+                    kept_number <= {1'b0, keep_pair_q} + {1'b0, keep_gap_q};
+                end
+            end
+        end
+
         assign reader_busy[i] = busy;
         assign job_ready[i]   = ready;
         assign job_sum[i]     = sum;
         assign job_count[i]   = count;
     end
+
+    // Check that the trunk gate passes every edge that a gate or macro below it asks for
+    trunk_cover: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (unit_enable | in_valid | (|bank_enable) | (|write_onehot) | (|reader_wake) | (|sram_active)) |-> history_enable);
 
 endmodule
