@@ -22,20 +22,20 @@ module dpp_pole #(
     output logic [SIDE_WIDTH-1:0] out_side
 );
 
-    localparam logic signed [32:0] MAX_32 = 33'sh0_7FFF_FFFF;
-    localparam logic signed [32:0] MIN_32 = -33'sh0_8000_0000;
-
     logic               unit_enable;
     logic               unit_clk;
     logic               prefetch_clk;
     logic               stage_clk;
     logic [7:0]         bank_enable;
     logic [7:0]         bank_clk;
-    logic signed [31:0] state [8];
-    logic signed [31:0] state_selected;
+    logic signed [31:0] decayed_state [8];
     logic signed [31:0] kept;
+    logic signed [31:0] kept_operand;
+    logic signed [31:0] input_operand;
     logic signed [32:0] sum;
+    logic               overflow;
     logic signed [31:0] state_next;
+    logic signed [31:0] decayed;
 
     // Register the look-ahead enables
     always_ff @(posedge clk or negedge rst_n) begin
@@ -53,14 +53,15 @@ module dpp_pole #(
         .gated_clk  (unit_clk)
     );
 
-    // The bank enables run on the unit clock. The unit gate already opens in the cycle
-    // that sets one and in the cycle that clears it, so they stay exact.
+    // The bank enables run on the unit clock and open in the cycle after the update, in
+    // which out_data holds the new state. The unit gate opens in the cycle that sets one
+    // and in the cycle that clears it, so they stay exact.
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_enable <= '0;
         end else begin
             for (int c = 0; c < 8; c++) begin
-                bank_enable[c] <= prefetch_valid && (prefetch_channel == 3'(c));
+                bank_enable[c] <= in_valid && (in_channel == 3'(c));
             end
         end
     end
@@ -79,34 +80,36 @@ module dpp_pole #(
         .gated_clk  (stage_clk)
     );
 
-    // Prefetch the decayed state one cycle ahead.
-    // The channel's entry was written at least 8 cycles earlier, so the read never sees a stale value.
-    assign state_selected = state[prefetch_channel];
-
+    // Prefetch the decayed state one cycle ahead. The channel's entry was written at
+    // least 6 cycles before this edge, so the read never sees a stale value.
     always_ff @(posedge prefetch_clk or negedge rst_n) begin
         if (!rst_n) begin
             kept <= '0;
         end else begin
-            kept <= state_selected - (state_selected >>> cfg_shift);
+            kept <= decayed_state[prefetch_channel];
         end
     end
 
-    // Update, saturate or re-seed
-    assign sum = 33'(kept) + 33'(in_data >>> cfg_shift);
+    // Seed with zero by clearing both operands
+    assign kept_operand  = in_prime ? 32'sd0 : kept;
+    assign input_operand = in_prime ? 32'sd0 : (in_data >>> cfg_shift);
+
+    // Update and saturate on a carry into the sign
+    assign sum      = 33'(kept_operand) + 33'(input_operand);
+    assign overflow = sum[32] != sum[31];
 
     always_comb begin
-        if (in_prime) begin
-            state_next = '0;
-        end else if (sum > MAX_32) begin
-            state_next = MAX_32[31:0];
-        end else if (sum < MIN_32) begin
-            state_next = MIN_32[31:0];
+        if (overflow) begin
+            state_next = sum[32] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
         end else begin
             state_next = sum[31:0];
         end
     end
 
-    // Store the state per channel
+    // Store the decayed state per channel, a cycle after the update.
+    // The entry holds y - (y >>> k), so the next update of the channel needs only the add.
+    assign decayed = out_data - (out_data >>> cfg_shift);
+
     for (genvar c = 0; c < 8; c++) begin : gen_bank
         dpp_clock_gate u_bank_gate (
             .clk        (unit_clk),
@@ -121,11 +124,11 @@ module dpp_pole #(
             if (!rst_n) begin
                 entry <= '0;
             end else begin
-                entry <= state_next;
+                entry <= decayed;
             end
         end
 
-        assign state[c] = entry;
+        assign decayed_state[c] = entry;
     end
 
     // Pass the valid and channel on the unit clock
