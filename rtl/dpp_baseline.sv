@@ -35,9 +35,6 @@ module dpp_baseline (
     output logic [15:0]         slope_rd_data
 );
 
-    localparam logic signed [32:0] MAX_32 = 33'sh0_7FFF_FFFF;
-    localparam logic signed [32:0] MIN_32 = -33'sh0_8000_0000;
-
     logic               baseline_enable;
     logic               baseline_clk;
     logic               divider_running;
@@ -48,7 +45,9 @@ module dpp_baseline (
     logic               stage_clk;
     logic               read_clk;
     logic [7:0]         bank_enable;
+    logic [7:0]         write_enable;
     logic [7:0]         bank_clk;
+    logic               update_clk;
     logic signed [31:0] slope [8];
     logic signed [31:0] slope_ahead;
     logic signed [32:0] raw;
@@ -60,6 +59,7 @@ module dpp_baseline (
     logic signed [15:0] step_limit;
     logic               track;
     logic signed [31:0] slope_next;
+    logic signed [31:0] slope_update;
     logic [7:0]         result_onehot;
     logic signed [31:0] result;
     logic [7:0]         pending_valid;
@@ -78,8 +78,8 @@ module dpp_baseline (
 
     // Gate the whole unit ahead of its own gates. The enable is the OR of every gate
     // enable below it, so each of them still sees exactly the edges it asks for.
-    assign baseline_enable = unit_enable | (|bank_enable) | (|result_onehot) | divider_running
-                           | slope_rd_enable;
+    assign baseline_enable = unit_enable | (|bank_enable) | (|write_enable) | (|result_onehot)
+                           | divider_running | slope_rd_enable;
 
     dpp_clock_gate u_baseline_gate (
         .clk        (clk),
@@ -133,13 +133,12 @@ module dpp_baseline (
     // Subtract the slope
     assign raw = 33'($signed({in_difference, 16'd0})) - 33'(slope_ahead);
 
+    // Saturate on a carry into the sign
     always_comb begin
         if (in_blanked) begin
             residual = '0;
-        end else if (raw > MAX_32) begin
-            residual = MAX_32[31:0];
-        end else if (raw < MIN_32) begin
-            residual = MIN_32[31:0];
+        end else if (raw[32] != raw[31]) begin
+            residual = raw[32] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
         end else begin
             residual = raw[31:0];
         end
@@ -195,10 +194,36 @@ module dpp_baseline (
         end
     end
 
+    // Write the slope back a cycle later, from a register, so the update drives one load.
+    // The channel's next prefetch comes 5 cycles after the write.
+    dpp_clock_gate u_update_gate (
+        .clk        (unit_clk),
+        .enable     (|bank_enable),
+        .test_enable(scan_en),
+        .gated_clk  (update_clk)
+    );
+
+    always_ff @(posedge update_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slope_update <= '0;
+        end else begin
+            slope_update <= slope_next;
+        end
+    end
+
+    // Delay the bank enables on the unit's outer clock, whose enable holds both, so they stay exact
+    always_ff @(posedge baseline_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_enable <= '0;
+        end else begin
+            write_enable <= bank_enable;
+        end
+    end
+
     for (genvar c = 0; c < 8; c++) begin : gen_bank
         dpp_clock_gate u_bank_gate (
-            .clk        (unit_clk),
-            .enable     (bank_enable[c]),
+            .clk        (baseline_clk),
+            .enable     (write_enable[c]),
             .test_enable(scan_en),
             .gated_clk  (bank_clk[c])
         );
@@ -209,7 +234,7 @@ module dpp_baseline (
             if (!rst_n) begin
                 entry <= '0;
             end else begin
-                entry <= slope_next;
+                entry <= slope_update;
             end
         end
 
