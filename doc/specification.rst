@@ -81,6 +81,12 @@ into a slope. With resets at most once per 1,024 samples, each SRAM is enabled o
 1/16 + 128/8,192 = 7.8% of cycles at full load, and never while its channel is
 disabled.
 
+The divider serves the lowest waiting channel and takes 18 core cycles a job: one to take
+the sum, one for its magnitude, 15 for two quotient bits each and one for the sign. The
+quotient starts at bit 29, because every kept difference lies between two 14-bit samples,
+so the sum is below 16,384 times the count. Eight refits that are ready together are done
+144 cycles later, which leaves the readers 368 of the 512 cycles of the shortest blanking.
+
 The event FIFO holds 256 events of 48 bits in two 256x32 two-port SRAMs side by side,
 written on ``clk_core`` and read on ``clk_host``. Both wrappers register the read data
 at the SRAM's pins. The 512x32 memory gives read data about 6.4 ns after its clock at
