@@ -56,12 +56,16 @@ S(2+P)     Peak capture
 S(3+P)     Event build
 =========  ===================================================================
 
-Each pole's update ``y = sat(A + (u >>> k))`` uses ``A = y - (y >>> k)``, computed a cycle
-earlier from the state that was prefetched with the look-ahead channel number. A reset
-or priming sample carries its flag through the poles, and each pole writes its seed in
-place of the update, so the last of at most five poles is seeded by the end of S6. That
-is within 7 cycles of arrival and before the channel's next sample at S0 + 8. No two
-samples of one channel are ever inside the poles together.
+Each pole's update ``y = sat(A + (u >>> k))`` uses ``A = y - (y >>> k)``, which the pole
+stores in the channel's entry in place of ``y``. The entry is written in the cycle after
+the update, from the registered ``y``, and is prefetched with the look-ahead channel
+number a cycle before the next update, so the update cycle holds only the add and a
+saturation taken from the carry into the sign. A change of ``SHAPE`` therefore reaches a
+channel's decay one sample after its input term. A reset or priming sample carries its
+flag through the poles, and each pole writes its seed in place of the update, so the last
+of at most five poles is seeded by the end of S6. That is within 7 cycles of arrival and
+before the channel's next sample at S0 + 8. No two samples of one channel are ever inside
+the poles together.
 
 ``POLES`` may be 3 to 5 and moves the area most. The measured count per unit and the
 choice of ``POLES`` are in the runs table.
@@ -77,6 +81,12 @@ beside a write of its SRAM, and sums the differences that carry no step. One sha
 divider turns each sum into a slope. With resets at most once per 1,024 samples, each
 SRAM is enabled on 1/16 + 128/8,192 = 7.8% of cycles at full load, and never while its
 channel is disabled.
+
+The divider serves the lowest waiting channel and takes 18 core cycles a job: one to take
+the sum, one for its magnitude, 15 for two quotient bits each and one for the sign. The
+quotient starts at bit 29, because every kept difference lies between two 14-bit samples,
+so the sum is below 16,384 times the count. Eight refits that are ready together are done
+144 cycles later, which leaves the readers 368 of the 512 cycles of the shortest blanking.
 
 The event FIFO holds 256 events of 48 bits in two 256x32 two-port SRAMs side by side,
 written on ``clk_core`` and read on ``clk_host``. Both wrappers register the read data
