@@ -56,16 +56,16 @@ S(2+P)     Peak capture
 S(3+P)     Event build
 =========  ===================================================================
 
-Each pole's update ``y = sat(A + (u >>> k))`` uses ``A = y - (y >>> k)``, which the pole
-stores in the channel's entry in place of ``y``. The entry is written in the cycle after
-the update, from the registered ``y``, and is prefetched with the look-ahead channel
-number a cycle before the next update, so the update cycle holds only the add and a
-saturation taken from the carry into the sign. A change of ``SHAPE`` therefore reaches a
-channel's decay one sample after its input term. A reset or priming sample carries its
-flag through the poles, and each pole writes its seed in place of the update, so the last
-of at most five poles is seeded by the end of S6. That is within 7 cycles of arrival and
-before the channel's next sample at S0 + 8. No two samples of one channel are ever inside
-the poles together.
+Each pole's update ``y = sat(A + (u >>> k))`` uses ``A = y - (y >>> k)``, computed a cycle
+earlier from the state that was prefetched with the look-ahead channel. The prefetch
+selects the channel's entry by a one-hot channel that the pole before it registered (the
+first pole decodes its own), and the update clears both operands for a seed and saturates
+from the carry into the sign. A reset or priming sample carries its flag through the
+poles, and each pole writes its seed in place of the update, at the update edge, so the
+last of at most five poles is seeded by the end of S6. That is within 7 cycles of arrival
+and before the channel's next sample at S0 + 8. No two samples of one channel are ever
+inside the poles together. The assertion ``seed_written`` in ``dpp_pole`` checks the seed
+at the update edge in every bench run.
 
 ``POLES`` may be 3 to 5 and moves the area most. The measured count per unit and the
 choice of ``POLES`` are in the runs table.

@@ -9,12 +9,13 @@ module dpp_pole #(
     input  logic [2:0]            cfg_shift,
     input  logic                  ahead_valid,
     input  logic                  prefetch_valid,
-    input  logic [2:0]            prefetch_channel,
+    input  logic [7:0]            prefetch_select,
     input  logic                  in_valid,
     input  logic [2:0]            in_channel,
     input  logic                  in_prime,
     input  logic signed [31:0]    in_data,
     input  logic [SIDE_WIDTH-1:0] in_side,
+    output logic [7:0]            in_select,
     output logic                  out_valid,
     output logic [2:0]            out_channel,
     output logic                  out_prime,
@@ -28,14 +29,14 @@ module dpp_pole #(
     logic               stage_clk;
     logic [7:0]         bank_enable;
     logic [7:0]         bank_clk;
-    logic signed [31:0] decayed_state [8];
+    logic signed [31:0] state [8];
+    logic signed [31:0] state_selected;
     logic signed [31:0] kept;
     logic signed [31:0] kept_operand;
     logic signed [31:0] input_operand;
     logic signed [32:0] sum;
     logic               overflow;
     logic signed [31:0] state_next;
-    logic signed [31:0] decayed;
 
     // Register the look-ahead enables
     always_ff @(posedge clk or negedge rst_n) begin
@@ -53,18 +54,18 @@ module dpp_pole #(
         .gated_clk  (unit_clk)
     );
 
-    // The bank enables run on the unit clock and open in the cycle after the update, in
-    // which out_data holds the new state. The unit gate opens in the cycle that sets one
-    // and in the cycle that clears it, so they stay exact.
+    // The bank enables run on the unit clock. The unit gate already opens in the cycle
+    // that sets one and in the cycle that clears it, so they stay exact. They also give the
+    // next pole its prefetch select, one-hot and from a register.
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_enable <= '0;
         end else begin
-            for (int c = 0; c < 8; c++) begin
-                bank_enable[c] <= in_valid && (in_channel == 3'(c));
-            end
+            bank_enable <= prefetch_valid ? prefetch_select : 8'd0;
         end
     end
+
+    assign in_select = bank_enable;
 
     dpp_clock_gate u_prefetch_gate (
         .clk        (unit_clk),
@@ -80,13 +81,20 @@ module dpp_pole #(
         .gated_clk  (stage_clk)
     );
 
-    // Prefetch the decayed state one cycle ahead. The channel's entry was written at
-    // least 6 cycles before this edge, so the read never sees a stale value.
+    // Prefetch the decayed state one cycle ahead.
+    // The channel's entry was written at least 8 cycles earlier, so the read never sees a stale value.
+    always_comb begin
+        state_selected = '0;
+        for (int c = 0; c < 8; c++) begin
+            state_selected = state_selected | (prefetch_select[c] ? state[c] : 32'sd0);
+        end
+    end
+
     always_ff @(posedge prefetch_clk or negedge rst_n) begin
         if (!rst_n) begin
             kept <= '0;
         end else begin
-            kept <= decayed_state[prefetch_channel];
+            kept <= state_selected - (state_selected >>> cfg_shift);
         end
     end
 
@@ -106,10 +114,7 @@ module dpp_pole #(
         end
     end
 
-    // Store the decayed state per channel, a cycle after the update.
-    // The entry holds y - (y >>> k), so the next update of the channel needs only the add.
-    assign decayed = out_data - (out_data >>> cfg_shift);
-
+    // Store the state per channel
     for (genvar c = 0; c < 8; c++) begin : gen_bank
         dpp_clock_gate u_bank_gate (
             .clk        (unit_clk),
@@ -124,11 +129,11 @@ module dpp_pole #(
             if (!rst_n) begin
                 entry <= '0;
             end else begin
-                entry <= decayed;
+                entry <= state_next;
             end
         end
 
-        assign decayed_state[c] = entry;
+        assign state[c] = entry;
     end
 
     // Pass the valid and channel on the unit clock
@@ -154,5 +159,10 @@ module dpp_pole #(
             out_side  <= in_side;
         end
     end
+
+    // Check that a seeding sample leaves its channel's entry at 0 at the update edge, which
+    // for the last of five poles is the seventh edge after the sample's arrival
+    seed_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        in_valid && in_prime |=> state[$past(in_channel)] == 32'sd0);
 
 endmodule

@@ -27,14 +27,15 @@ module dpp_shaper #(
 
     // Stage registers, from the look-ahead slot to the last pole
     logic                  valid   [POLES + 3];
-    logic [2:0]            channel [1:POLES + 2];
+    logic [2:0]            channel [2:POLES + 2];
     logic                  prime   [POLES + 1];
     logic signed [31:0]    data    [POLES + 1];
     logic [SIDE_WIDTH-1:0] side    [POLES + 1];
+    logic [7:0]            select  [1:POLES + 1];
 
     assign valid[0]   = ahead_valid;
     assign valid[1]   = prefetch_valid;
-    assign channel[1] = prefetch_channel;
+    assign select[1]  = 8'd1 << prefetch_channel;
     assign valid[2]   = in_valid;
     assign channel[2] = in_channel;
     assign prime[0]   = in_prime;
@@ -51,12 +52,13 @@ module dpp_shaper #(
             .cfg_shift       (cfg_shape[3*p +: 3]),
             .ahead_valid     (valid[p]),
             .prefetch_valid  (valid[p + 1]),
-            .prefetch_channel(channel[p + 1]),
+            .prefetch_select (select[p + 1]),
             .in_valid        (valid[p + 2]),
             .in_channel      (channel[p + 2]),
             .in_prime        (prime[p]),
             .in_data         (data[p]),
             .in_side         (side[p]),
+            .in_select       (select[p + 2]),
             .out_valid       (valid[p + 3]),
             .out_channel     (channel[p + 3]),
             .out_prime       (prime[p + 1]),
