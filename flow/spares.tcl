@@ -10,6 +10,9 @@ namespace eval spares {
     # At most this many dense clusters, in the quarters with the most such cells, so that the
     # spares stay within 2% of the placed cells however the units fall on the quarters
     variable dense_clusters 16
+    # One of them stands at the centre of the unit that the next metal change rewires, whose
+    # cells may fall on quarters apart from each other with the centre between them
+    variable change_unit u_core.u_regs.
     variable dense_units {
         u_core.u_regs.
         u_core.u_cmd_rx.
@@ -195,6 +198,7 @@ set spares::pitch [expr {double([$spares::core dx]) / $spares::grid}]
 set spares::quarter [expr {$spares::pitch / 2}]
 array set spares::bin_points {}
 array set spares::quarter_points {}
+set spares::change_points {}
 set spares::logic 0
 foreach inst [$spares::block getInsts] {
     set master [$inst getMaster]
@@ -206,6 +210,9 @@ foreach inst [$spares::block getInsts] {
     set j [expr {min(2 * $spares::grid - 1, max(0, int(($y - [$spares::core yMin]) / $spares::quarter)))}]
     lappend spares::bin_points([expr {$i / 2}],[expr {$j / 2}]) [list $x $y]
     set name [spares::plain_name $inst]
+    if {[string first $spares::change_unit $name] == 0} {
+        lappend spares::change_points [list $x $y]
+    }
     foreach unit $spares::dense_units {
         if {[string first $unit $name] == 0} {
             lappend spares::quarter_points($i,$j) [list $x $y]
@@ -241,14 +248,46 @@ foreach key [lsort -dictionary [array names spares::quarter_points]] {
         lappend spares::dense_candidates [list $key $count]
     }
 }
+# Find the centre of the unit that the next change rewires, and its quarter
+if {[llength $spares::change_points] == 0} {
+    error "spares: no placed cell of $spares::change_unit"
+}
+set spares::change_x 0.0
+set spares::change_y 0.0
+foreach point $spares::change_points {
+    set spares::change_x [expr {$spares::change_x + [lindex $point 0]}]
+    set spares::change_y [expr {$spares::change_y + [lindex $point 1]}]
+}
+set spares::change_x [expr {round($spares::change_x / [llength $spares::change_points])}]
+set spares::change_y [expr {round($spares::change_y / [llength $spares::change_points])}]
+set spares::change_i [expr {int(($spares::change_x - [$spares::core xMin]) / $spares::quarter)}]
+set spares::change_j [expr {int(($spares::change_y - [$spares::core yMin]) / $spares::quarter)}]
+set spares::change_key $spares::change_i,$spares::change_j
+
+# Give the busiest other quarters the remaining dense clusters
 set spares::dense_keys {}
-foreach candidate [lrange [lsort -integer -decreasing -index 1 $spares::dense_candidates] \
-        0 [expr {$spares::dense_clusters - 1}]] {
+set spares::others {}
+foreach candidate [lsort -integer -decreasing -index 1 $spares::dense_candidates] {
+    if {[lindex $candidate 0] ne $spares::change_key} {
+        lappend spares::others $candidate
+    }
+}
+foreach candidate [lrange $spares::others 0 [expr {$spares::dense_clusters - 2}]] {
     lappend spares::dense_keys [lindex $candidate 0]
 }
-if {[llength $spares::dense_candidates] > $spares::dense_clusters} {
-    puts "spares: [llength $spares::dense_candidates] quarters qualify for a dense cluster, the busiest $spares::dense_clusters take one"
+if {[llength $spares::others] > $spares::dense_clusters - 1} {
+    puts "spares: [llength $spares::others] other quarters qualify for a dense cluster, the busiest [expr {$spares::dense_clusters - 1}] take one"
 }
+
+# Place one dense cluster at the centre of the unit that the next change rewires
+set spares::change_site [spares::site_for $spares::change_x $spares::change_y $spares::change_points]
+if {$spares::change_site eq ""} {
+    error "spares: no free place near the centre of $spares::change_unit"
+}
+lappend spares::clusters [list [format d%02d%02d $spares::change_i $spares::change_j] {*}$spares::change_site \
+    $spares::dense_kit [llength $spares::change_points]]
+
+# Place the other dense clusters at the centre of their quarter's cells
 foreach key [lsort -dictionary $spares::dense_keys] {
     set points $spares::quarter_points($key)
     lassign [split $key ,] i j
