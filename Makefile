@@ -406,6 +406,56 @@ check-adc-capture-selftest:
 	@$(MAKE) check-adc-capture
 	@echo "check-adc-capture-selftest: passed, the stale receiver was caught"
 
+# Refit divider alone
+UNIT_DIR   := $(BUILD)/targets/units
+UNIT_CELLS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              rtl/dpp_clock_gate.sv
+DIVIDER_UNIT_FILES := $(UNIT_CELLS)
+DIVIDER_UNIT_TB    := tests/divider_tb.sv
+
+# $(call unit_sim,NAME,FILES,TOP) runs a unit bench from NAME.f; the caller keeps its output in NAME.log
+unit_sim = printf '%s\n' $(2) > $(UNIT_DIR)/$(1).f && $(SIM_RUN) -f $(UNIT_DIR)/$(1).f --top $(3)
+
+# $(call unit_check,TARGET,NAME,FILES,TOP) shows the bench's progress and passes on a clean exit with TEST PASS
+define unit_check
+	@mkdir -p $(UNIT_DIR)
+	@if $(call unit_sim,$(2),$(3),$(4)) 2>&1 | tee $(UNIT_DIR)/$(2).log && grep -qx 'TEST PASS' $(UNIT_DIR)/$(2).log; then \
+	    echo "$(1): passed"; \
+	else \
+	    echo "$(1): FAILED, see $(UNIT_DIR)/$(2).log"; exit 1; \
+	fi
+endef
+
+# $(call unit_selftest,TARGET,NAME,FILES,TOP,WHAT) runs a changed unit, which must reach TEST FAIL.
+# A changed copy that does not compile is no catch.
+define unit_selftest
+	@echo "$(1): running the $(5)"
+	@if $(call unit_sim,$(2),$(3),$(4)) > $(UNIT_DIR)/$(2).log 2>&1 && grep -qx 'TEST PASS' $(UNIT_DIR)/$(2).log; then \
+	    echo "$(1): FAILED, the $(5) passed"; exit 1; \
+	fi
+	@grep -qx 'TEST FAIL' $(UNIT_DIR)/$(2).log || \
+	    { tail -n 20 $(UNIT_DIR)/$(2).log; echo "$(1): FAILED, the $(5) did not run to a verdict"; exit 1; }
+	@grep -m 3 '^ERROR at' $(UNIT_DIR)/$(2).log; grep -m 1 -x 'divider: [0-9]* errors' $(UNIT_DIR)/$(2).log; true
+endef
+
+.PHONY: check-divider-unit check-divider-unit-selftest
+
+check-divider-unit:
+	@echo "== check-divider-unit: quotients, queued jobs, cancels and cycles per job"
+	$(call unit_check,check-divider-unit,divider,$(DIVIDER_UNIT_FILES) rtl/dpp_divider.sv $(DIVIDER_UNIT_TB),divider_tb)
+
+# A divider whose result has bit 25 stuck at 0 must fail, and the real one pass
+check-divider-unit-selftest:
+	@echo "== check-divider-unit-selftest: a divider with result bit 25 stuck at 0 must fail"
+	@mkdir -p $(UNIT_DIR)
+	sed "/<= negative ? -work : work;/s/negative ? -work : work/(negative ? -work : work) \& ~32'h0200_0000/" \
+	    rtl/dpp_divider.sv > $(UNIT_DIR)/dpp_divider_bit25.sv
+	@! cmp -s rtl/dpp_divider.sv $(UNIT_DIR)/dpp_divider_bit25.sv || \
+	    { echo "check-divider-unit-selftest: no sign select to change" >&2; exit 1; }
+	$(call unit_selftest,check-divider-unit-selftest,bit25,$(DIVIDER_UNIT_FILES) $(UNIT_DIR)/dpp_divider_bit25.sv $(DIVIDER_UNIT_TB),divider_tb,divider with bit 25 stuck at 0)
+	@$(MAKE) check-divider-unit
+	@echo "check-divider-unit-selftest: passed, the divider with bit 25 stuck at 0 was caught"
+
 # Each own check must fail on its bad input
 check-selftests:
 	@echo "== check-selftests"
