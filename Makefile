@@ -406,10 +406,14 @@ check-adc-capture-selftest:
 	@$(MAKE) check-adc-capture
 	@echo "check-adc-capture-selftest: passed, the stale receiver was caught"
 
-# Refit divider alone
+# Refit readers and the divider alone. The history bench watches each SRAM at its wrapper's
+# pins, and a failed assertion in the history makes the simulator's exit unclean.
 UNIT_DIR   := $(BUILD)/targets/units
 UNIT_CELLS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               rtl/dpp_clock_gate.sv
+HISTORY_UNIT_FILES := $(UNIT_CELLS) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v rtl/dpp_sram_history.sv
+HISTORY_UNIT_TB    := tests/history_tb.sv
 DIVIDER_UNIT_FILES := $(UNIT_CELLS)
 DIVIDER_UNIT_TB    := tests/divider_tb.sv
 
@@ -435,10 +439,25 @@ define unit_selftest
 	fi
 	@grep -qx 'TEST FAIL' $(UNIT_DIR)/$(2).log || \
 	    { tail -n 20 $(UNIT_DIR)/$(2).log; echo "$(1): FAILED, the $(5) did not run to a verdict"; exit 1; }
-	@grep -m 3 '^ERROR at' $(UNIT_DIR)/$(2).log; grep -m 1 -x 'divider: [0-9]* errors' $(UNIT_DIR)/$(2).log; true
+	@grep -m 3 '^ERROR at' $(UNIT_DIR)/$(2).log; grep -m 1 -x '[a-z]*: [0-9]* errors' $(UNIT_DIR)/$(2).log; true
 endef
 
-.PHONY: check-divider-unit check-divider-unit-selftest
+.PHONY: check-history-unit check-history-unit-selftest check-divider-unit check-divider-unit-selftest
+
+check-history-unit:
+	@echo "== check-history-unit: refit sums against the samples written, refits cancelled against reads in flight"
+	$(call unit_check,check-history-unit,history,$(HISTORY_UNIT_FILES) rtl/dpp_history.sv $(HISTORY_UNIT_TB),history_tb)
+
+# A trunk enable without the term for SRAM reads still settling must fail, and the real one pass
+check-history-unit-selftest:
+	@echo "== check-history-unit-selftest: a trunk gate that shuts before a cancelled read's capture must fail"
+	@mkdir -p $(UNIT_DIR)
+	sed "/refit_enable <=/s/(|sram_settling)/1'b0/" rtl/dpp_history.sv > $(UNIT_DIR)/dpp_history_settling.sv
+	@! cmp -s rtl/dpp_history.sv $(UNIT_DIR)/dpp_history_settling.sv || \
+	    { echo "check-history-unit-selftest: no settling term to change" >&2; exit 1; }
+	$(call unit_selftest,check-history-unit-selftest,settling,$(HISTORY_UNIT_FILES) $(UNIT_DIR)/dpp_history_settling.sv $(HISTORY_UNIT_TB),history_tb,history without the settling term)
+	@$(MAKE) check-history-unit
+	@echo "check-history-unit-selftest: passed, the history without the settling term was caught"
 
 check-divider-unit:
 	@echo "== check-divider-unit: quotients, queued jobs, cancels and cycles per job"
