@@ -489,10 +489,13 @@ check-selftests:
 	$(PYTHON_EXE) scripts/tm2_spacing.py --self-test
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_keepout.py --self-test
 	$(MAKE) check-adc-capture-selftest
+	$(MAKE) check-history-unit-selftest
+	$(MAKE) check-divider-unit-selftest
 
 checks: check-floorplan check-pads check-scan check-scan-shift check-power check-power-150 check-gating \
         check-history-enable check-history-enable-150 \
-        check-tm2 check-keepout check-output-states check-adc-capture clock-report
+        check-tm2 check-keepout check-output-states check-adc-capture check-history-unit check-divider-unit \
+        clock-report
 
 # Full signoff from a clean build. SIGNOFF_FLAGS=--release runs it under the release bars.
 SIGNOFF_FLAGS ?=

@@ -503,7 +503,9 @@ and divider queue, and by a small shaper bench of the pole's re-seed.
      - low
      - The trunk's look-ahead terms include the SRAM wrappers' read-in-flight flags.
      - The assertions in ``dpp_history`` and ``dpp_sram_history`` on the capture edge,
-       in every bench run.
+       in every bench run, though no locked run cancels a refit while a read is in
+       flight. ``make check-history-unit`` does, and its self-test fails the trunk
+       enable without the term.
    * - T4
      - The interface's corner case "the read waits a cycle" no longer holds: a read due
        in the cycle before a write goes two cycles later.
