@@ -475,6 +475,30 @@ check-divider-unit-selftest:
 	@$(MAKE) check-divider-unit
 	@echo "check-divider-unit-selftest: passed, the divider with bit 25 stuck at 0 was caught"
 
+# Both unit benches built and run by Verilator, which runs the sign-off bench
+UNIT_VERILATOR := verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
+
+# $(call unit_verilator,NAME,FILES,TOP) leaves NAME_verilator.log and passes with TEST PASS
+unit_verilator = printf '%s\n' $(2) > $(UNIT_DIR)/$(1)_verilator.f && \
+    $(UNIT_VERILATOR) --top-module $(3) -f $(UNIT_DIR)/$(1)_verilator.f --Mdir $(UNIT_DIR)/$(1)_verilator -o $(3) \
+        > $(UNIT_DIR)/$(1)_verilator_build.log 2>&1 && \
+    $(UNIT_DIR)/$(1)_verilator/$(3) > $(UNIT_DIR)/$(1)_verilator.log 2>&1 && \
+    grep -qx 'TEST PASS' $(UNIT_DIR)/$(1)_verilator.log
+
+.PHONY: verilator-units
+
+verilator-units:
+	@echo "== verilator-units: the history and divider benches in Verilator"
+	@mkdir -p $(UNIT_DIR)
+	@echo "verilator-units: building history_tb"
+	@$(call unit_verilator,history,$(HISTORY_UNIT_FILES) rtl/dpp_history.sv $(HISTORY_UNIT_TB),history_tb) || \
+	    { tail -n 5 $(UNIT_DIR)/history_verilator*.log; echo "verilator-units: FAILED, history_tb"; exit 1; }
+	@echo "verilator-units: history_tb passed"
+	@echo "verilator-units: building divider_tb"
+	@$(call unit_verilator,divider,$(DIVIDER_UNIT_FILES) rtl/dpp_divider.sv $(DIVIDER_UNIT_TB),divider_tb) || \
+	    { tail -n 5 $(UNIT_DIR)/divider_verilator*.log; echo "verilator-units: FAILED, divider_tb"; exit 1; }
+	@echo "verilator-units: divider_tb passed"
+
 # Each own check must fail on its bad input
 check-selftests:
 	@echo "== check-selftests"
