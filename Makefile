@@ -406,6 +406,99 @@ check-adc-capture-selftest:
 	@$(MAKE) check-adc-capture
 	@echo "check-adc-capture-selftest: passed, the stale receiver was caught"
 
+# Refit readers and the divider alone. The history bench watches each SRAM at its wrapper's
+# pins, and a failed assertion in the history makes the simulator's exit unclean.
+UNIT_DIR   := $(BUILD)/targets/units
+UNIT_CELLS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              rtl/dpp_clock_gate.sv
+HISTORY_UNIT_FILES := $(UNIT_CELLS) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v rtl/dpp_sram_history.sv
+HISTORY_UNIT_TB    := tests/history_tb.sv
+DIVIDER_UNIT_FILES := $(UNIT_CELLS)
+DIVIDER_UNIT_TB    := tests/divider_tb.sv
+
+# $(call unit_sim,NAME,FILES,TOP) runs a unit bench from NAME.f; the caller keeps its output in NAME.log
+unit_sim = printf '%s\n' $(2) > $(UNIT_DIR)/$(1).f && $(SIM_RUN) -f $(UNIT_DIR)/$(1).f --top $(3)
+
+# $(call unit_check,TARGET,NAME,FILES,TOP) shows the bench's progress and passes on a clean exit with TEST PASS
+define unit_check
+	@mkdir -p $(UNIT_DIR)
+	@if $(call unit_sim,$(2),$(3),$(4)) 2>&1 | tee $(UNIT_DIR)/$(2).log && grep -qx 'TEST PASS' $(UNIT_DIR)/$(2).log; then \
+	    echo "$(1): passed"; \
+	else \
+	    echo "$(1): FAILED, see $(UNIT_DIR)/$(2).log"; exit 1; \
+	fi
+endef
+
+# $(call unit_selftest,TARGET,NAME,FILES,TOP,WHAT) runs a changed unit, which must reach TEST FAIL.
+# A changed copy that does not compile is no catch.
+define unit_selftest
+	@echo "$(1): running the $(5)"
+	@if $(call unit_sim,$(2),$(3),$(4)) > $(UNIT_DIR)/$(2).log 2>&1 && grep -qx 'TEST PASS' $(UNIT_DIR)/$(2).log; then \
+	    echo "$(1): FAILED, the $(5) passed"; exit 1; \
+	fi
+	@grep -qx 'TEST FAIL' $(UNIT_DIR)/$(2).log || \
+	    { tail -n 20 $(UNIT_DIR)/$(2).log; echo "$(1): FAILED, the $(5) did not run to a verdict"; exit 1; }
+	@grep -m 3 '^ERROR at' $(UNIT_DIR)/$(2).log; grep -m 1 -x '[a-z]*: [0-9]* errors' $(UNIT_DIR)/$(2).log; true
+endef
+
+.PHONY: check-history-unit check-history-unit-selftest check-divider-unit check-divider-unit-selftest
+
+check-history-unit:
+	@echo "== check-history-unit: refit sums against the samples written, refits cancelled against reads in flight"
+	$(call unit_check,check-history-unit,history,$(HISTORY_UNIT_FILES) rtl/dpp_history.sv $(HISTORY_UNIT_TB),history_tb)
+
+# A trunk enable without the term for SRAM reads still settling must fail, and the real one pass
+check-history-unit-selftest:
+	@echo "== check-history-unit-selftest: a trunk gate that shuts before a cancelled read's capture must fail"
+	@mkdir -p $(UNIT_DIR)
+	sed "/refit_enable <=/s/(|sram_settling)/1'b0/" rtl/dpp_history.sv > $(UNIT_DIR)/dpp_history_settling.sv
+	@! cmp -s rtl/dpp_history.sv $(UNIT_DIR)/dpp_history_settling.sv || \
+	    { echo "check-history-unit-selftest: no settling term to change" >&2; exit 1; }
+	$(call unit_selftest,check-history-unit-selftest,settling,$(HISTORY_UNIT_FILES) $(UNIT_DIR)/dpp_history_settling.sv $(HISTORY_UNIT_TB),history_tb,history without the settling term)
+	@$(MAKE) check-history-unit
+	@echo "check-history-unit-selftest: passed, the history without the settling term was caught"
+
+check-divider-unit:
+	@echo "== check-divider-unit: quotients, queued jobs, cancels and cycles per job"
+	$(call unit_check,check-divider-unit,divider,$(DIVIDER_UNIT_FILES) rtl/dpp_divider.sv $(DIVIDER_UNIT_TB),divider_tb)
+
+# A divider whose result has bit 25 stuck at 0 must fail, and the real one pass
+check-divider-unit-selftest:
+	@echo "== check-divider-unit-selftest: a divider with result bit 25 stuck at 0 must fail"
+	@mkdir -p $(UNIT_DIR)
+	sed "/<= negative ? -work : work;/s/negative ? -work : work/(negative ? -work : work) \& ~32'h0200_0000/" \
+	    rtl/dpp_divider.sv > $(UNIT_DIR)/dpp_divider_bit25.sv
+	@! cmp -s rtl/dpp_divider.sv $(UNIT_DIR)/dpp_divider_bit25.sv || \
+	    { echo "check-divider-unit-selftest: no sign select to change" >&2; exit 1; }
+	$(call unit_selftest,check-divider-unit-selftest,bit25,$(DIVIDER_UNIT_FILES) $(UNIT_DIR)/dpp_divider_bit25.sv $(DIVIDER_UNIT_TB),divider_tb,divider with bit 25 stuck at 0)
+	@$(MAKE) check-divider-unit
+	@echo "check-divider-unit-selftest: passed, the divider with bit 25 stuck at 0 was caught"
+
+# Both unit benches built and run by Verilator, which runs the sign-off bench
+UNIT_VERILATOR := verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
+
+# $(call unit_verilator,NAME,FILES,TOP) leaves NAME_verilator.log and passes with TEST PASS
+unit_verilator = printf '%s\n' $(2) > $(UNIT_DIR)/$(1)_verilator.f && \
+    $(UNIT_VERILATOR) --top-module $(3) -f $(UNIT_DIR)/$(1)_verilator.f --Mdir $(UNIT_DIR)/$(1)_verilator -o $(3) \
+        > $(UNIT_DIR)/$(1)_verilator_build.log 2>&1 && \
+    $(UNIT_DIR)/$(1)_verilator/$(3) > $(UNIT_DIR)/$(1)_verilator.log 2>&1 && \
+    grep -qx 'TEST PASS' $(UNIT_DIR)/$(1)_verilator.log
+
+.PHONY: verilator-units
+
+verilator-units:
+	@echo "== verilator-units: the history and divider benches in Verilator"
+	@mkdir -p $(UNIT_DIR)
+	@echo "verilator-units: building history_tb"
+	@$(call unit_verilator,history,$(HISTORY_UNIT_FILES) rtl/dpp_history.sv $(HISTORY_UNIT_TB),history_tb) || \
+	    { tail -n 5 $(UNIT_DIR)/history_verilator*.log; echo "verilator-units: FAILED, history_tb"; exit 1; }
+	@echo "verilator-units: history_tb passed"
+	@echo "verilator-units: building divider_tb"
+	@$(call unit_verilator,divider,$(DIVIDER_UNIT_FILES) rtl/dpp_divider.sv $(DIVIDER_UNIT_TB),divider_tb) || \
+	    { tail -n 5 $(UNIT_DIR)/divider_verilator*.log; echo "verilator-units: FAILED, divider_tb"; exit 1; }
+	@echo "verilator-units: divider_tb passed"
+
 # Each own check must fail on its bad input
 check-selftests:
 	@echo "== check-selftests"
@@ -420,10 +513,13 @@ check-selftests:
 	$(PYTHON_EXE) scripts/tm2_spacing.py --self-test
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_keepout.py --self-test
 	$(MAKE) check-adc-capture-selftest
+	$(MAKE) check-history-unit-selftest
+	$(MAKE) check-divider-unit-selftest
 
 checks: check-floorplan check-pads check-scan check-scan-shift check-power check-power-150 check-gating \
         check-history-enable check-history-enable-150 \
-        check-tm2 check-keepout check-output-states check-adc-capture clock-report
+        check-tm2 check-keepout check-output-states check-adc-capture check-history-unit check-divider-unit \
+        clock-report
 
 # Full signoff from a clean build. SIGNOFF_FLAGS=--release runs it under the release bars.
 SIGNOFF_FLAGS ?=
