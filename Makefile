@@ -548,7 +548,8 @@ early: place
 
 # What CI runs. Every step is tried, but the steps on the placed design are
 # counted as failed without a run once the placement itself has failed.
-CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest model-check-selftest equiv-synth equiv-selftest check-floorplan check-pads place
+CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest check-history-unit-selftest \
+                   check-divider-unit-selftest model-check-selftest equiv-synth equiv-selftest check-floorplan check-pads place
 CI_LAYOUT_STEPS := placed-checks equiv-place early check-scan
 
 ci:
