@@ -453,6 +453,13 @@ Baseline banks         1.339      -0.277     Within the cycle
 Sequencer              1.547      -0.069     Within the cycle
 =====================  =========  =========  ====================================================
 
+As built, the divider gives the magnitude and the sign a cycle each and starts its
+quotient at bit 29, in 18 cycles a job, and the baseline writes the tracked slope back a
+cycle later from one register and saturates from carry and sign. The differentiator's
+prefetch was built and taken out again: it drew 0.33 mW at full load, and without it the
+unit has 1.33 ns of slack at placement and passes after the repairs (run 22, trial 22e). The
+sequencer needed no change.
+
 Latency is never added in S0 to S6, since five poles already fill the 7-cycle re-seed
 limit, nor on the command-to-record path, whose cycles the bench fixes. It may be added
 after the last pole, in the refit reader and divider, and in the SRAM read. Placed timing

@@ -31,12 +31,10 @@ module dpp_differentiator (
     logic        ahead_enable;
     logic        ahead_clk;
     logic [7:0]  bank_clk;
-    logic        prefetch_clk;
     logic [13:0] previous [8];
     logic [13:0] previous_selected;
-    logic [13:0] previous_ahead;
-    logic signed [14:0] drop_level;
     logic signed [14:0] difference;
+    logic signed [14:0] fall;
     logic        drop;
 
     // Clock the look-ahead enables only while a sample is ahead or one of them is set.
@@ -101,30 +99,11 @@ module dpp_differentiator (
         assign previous[c] = entry;
     end
 
-    // Prefetch the previous sample by the look-ahead channel, with the level at or below
-    // which the new sample counts as a drop. The entry was written 7 cycles before.
-    dpp_clock_gate u_prefetch_gate (
-        .clk        (clk),
-        .enable     (n_valid),
-        .test_enable(scan_en),
-        .gated_clk  (prefetch_clk)
-    );
-
-    assign previous_selected = previous[n_channel];
-
-    always_ff @(posedge prefetch_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            previous_ahead <= '0;
-            drop_level     <= '0;
-        end else begin
-            previous_ahead <= previous_selected;
-            drop_level     <= $signed({1'b0, previous_selected}) - $signed({1'b0, cfg_reset_thr});
-        end
-    end
-
     // Take the difference and compare the fall
-    assign difference = $signed({1'b0, s_sample}) - $signed({1'b0, previous_ahead});
-    assign drop       = $signed({1'b0, s_sample}) <= drop_level;
+    assign previous_selected = previous[s_channel];
+    assign difference        = $signed({1'b0, s_sample}) - $signed({1'b0, previous_selected});
+    assign fall              = $signed({1'b0, previous_selected}) - $signed({1'b0, s_sample});
+    assign drop              = fall >= $signed({1'b0, cfg_reset_thr});
 
     // Pass the valid and channel on the unit clock
     always_ff @(posedge unit_clk or negedge rst_n) begin
