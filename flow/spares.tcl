@@ -10,9 +10,12 @@ namespace eval spares {
     # At most this many dense clusters, in the quarters with the most such cells, so that the
     # spares stay within 2% of the placed cells however the units fall on the quarters
     variable dense_clusters 16
-    # One of them stands at the centre of the unit that the next metal change rewires, whose
-    # cells may fall on quarters apart from each other with the centre between them
+    # Three of them stand at the centre of the unit that the next metal change rewires, one
+    # quarter bin apart north to south, because that unit's cells may fall on quarters apart
+    # from each other with the centre between them. Three give the plan's reach of about 60
+    # gates with the base cluster nearby.
     variable change_unit u_core.u_regs.
+    variable change_clusters 3
     variable dense_units {
         u_core.u_regs.
         u_core.u_cmd_rx.
@@ -248,7 +251,8 @@ foreach key [lsort -dictionary [array names spares::quarter_points]] {
         lappend spares::dense_candidates [list $key $count]
     }
 }
-# Find the centre of the unit that the next change rewires, and its quarter
+
+# Find the centre of the unit that the next change rewires, and its clusters' points
 if {[llength $spares::change_points] == 0} {
     error "spares: no placed cell of $spares::change_unit"
 }
@@ -260,32 +264,41 @@ foreach point $spares::change_points {
 }
 set spares::change_x [expr {round($spares::change_x / [llength $spares::change_points])}]
 set spares::change_y [expr {round($spares::change_y / [llength $spares::change_points])}]
-set spares::change_i [expr {int(($spares::change_x - [$spares::core xMin]) / $spares::quarter)}]
-set spares::change_j [expr {int(($spares::change_y - [$spares::core yMin]) / $spares::quarter)}]
-set spares::change_key $spares::change_i,$spares::change_j
+set spares::change_keys {}
+set spares::change_sites {}
+for {set n 0} {$n < $spares::change_clusters} {incr n} {
+    set y [expr {round($spares::change_y + ($n - ($spares::change_clusters - 1) / 2.0) * $spares::quarter)}]
+    set i [expr {int(($spares::change_x - [$spares::core xMin]) / $spares::quarter)}]
+    set j [expr {int(($y - [$spares::core yMin]) / $spares::quarter)}]
+    lappend spares::change_keys $i,$j
+    lappend spares::change_sites [list $i $j $spares::change_x $y]
+}
 
 # Give the busiest other quarters the remaining dense clusters
 set spares::dense_keys {}
 set spares::others {}
 foreach candidate [lsort -integer -decreasing -index 1 $spares::dense_candidates] {
-    if {[lindex $candidate 0] ne $spares::change_key} {
+    if {[lsearch -exact $spares::change_keys [lindex $candidate 0]] < 0} {
         lappend spares::others $candidate
     }
 }
-foreach candidate [lrange $spares::others 0 [expr {$spares::dense_clusters - 2}]] {
+set spares::busiest [expr {$spares::dense_clusters - $spares::change_clusters}]
+foreach candidate [lrange $spares::others 0 [expr {$spares::busiest - 1}]] {
     lappend spares::dense_keys [lindex $candidate 0]
 }
-if {[llength $spares::others] > $spares::dense_clusters - 1} {
-    puts "spares: [llength $spares::others] other quarters qualify for a dense cluster, the busiest [expr {$spares::dense_clusters - 1}] take one"
+if {[llength $spares::others] > $spares::busiest} {
+    puts "spares: [llength $spares::others] other quarters qualify for a dense cluster, the busiest $spares::busiest take one"
 }
 
-# Place one dense cluster at the centre of the unit that the next change rewires
-set spares::change_site [spares::site_for $spares::change_x $spares::change_y $spares::change_points]
-if {$spares::change_site eq ""} {
-    error "spares: no free place near the centre of $spares::change_unit"
+# Place the change unit's dense clusters around its centre
+foreach site $spares::change_sites {
+    lassign $site i j x y
+    set point [spares::site_for $x $y $spares::change_points]
+    if {$point eq ""} {
+        error "spares: no free place near the centre of $spares::change_unit"
+    }
+    lappend spares::clusters [list [format d%02d%02d $i $j] {*}$point $spares::dense_kit [llength $spares::change_points]]
 }
-lappend spares::clusters [list [format d%02d%02d $spares::change_i $spares::change_j] {*}$spares::change_site \
-    $spares::dense_kit [llength $spares::change_points]]
 
 # Place the other dense clusters at the centre of their quarter's cells
 foreach key [lsort -dictionary $spares::dense_keys] {
