@@ -532,10 +532,15 @@ signoff:
 	$(MAKE) checks
 	@echo "signoff: done"
 
-# One layout, signed off at each grade in turn
+# One layout, signed off at both grades side by side; each run writes its own folder and log
 signoff-release:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
+	@mkdir -p $(BUILD)/signoff
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN)_150.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_150.log; \
+	echo "signoff-release: $(SIGNOFF_CONFIG) exit $$first_status, $(GRADE_CONFIG) exit $$second_status"; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
 
 # The kit's extra DRC rules on the final layout, outside the sign-off run
 extra-drc: gds

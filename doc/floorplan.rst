@@ -5,16 +5,18 @@ The chip is one flat level, ``dpp_chip``, on a square die of 2,454 um. The squar
 of 1,723.68 um holds the ten SRAM macros, the standard cells and a keep-out in its
 northeast corner. An 80-pad ring surrounds the core, and a TopMetal1 and TopMetal2 ring
 between the two carries the core supply from the five VDD and five VSS pads. Releases 1.3
-to 1.5 keep release 1.2's outline, pad ring, macro places, keep-out and grid, so the
-figures of those sections hold for all of them. Release 1.5 has new base layers: its
-placed cells, spare cells, clock trees and IR drop at sign-off are its own (run 20), where
-the sections below name that run; figures that name earlier runs are those releases'.
+to 2.0 keep release 1.2's outline, pad ring, macro places, keep-out and grid, so the
+figures of those sections hold for all of them. Releases 1.5 and 2.0 have new base
+layers, and release 2.0 is laid out against the 150 MHz grade's constraints and signed
+off at both grades: its placed cells, spare cells, clock trees and IR drop are its own
+(run 22, trial 22e, and its recording build), where the sections below name that run;
+figures that name earlier runs are those releases'.
 
 .. figure:: layout.png
    :width: 100%
    :alt: Placed and routed dpp_chip, cells coloured by unit
 
-   The placed and routed chip of run 20 (release 1.5), without fill, drawn from its DEF
+   The placed and routed chip of run 22 (release 2.0), without fill, drawn from its DEF
    by ``make picture``. Standard cells are coloured by unit, the ten SRAMs
    are named and the northeast keep-out is hatched.
 
@@ -126,7 +128,9 @@ sat between registers behind two gates. Most came from the ECO's functional repa
 which padded ends that met the 0.1 ns margin narrowly, and the scan data pins are timed
 in the functional mode too (run 12). Hold repair now pads only the ends below the
 margin, and the clock tree is balanced, so release 1.2 (run 14) held 855, of which 418
-delayed scan data pins. Release 1.3 (run 16) holds 797, and release 1.4 (run 18) 805:
+delayed scan data pins. Release 1.3 (run 16) holds 797, release 1.4 (run 18) 805, and
+release 2.0 (run 22) 467, because its clock trees arrive closer together at the fast
+corner (0.117 ns of ``clk_core`` skew against 0.145 ns in release 1.5):
 
 ================================  ====================  ====================  ====================
 Endpoint                          Release 1.2 (run 14)  Release 1.3 (run 16)  Release 1.4 (run 18)
@@ -215,19 +219,19 @@ the units most likely to change, and fixes of a few gates anywhere else. Release
 needs about 40 gates within 150 um of the register file, which the cell report measures
 from the centre of the register file's cells:
 
-=======================  ======  ======================  ======================
-Kinds                    Needed  Within 150 um (run 18)  Within 150 um (run 20)
-=======================  ======  ======================  ======================
-Inverter                 10      10                      14
-NOR2                     6       7                       10
-NOR3 or NOR4             2       2                       2
-NAND4 or AND4            6       7                       7
-OR2                      5       6                       6
-MUX2                     5       7                       6
-AND2 or AND3             2       3                       3
-A21O or A21OI            1       4                       5
-Buffer                   2       3                       3
-=======================  ======  ======================  ======================
+=======================  ======  ======================  ======================  ======================
+Kinds                    Needed  Within 150 um (run 18)  Within 150 um (run 20)  Within 150 um (run 22)
+=======================  ======  ======================  ======================  ======================
+Inverter                 10      10                      14                      17
+NOR2                     6       7                       10                      13
+NOR3 or NOR4             2       2                       2                       4
+NAND4 or AND4            6       7                       7                       12
+OR2                      5       6                       6                       8
+MUX2                     5       7                       6                       9
+AND2 or AND3             2       3                       3                       4
+A21O or A21OI            1       4                       5                       5
+Buffer                   2       3                       3                       4
+=======================  ======  ======================  ======================  ======================
 
 With half again in reserve, such a unit needs about 60 gates within reach, which four
 dense clusters of 18 and one base cluster of 7 give. The five units most likely to
@@ -236,9 +240,10 @@ the sequencer ``u_core.u_sequencer``, the event builder
 ``u_core.u_datapath.u_event_builder`` and the host transmitter ``u_core.u_host_tx``)
 take 16 dense clusters, or 288 gates. The base grid adds a cluster of 7 to each of its
 bins with logic, so that a small fix finds each kind near any logic cell: 46 bins and
-322 gates in release 1.4, 44 and 308 in release 1.5. Release 1.4 held 610 spare gates,
-1.9% of its 31,295 placed cells, with 188 tie cells; release 1.5 holds 596, 1.93% of its
-30,882, with 184.
+322 gates in release 1.4, 44 and 308 in release 1.5, 47 and 329 in release 2.0. Release
+1.4 held 610 spare gates, 1.9% of its 31,295 placed cells, with 188 tie cells; release 1.5
+holds 596, 1.93% of its 30,882, with 184; release 2.0 holds 617, 1.95% of its 31,619,
+with 190.
 
 Places
 ~~~~~~
@@ -248,7 +253,12 @@ each bin from the legal placement. Every bin with 10 logic cells or more gets a 
 cluster at its centre. Each bin is also cut into quarters of 107.73 um, and of the
 quarters that hold 40 cells or more of the five units the 16 with the most get a dense
 cluster at the centre of those cells, so the dense clusters sit over the logic that they
-serve. Release 1.4's placement had 16 such quarters; release 1.5's has 18, and before the
+serve. From release 2.0, three of the 16 stand at the centre of the register file's
+cells, one quarter apart north to south, and the 13 busiest other quarters take the rest.
+At 150 MHz the register file's cells lie a median 166 um from their centre, in two groups
+of quarters with the centre between them; the busiest quarters' clusters alone left 9
+inverters and 4 OR2 gates within reach of it, and one cluster at the centre no more (run
+22). Release 1.4's placement had 16 such quarters; release 1.5's has 18, and before the
 limit of 16 its 632 spare gates were 2.04% of the placed cells (run 20). The script reads the
 SRAMs, their halos and the keep-out's placement blockage from the database, and every
 cluster point keeps 15 um clear of them and of the core edge. The SRAM strips are the
@@ -312,17 +322,17 @@ Results
 The utilization of the specification is the standard-cell area without fill, decap and
 taps plus the SRAM area, over the core less the keep-out (2,785,381 um2).
 
-===================================  ====================  ====================
-Figure                               Release 1.4 (run 18)  Release 1.5 (run 20)
-===================================  ====================  ====================
-Spare gates in base clusters         322 in 46 clusters    308 in 44 clusters
-Spare gates in dense clusters        288 in 16 clusters    288 in 16 clusters
-Spare tie cells                      188                   184
-Spare cell area                      7,348 um2             7,178 um2
-Utilization without spares           52.96%                52.73%
-Utilization with spares              53.23%                52.98%
-Leakage of spares and ties, typical  0.079 uW              0.077 uW
-===================================  ====================  ====================
+===================================  ====================  ====================  ====================
+Figure                               Release 1.4 (run 18)  Release 1.5 (run 20)  Release 2.0 (run 22)
+===================================  ====================  ====================  ====================
+Spare gates in base clusters         322 in 46 clusters    308 in 44 clusters    329 in 47 clusters
+Spare gates in dense clusters        288 in 16 clusters    288 in 16 clusters    288 in 16 clusters
+Spare tie cells                      188                   184                   190
+Spare cell area                      7,348 um2             7,178 um2             7,434 um2
+Utilization without spares           52.96%                52.73%                53.67%
+Utilization with spares              53.23%                52.98%                53.94%
+Leakage of spares and ties, typical  0.079 uW              0.077 uW              0.080 uW
+===================================  ====================  ====================  ====================
 
 ``make cell-report`` counts the spares by kind and by cluster, measures the distances
 above and the reach of the register file, and gives the utilization with and without the
@@ -489,9 +499,12 @@ either side of the trunk, and the cells are legalized. The tree builder then buf
 root over the trunk and builds each gated tree from its gate out to the unit, so that
 the long wires to a unit toggle only while its gate is open. Each unit (the history,
 the baseline, the differentiator, the reset detector, each pole and the peak) has a
-gate of its own ahead of its stage and bank gates. The enable of the history and
-baseline unit gates is the OR of every enable below them, so no lower gate loses an
-edge. Flops whose input can only change on a known condition (the sequencer's channel
+gate of its own ahead of its stage and bank gates. The enable of the baseline's unit
+gate is the OR of every enable below it, so no lower gate loses an edge. From release
+2.0 the history's is the OR of two registers set a cycle ahead from the look-ahead, the
+busy readers, the starting refits and the SRAM reads still settling, which cover every
+enable below it; its 34-term OR gave the worst enable slack of release 1.5, 1.005 ns at
+120 MHz, about -0.66 ns at 150 MHz. Flops whose input can only change on a known condition (the sequencer's channel
 flags, the register block's strobes, the look-ahead enables, the FIFO read pointers)
 are gated on exactly that condition. In release 1.3 (run 16) the root is left with 42
 gates, 59 flops (the synchronizers, the timestamp's low count and the single look-ahead
@@ -532,22 +545,26 @@ estimate that the tree was balanced on (run 13).
 
 Each gate's enable setup is reported on its own, because a gate on the trunk sees its
 clock earlier than the flops that launch its enable, and the balance delays some of
-those flops. The figures below are from ``make clock-report`` on release 1.5's layout
-(run 20), one corner to a session. Insertion delay is the latest arrival at a register
+those flops. The figures below are from ``make clock-report`` on release 2.0's layout
+(run 22), one corner to a session, with the 150 MHz constraints; at 120 MHz each enable
+has 1.666 ns more. Insertion delay is the latest arrival at a register
 or SRAM clock pin, counted from the clock edge at the board, so it includes the input
 pad. *Max from pad* leaves the pad out.
 
 .. include:: clock_table.rst
 
 The target since release 1.2 is 0.40 ns of ``clk_core`` skew at the slow corner over the
-registers and the SRAM clock pins, and the table's skew covers both. Release 1.5 has
-0.328 ns, against 0.281 ns in release 1.4 (run 18) and 0.270 ns in release 1.3 (run 16),
-and its ``clk_adc`` and ``clk_host`` skews of 0.183 ns and 0.082 ns stay below release
+registers and the SRAM clock pins, and the table's skew covers both. Release 2.0 has
+0.272 ns, against 0.328 ns in release 1.5 (run 20) and 0.281 ns in release 1.4 (run 18),
+and its ``clk_adc`` and ``clk_host`` skews of 0.160 ns and 0.117 ns stay below release
 1.2's 0.211 ns and 0.165 ns, which the Release 1.4 targets keep. The worst enable at the
-slow corner is still the history unit's own gate, with 1.005 ns of slack (1.207 ns in
-release 1.3). Its enable is the OR of 34 signals from its look-ahead, readers, banks,
-pointers and SRAM wrappers. The host clock's insertion delay from its pad, 1.477 ns at
-the slow corner, is the figure that the specification limits to 3.5 ns.
+slow corner at 150 MHz is a status counter's gate in the register file, with 1.310 ns of
+slack; the history unit's gate, release 1.5's worst, is no longer among the lowest. The
+host clock's insertion delay from its pad, 1.692 ns at the slow corner, is the figure that
+the specification limits to 3.5 ns. The tree and the gating are built as in release 1.5:
+no unit needed a region or a new branch of the tree for its paths at 150 MHz. A region
+that held the shaper, peak and event builder east of the history SRAMs left the tree
+builder's sinks 2.13 ns apart and was not kept (run 22, trial 22d).
 
 Running the stage
 -----------------

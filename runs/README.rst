@@ -63,12 +63,18 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      (trial 20d)
 21   Clean rebuild and release 1.5,  sign-off    0.418      0         0.082      0         0      1,475,792
      commit db4464a
+22   Release 1.5's RTL at 150 MHz    sign-off    -1.144     -157.1    0.046      0         n/a    n/a
+     (trial 22a)
+22   Release 2.0 RTL (trial 22c)     sign-off    0.385      0         0.073      0         n/a    1,507,099
+22   Release 2.0 recording build,    sign-off    0.972      0         0.056        0         0      1,502,373
+     150 MHz (trial 22e)
+22   Same layout at 120 MHz          sign-off    2.589      0         0.056        0         0      1,502,373
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
-The sign-off figures of the latest recording build (run 20) are in ``signoff.csv``, and the
-verdict of each check of the latest clean run (run 21, recorded in run 20's file) in
-``signoff_excerpt.txt``. The power tables
-of runs 06 to 09, 11, 12 to 16, 18 and 20 are in ``power/``, each written by
-``scripts/power_ratios.py``. Runs 12, 13, 15, 17 and 20 are series of trials, and their
-records give each trial's figures.
+The sign-off figures of the latest recording build (run 22, both grades) are in
+``signoff.csv``, and the verdict of each check of the latest clean run in
+``signoff_excerpt.txt``. The power tables of runs 06 to 09, 11, 12 to 16, 18, 20 and 22
+(at each grade) are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12,
+13, 15, 17, 20 and 22 are series of trials, and their records give each trial's figures.
+The 150 MHz rows are at 6.667 ns, the others at 8.333 ns.

@@ -2,16 +2,34 @@ name,figure,value
 dpp_chip,bench_link_util_pct,100
 dpp_chip,bench_window_end_ns,280380
 dpp_chip,bench_window_start_ns,30360
-dpp_chip,cell_area_um2,645500
+dpp_chip,cell_area_um2,672081
 dpp_chip,core_area_um2,2.97107e+06
 dpp_chip,die_area_um2,6.02212e+06
-dpp_chip,excepted_endpoints,368
-dpp_chip,exceptions,14
-dpp_chip,hold_slack_ns,0.082153
+dpp_chip,excepted_endpoints,812
+dpp_chip,exceptions,16
+dpp_chip,hold_slack_ns,0.055619
 dpp_chip,max_delays_ns,8.333
+dpp_chip,multicycles,3
 dpp_chip,period_ns,8.333
-dpp_chip,power_mw,37.0144
-dpp_chip,setup_slack_ns,0.417909
-dpp_chip,synth_cells,22589
-dpp_chip,timed_endpoints,36943
-dpp_chip,wire_length_um,2.13911e+06
+dpp_chip,power_mw,38.2461
+dpp_chip,setup_slack_ns,2.58849
+dpp_chip,synth_cells,23426
+dpp_chip,timed_endpoints,38576
+dpp_chip,wire_length_um,2.22542e+06
+dpp_chip_150,bench_link_util_pct,100
+dpp_chip_150,bench_window_end_ns,225065
+dpp_chip_150,bench_window_start_ns,25025
+dpp_chip_150,cell_area_um2,672081
+dpp_chip_150,core_area_um2,2.97107e+06
+dpp_chip_150,die_area_um2,6.02212e+06
+dpp_chip_150,excepted_endpoints,812
+dpp_chip_150,exceptions,16
+dpp_chip_150,hold_slack_ns,0.055619
+dpp_chip_150,max_delays_ns,6.667
+dpp_chip_150,multicycles,3
+dpp_chip_150,period_ns,6.667
+dpp_chip_150,power_mw,44.4869
+dpp_chip_150,setup_slack_ns,0.972495
+dpp_chip_150,synth_cells,23426
+dpp_chip_150,timed_endpoints,38576
+dpp_chip_150,wire_length_um,2.22542e+06
