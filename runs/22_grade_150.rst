@@ -12,8 +12,11 @@ sign-off where named.
 Release 1.5's RTL at 150 MHz
 ----------------------------
 
-Trial 22a lays out release 1.5's RTL against the new constraints. At placement, before
-any repair, five units miss (the base of the specification's register path table):
+Trial 22a lays out release 1.5's RTL against the new constraints. Its first synthesis
+at 6.667 ns gave 22,950 standard cells without pads and 5,903 registers, with -1.33 ns
+of estimated slack on the history SRAM read; release 2.0's RTL gives 23,374 cells and
+6,175 registers. At placement, before any repair, five units miss (the base of the
+specification's register path table):
 
 ===============================  ===========  ============  =============
 Unit                             Placed (ns)  Global route  Sign-off, 150
@@ -135,7 +138,10 @@ record check is not applicable in a recording run:
    SIGNOFF PASS dpp_chip_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    figures: ... power_mw=44.487 period_ns=6.667 setup_slack_ns=0.97249 hold_slack_ns=0.055619
 
-The own checks all passed on that build: floorplan, pads, scan targets, scan shift,
+Both runs caught 30 of 30 mutants and 20 of 20 control mutants (two set aside by the
+command's rule) and measured 99.42% line and 97.33% branch coverage, at each grade's
+periods, on the RTL frozen at commit ``513d0b4``. The own checks all passed on that
+build: floorplan, pads, scan targets, scan shift,
 power at both grades, gated flops (97.6%), history SRAM enables at both grades (7.53 to
 7.96% at full load, none idle), TopMetal2 spacing, keep-out, output states, ADC capture,
 the history and divider unit benches, clock report and cell report.
