@@ -175,3 +175,34 @@ baseline and its tree (the write-back register), 0.354 mW in the history and its
 the shaper and its trees. Idle power fell by 0.005 mW. Hold cells fell from 792 to 467,
 because the trees' arrivals lie closer together at the fast corner (0.117 against
 0.145 ns of ``clk_core`` skew), so fewer scan and SRAM hold paths miss the 0.1 ns margin.
+
+Clean run (run 23)
+------------------
+
+Commit ``751b8e1`` was cloned into an empty folder with ``build/`` linked to an empty
+folder, and ``make signoff SIGNOFF_FLAGS=--release`` ran at the pinned 8 layout threads
+(54 minutes). It rebuilt the chip from the RTL to GDS and the hand-off views, proved the
+final netlist equal to the RTL, ran both configurations side by side under the release
+bars, and then the own checks. The final DEF, GDS and synthesized netlist are byte for
+byte those of the recording build, and every figure above repeats.
+
+==================================  ================================================
+Step                                Result
+==================================  ================================================
+Sign-off, ``dpp_chip`` (120 MHz)    ``SIGNOFF PASS`` under the release bars, 30
+                                    passed with the record, 4 not applicable
+                                    (frozen, rebuilt, levels, faults)
+Sign-off, ``dpp_chip_150``          ``SIGNOFF PASS`` under the release bars, 30
+                                    passed with the record, 4 not applicable
+Own checks                          All passed: floorplan, pads, scan targets, scan
+                                    shift, power at both grades, gated flops, SRAM
+                                    enables at both grades, TopMetal2 spacing,
+                                    keep-out, output states, ADC capture, history
+                                    and divider unit benches, clock report
+``.ci/run`` with an empty HOME      15 of 15 steps passed on a clean clone of the
+                                    commit (7 minutes 57 seconds, beside the run)
+==================================  ================================================
+
+``runs/signoff_excerpt.txt`` holds the console lines of both sign-off runs and of the own
+checks. Not run: the kit's extra DRC rules on this GDS, which the configuration leaves
+out as at every release.

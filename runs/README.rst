@@ -66,15 +66,18 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
 22   Release 1.5's RTL at 150 MHz    sign-off    -1.144     -157.1    0.046      0         n/a    n/a
      (trial 22a)
 22   Release 2.0 RTL (trial 22c)     sign-off    0.385      0         0.073      0         n/a    1,507,099
-22   Release 2.0 recording build,    sign-off    0.972      0         0.056        0         0      1,502,373
+22   Release 2.0 recording build,    sign-off    0.972      0         0.056      0         0      1,502,373
      150 MHz (trial 22e)
-22   Same layout at 120 MHz          sign-off    2.589      0         0.056        0         0      1,502,373
+22   Same layout at 120 MHz          sign-off    2.589      0         0.056      0         0      1,502,373
+23   Clean rebuild and release 2.0,  sign-off    0.972      0         0.056      0         0      1,502,373
+     commit 751b8e1, at 150 MHz
+     (2.589 ns at 120 MHz)
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
 The sign-off figures of the latest recording build (run 22, both grades) are in
-``signoff.csv``, and the verdict of each check of the latest clean run in
-``signoff_excerpt.txt``. The power tables of runs 06 to 09, 11, 12 to 16, 18, 20 and 22
+``signoff.csv``, and the verdict of each check of the latest clean run (run 23,
+recorded in run 22's file) in ``signoff_excerpt.txt``. The power tables of runs 06 to 09, 11, 12 to 16, 18, 20 and 22
 (at each grade) are in ``power/``, each written by ``scripts/power_ratios.py``. Runs 12,
 13, 15, 17, 20 and 22 are series of trials, and their records give each trial's figures.
 The 150 MHz rows are at 6.667 ns, the others at 8.333 ns.
