@@ -25,13 +25,15 @@ File                         Content                                        How 
 ``dpp_chip.v``               Final netlist with scan, fill cells left out   Written from the final layout at the finish stage
 ``dpp_chip_CORNER.lib``      Timing models: ``slow`` at 1.08 V and 125 C,   Written from the final layout at the finish stage, one
                              ``typ`` at 1.20 V and 25 C, ``fast`` at        corner per session, with that corner's SPEF and the
-                             1.32 V and -40 C                               functional constraints
+                             1.32 V and -40 C                               150 MHz functional constraints
 ``dpp_chip_CORNER.spef``     Parasitics at the same three corners           One extraction with the kit's nominal rules, capacitance
                                                                             scaled by 1.12 (slow), 1.0 (typ) and 0.88 (fast)
-``dpp_chip.func.sdc``        Functional constraints                         Copied from ``constraints/``
-``dpp_chip.shift.sdc``       Scan shift constraints                         Copied from ``constraints/``
-``dpp_chip.common.tcl``      Drivers, loads and derates that both SDC       Copied from ``constraints/``
-                             files read
+``dpp_chip.func.sdc``        Functional constraints, 120 MHz grade          Copied from ``constraints/``
+``dpp_chip_150.func.sdc``    Functional constraints, 150 MHz grade          Copied from ``constraints/``
+``dpp_chip.shift.sdc``       Scan shift constraints of each grade, which    Copied from ``constraints/``
+``dpp_chip_150.shift.sdc``   differ only in the crossing bounds
+``dpp_chip.*.tcl``           The bodies that the SDC files read: periods    Copied from ``constraints/``
+                             by grade, modes, drivers, loads and derates
 ===========================  =============================================  ===========================================================
 
 Note these limits of the views:
@@ -42,9 +44,12 @@ Note these limits of the views:
 * Only capacitance differs between the three SPEF files. Resistance is nominal in all.
 * The netlist holds the bond pads, corner cells and pad fillers, which have no timing
   model (224 instances in release 1.3, run 16).
-* Both SDC files read ``dpp_chip.common.tcl`` from their own folder, which sets the board
-  drivers and loads, the derates and the bounds on ``rst_n`` and ``sync``. ``make views``
-  copies it beside them.
+* Each SDC file names its grade and reads the bodies from its own folder
+  (``dpp_chip.grades.tcl`` with the periods, ``dpp_chip.func.tcl`` or
+  ``dpp_chip.shift.tcl``, and ``dpp_chip.common.tcl`` with the board drivers and loads,
+  the derates and the bounds on ``rst_n`` and ``sync``). ``make views`` copies them beside
+  the SDC files. The timing models are written with the 150 MHz constraints, so use them
+  at either grade with your own clock periods.
 
 The stream-out is described in the stream-out, seal ring and fill document.
 
@@ -81,8 +86,10 @@ Clocks and resets
 ============  =====  ================  =========  ===========================================================
 Clock         Mode   Frequency         Period     Relation
 ============  =====  ================  =========  ===========================================================
-``clk_core``  func   120 MHz           8.333 ns   Same oscillator as ``clk_adc``
-``clk_adc``   func   60 MHz            16.666 ns  Exactly half of ``clk_core``, any phase
+``clk_core``  func   120 MHz           8.333 ns   Same oscillator as ``clk_adc``; 150 MHz (6.667 ns) at the
+                                                  faster grade
+``clk_adc``   func   60 MHz            16.666 ns  Exactly half of ``clk_core``, any phase; 75 MHz (13.334 ns)
+                                                  at the faster grade
 ``clk_host``  func   40 MHz            25.0 ns    Independent
 ``clk_core``  shift  20 MHz at most    50.0 ns    Clocks every flop, with ``clk_adc`` and ``clk_host`` unused
 ============  =====  ================  =========  ===========================================================
