@@ -145,32 +145,50 @@ build: floorplan, pads, scan targets, scan shift,
 power at both grades, gated flops (97.6%), history SRAM enables at both grades (7.53 to
 7.96% at full load, none idle), TopMetal2 spacing, keep-out, output states, ADC capture,
 the history and divider unit benches, clock report and cell report.
+=============================================  ========================  ============================  ====================
+Figure                                         Release 1.5 (run 20)      Release 2.0, 120 MHz          Release 2.0, 150 MHz
+=============================================  ========================  ============================  ====================
+Full-load standard-cell power                  25.883 mW                 27.227 mW                     33.876 mW
+Two-channel standard-cell power                8.050 mW, 31.1%           8.389 mW, 30.8%               10.428 mW, 30.8%
+Idle standard-cell power                       1.671 mW, 6.5%            1.666 mW, 6.1%                2.021 mW, 6.0%
+Clock root buffers, each workload              0.773 mW                  0.704 mW                      0.880 mW
+Clock trees below the root, full load          4.316 mW                  4.653 mW                      5.772 mW
+Spare cells and ties, leakage                  0.077 uW                  0.080 uW                      0.080 uW
+Sign-off power, all cells, SRAMs and pads      37.014 mW                 38.246 mW                     44.487 mW
+``clk_core`` skew, slow / typ / fast           0.328 / 0.211 / 0.145 ns  0.272 / 0.164 / 0.117 ns      the same layout
+``clk_adc`` skew, slow / typ / fast            0.183 / 0.112 / 0.085 ns  0.160 / 0.111 / 0.080 ns      the same layout
+``clk_host`` skew, slow / typ / fast           0.082 / 0.049 / 0.034 ns  0.117 / 0.075 / 0.050 ns      the same layout
+``clk_core`` insertion, slow                   4.847 ns                  4.910 ns                      the same layout
+``clk_host`` insertion from its pad, slow      1.48 ns                   1.692 ns                      the same layout
+Worst clock-gate enable slack, slow            1.005 ns                  2.976 ns                      1.310 ns
+Setup slack, sign-off, functional / shift      0.418 ns / -              2.589 / 6.766 ns              0.972 / 5.100 ns
+Hold slack, functional, slow / typ / fast      0.265 / 0.169 / 0.082 ns  0.258 / 0.166 / 0.090 ns      the same
+Hold slack, shift, slow / typ / fast           0.263 / 0.162 / 0.082 ns  0.193 / 0.102 / 0.056 ns      the same
+Hold cells at scan data pins                   386                       146 (160 with several kinds)  the same layout
+Hold cells at flop D pins                      106                       74                            the same layout
+Hold cells at SRAM data, address, enable pins  226                       232                           the same layout
+Hold cells in all                              792                       467                           the same layout
+Clock tree buffers and gates                   1,942                     1,974                         the same layout
+Scan enable tree                               878 buffers, 5 deep       915 buffers, 4 deep           the same layout
+Datapath reset tree                            860 buffers, 32 deep      831 buffers, 20 deep          the same layout
+Scan flops from synthesis                      5,827                     6,084                         the same layout
+Placed cells, of them from synthesis           30,882, 20,896            31,619, 21,761                the same layout
+Spare gates / tie cells, clusters              596 / 184, 44 + 16        617 / 190, 47 + 16            the same layout
+Static IR drop, VDD / VSS                      0.165 / 0.184%            0.169 / 0.195%                0.208 / 0.240%
+Utilization without / with spares              52.73% / 52.98%           53.67% / 53.94%               the same layout
+Flops behind clock gates                       97.5%                     97.6%                         the same netlist
+History SRAM enables, full load / idle         7.53 to 7.96% / 0         7.53 to 7.96% / 0             7.53 to 7.96% / 0
+Keep-out clearance, cells / wires              0.360 / 0.255 um          0.300 / 0.275 um              the same layout
+=============================================  ========================  ============================  ====================
 
-========================================  ========================  ================
-Figure                                    120 MHz                   150 MHz
-========================================  ========================  ================
-Setup slack, sign-off                     2.589 ns                  0.972 ns
-Hold slack, sign-off, functional / shift  0.090 / 0.056 ns          0.090 / 0.056 ns
-Full-load standard-cell power             27.227 mW                 33.876 mW
-Two-channel standard-cell power           8.389 mW, 30.8%           10.428 mW, 30.8%
-Idle standard-cell power                  1.666 mW, 6.1%            2.021 mW, 6.0%
-Static IR drop at full load, VDD / VSS    0.169 / 0.195%            0.208 / 0.240%
-``clk_core`` skew, slow / typ / fast      0.272 / 0.164 / 0.117 ns  the same layout
-``clk_adc`` / ``clk_host`` skew, slow     0.160 / 0.117 ns          the same layout
-``clk_host`` insertion from its pad       1.692 ns                  the same layout
-Worst clock-gate enable slack             2.976 ns                  1.310 ns
-Hold delay cells                          467                       the same layout
-Clock tree buffers and gates              1,974                     the same layout
-Placed cells, of them from synthesis      31,619, 21,761            the same layout
-Scan flops                                6,084                     the same layout
-Spare gates and tie cells                 617 and 190 (1.95%)       the same layout
-Utilization without / with spares         53.67% / 53.94%           the same layout
-========================================  ========================  ================
+The power tables by group, for each workload at each grade, are
+``runs/power/22_release_2_0_120.txt`` and ``runs/power/22_release_2_0_150.txt``; the
+skews per clock and corner are the clock table of the floorplan document. The sign-off
+power figure counts the SRAMs and pads as well, at the sign-off command's own corner.
+Release 1.5's shift setup slack was not recorded.
 
-The sign-off power figure (38.246 mW at 120 MHz) counts the SRAMs and pads as well, at
-the sign-off command's own corner. Against release 1.5 at 120 MHz, the standard cells'
-full-load power rose by 1.344 mW: 0.514 mW in the
-baseline and its tree (the write-back register), 0.354 mW in the history and its tree
+Against release 1.5 at 120 MHz, the standard cells' full-load power rose by 1.344 mW:
+0.514 mW in the baseline and its tree (the write-back register), 0.354 mW in the history and its tree
 (the reader's stage and the two-cycle reads), 0.332 mW in repair cells and 0.150 mW in
 the shaper and its trees. Idle power fell by 0.005 mW. Hold cells fell from 792 to 467,
 because the trees' arrivals lie closer together at the fast corner (0.117 against
