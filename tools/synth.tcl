@@ -38,7 +38,11 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # Read the design and its operating mode constraints
-read_rtl -top $design {*}$::env(RTL_FILES)
+set define_args {}
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+    lappend define_args -define $define
+}
+read_rtl -top $design {*}$define_args {*}$::env(RTL_FILES)
 set sdc_args {}
 foreach dir $::env(SDC_READ_DIRS) {
     lappend sdc_args -read_dir $dir
