@@ -80,7 +80,8 @@ complete pairs before the reset, at most 128 words, at most every other cycle an
 beside a write of its SRAM, and sums the differences that carry no step. One shared
 divider turns each sum into a slope. With resets at most once per 1,024 samples, each
 SRAM is enabled on 1/16 + 128/8,192 = 7.8% of cycles at full load, and never while its
-channel is disabled.
+channel is disabled. Henfield-DPP S keeps 512 samples per channel in a 256x32 SRAM
+(Henfield-DPP S, Memory of each part).
 
 The divider serves the lowest waiting channel and takes 18 core cycles a job: one to take
 the sum, one for its magnitude, 15 for two quotient bits each and one for the sign. The
@@ -525,3 +526,275 @@ Power at 150 MHz comes from the bench's runs at 6.667 ns, at 120 MHz from its ru
 8.333 ns, in the same three workloads. A 150 MHz target that three different,
 well-founded attempts miss is listed with its best figure and cause, and the release goes
 on; no target of the specification may be missed at 120 MHz.
+
+Henfield-DPP S (release 2.1)
+----------------------------
+
+Release 2.1 adds Henfield-DPP S, a cost-reduced part with the function, pinout, pads,
+grades and limits of ``dpp_chip`` on a smaller die. Each channel's history is a 256x32
+single-port SRAM (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um) in place of
+the 512x32. The top module is still ``dpp_chip``. The part is signed off as the levels
+``dpp_chip_s`` at 120 MHz (``signoff/dpp_chip_s.toml``) and ``dpp_chip_s_150`` at 150 MHz
+(``signoff/dpp_chip_s_150.toml``), one layout at both grades, against the locked limits
+``signoff/dpp_chip_s.limits.toml`` and ``signoff/dpp_chip_s_150.limits.toml``. These are
+``dpp_chip``'s limits, except that the die area may be at most 5,480,000 um2 where
+``dpp_chip``'s is fixed at 6,022,116 um2. The ports, clocks, modes, scan chains and every
+I/O budget in nanoseconds are ``dpp_chip``'s, the locked bench, model and cases pass on
+both parts at both periods, and ``REVISION`` reads 0x0100 on both (the interface
+document, Registers).
+
+``dpp_chip`` stays as released. The history depth is one RTL parameter whose default
+gives release 2.0's RTL. At the release both parts are built and signed off from one
+commit, and ``dpp_chip``'s final DEF and GDS are compared with release 2.0's (the design
+review, Derivative plan, D4).
+
+Memory of each part
+~~~~~~~~~~~~~~~~~~~
+
+The requirement of eight 512x32 SRAMs holding 1,024 samples per channel belongs to
+``dpp_chip`` and stays as stated in Memories. Henfield-DPP S has a requirement of its own:
+eight 256x32 single-port SRAMs, each holding its channel's last 512 raw samples, two
+14-bit samples to a 32-bit word.
+
+==============  ======================================  ===================================  =====  =======  =======
+Part            Levels                                  History SRAM                         Words  Samples  Address
+                                                                                                    per      bits
+                                                                                                    channel
+==============  ======================================  ===================================  =====  =======  =======
+``dpp_chip``    ``dpp_chip``, ``dpp_chip_150``          ``RM_IHPSG13_1P_512x32_c2_bm_bist``  512    1,024    9
+Henfield-DPP S  ``dpp_chip_s``, ``dpp_chip_s_150``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``  256    512      8
+==============  ======================================  ===================================  =====  =======  =======
+
+A refit never reads further back than 128 words, so the shorter ring gives every refit
+the same sums as the 512-word ring:
+
+* The reader starts at the write pointer less the channel's complete pairs, and the
+  pairs count saturates at 128 on both parts. A refit therefore reads at most the 128
+  words behind the pointer, half of the 256-word ring.
+* The word address has 8 bits on Henfield-DPP S. The pointer, the start address and the
+  reader's address wrap at 256 as they wrap at 512 on ``dpp_chip``, so the pointer less
+  the pairs is the oldest complete pair in either ring.
+* The oldest word that a refit needs lies 128 words behind the pointer at the reset
+  sample. A channel writes one word every 16 core cycles at full load (one sample every
+  8 cycles, two to a word), so its writer reaches that word again only after 128 more
+  words, 128 x 16 = 2,048 core cycles after the reset sample. The reader's last read comes
+  at most 291 cycles after its start, and its result lands at most 298 + 7 x 20 + 20 = 458
+  cycles after its start, before the 511th cycle of the shortest blanking of 512 cycles
+  (Release 2.0 targets, History SRAM reads). These are cycle counts and hold at both grades.
+* A read in flight is captured at the second edge after it, with no access of its SRAM
+  in between, and a reader never reads beside its channel's write. Neither rule depends
+  on the depth.
+* Each access is one enabled cycle, and neither the write rate nor the refit length
+  changes. With resets at most once per 1,024 samples of a channel, or 8,192 cycles, the
+  enable duty stays 1/16 + 128/8,192 = 7.8% at full load, and none idle.
+
+History reads at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 256x32 gives its read data sooner than the 512x32. The figures below are read from
+the ``A_DOUT`` timing of each macro's slow Liberty (1.08 V, 125 C) at a clock slew of
+0.107 ns and a load of 5.1 fF, the entry that gives release 2.0's 6.43 ns, and carry the
+same wire, setup, margin and 5% derate as in History SRAM reads.
+
+=============================================  ==========  ==========
+Figure                                         512x32      256x32
+=============================================  ==========  ==========
+Clock to ``A_DOUT``, slow                      6.43 ns     5.18 ns
+The same with the 5% derate                    6.75 ns     5.44 ns
+Wire and buffer to the capture flop            0.30 ns     0.30 ns
+Setup of the capture flop                      0.38 ns     0.38 ns
+Setup margin, 3% of 6.667 ns                   0.20 ns     0.20 ns
+Time a read needs                              7.63 ns     6.32 ns
+Slack in one cycle (6.667 ns)                  -0.96 ns    0.35 ns
+Slack in two cycles (13.334 ns)                5.70 ns     7.01 ns
+Clock to ``A_DOUT``, fast (1.32 V, -55 C)      2.36 ns     1.89 ns
+=============================================  ==========  ==========
+
+The table's first entry (8 ps of clock slew, 0.8 fF) gives 5.13 ns for the 256x32, which
+would leave 0.40 ns in one cycle and 7.07 ns in two. Either way a single-cycle read has
+no more slack than the 0.40 ns of ``clk_core`` skew that the target allows between the
+registers and the SRAM clock pins, so an SRAM clock that arrives late within its target,
+with the derate on its longer path, could take all of it. Henfield-DPP S therefore keeps release
+2.0's two-cycle reads, with about 7.0 ns of slack, together with the rule of no access
+at the edge between and the assertions ``read_gap``, ``read_capture``, ``capture_read``
+and ``trunk_cover``. One RTL then serves both parts under one set of constraints, and the
+reader's cycle counts above hold on both.
+
+Outline
+~~~~~~~
+
+The outline follows the floorplan document's rule (Outline): 53% utilization sets the
+core side *S*, with the keep-out taking 1/16 of the core. The SRAMs take 588,441 um2:
+
+.. math::
+
+   8 \times 416.64 \times 118.78 + 2 \times 702.83 \times 136.97
+   = 395{,}908 + 192{,}533 = 588{,}441\ \mathrm{um^2}
+
+The first estimate of the standard cells is release 2.0's area (run 22), 672,081 um2
+with the spares and 664,647 um2 without. With the spares
+
+.. math::
+
+   S = \sqrt{\frac{16\,(672{,}081 + 588{,}441)}{15 \cdot 0.53}} = 1{,}592.8\ \mathrm{um}
+
+and 1,588.1 um without them. Both round up to 53 steps of 30.24 um, the smallest length
+that is a whole number of 3.78 um rows and of 0.48 um sites (8 rows, 63 sites), so the
+core is 1,602.72 um square. The die adds the pad ring depth of 320 um (70 um of
+seal-ring space, the 70 um bond pad and the 180 um pad) and the 45 um core ring on each
+side, rounded up to a whole micron:
+
+.. math::
+
+   1{,}602.72 + 2 \times (320 + 45) = 2{,}332.72 \rightarrow 2{,}333\ \mathrm{um}
+
+This gives 5,442,889 um2, 90.4% of ``dpp_chip``'s 6,022,116 um2. The core origin stays at
+362.88 um (108 steps of 3.36 um). Twenty pads of 80 um, with the 1 um filler between
+every two, between two 180 um corners and inside the 140 um of seal-ring space and bond
+pads on each side, need 2 x (140 + 180) + 20 x 80 + 19 = 2,259 um, so the core still sets
+the die. Each side has 2,333 - 640 = 1,693 um between its corners, a slot of 84.65 um per
+pad. The keep-out is 1,602.72 / 4 = 400.68 um square.
+
+The core less the keep-out is 1,602.72\ :sup:`2` x 15/16 = 2,408,167 um2, so release 2.0's
+cells would give 52.3% with the spares and 52.0% without. The SRAMs with their 10 um
+halos take 8 x 436.64 x 138.78 + 2 x 722.83 x 156.97 = 711,700 um2 of it, which leaves
+1,696,466 um2 of rows. Release 2.0's cells fill 39.6% of them on average, against 36.9%
+on ``dpp_chip`` and the 38.5% that release 2.0's budget allowed (Power and area
+budgets), so the derivative's first layout reports its global-route overflow and row
+fill before the outline is frozen (the design review, Derivative plan, D7).
+
+The ceiling of 5,480,000 um2 allows a square die of at most 2,340 um (2,341\ :sup:`2` is
+5,480,281 um2), and so a core of at most 1,610 um. One step more, 54 steps or 1,632.96 um,
+gives a die of 2,363 um (5,583,769 um2), over the ceiling. The core stays at 53 steps
+while the cells take at most 0.53 x 2,408,167 - 588,441 = 687,887 um2, which is 15,806 um2
+or 2.35% above release 2.0's area with the spares. The outline is set at the derivative's
+RTL freeze from its own synthesized area (``scripts/core_size.tcl``), as for ``dpp_chip``.
+The figures here are the first estimate.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows ``dpp_chip``'s, and the floorplan document will give the detail.
+The history block keeps its place and arrangement: two columns of four strips in the
+northwest, rows 1 and 3 facing south (R0) and rows 2 and 4 north (MX) around shared pin
+channels, bus A's channels 0 to 3 in the west column and bus B's 4 to 7 in the east,
+channels 0 and 4 in the south row. The floorplan stage's rules (20 um from the core
+edges, a 20 um column gap, 70 um pin channels and a 20 um back-to-back gap, rounded to
+0.48 um sites across and 3.78 um rows up) place the rows as follows, relative to the
+core origin:
+
+==============  ===========  ===============  ==============  ===========
+Row             Orientation  Lower edge (um)  West column     East column
+==============  ===========  ===============  ==============  ===========
+1 (north)       R0           1,462.86         channel 3       channel 7
+2               MX           1,273.86         channel 2       channel 6
+3               R0           1,134.00         channel 1       channel 5
+4 (south)       MX           945.00           channel 0       channel 4
+==============  ===========  ===============  ==============  ===========
+
+The columns stand at 20.16 um and 456.96 um. The pin channels are 70.22 um, the
+back-to-back gap and the clearance below the north edge 21.08 um. The block is
+2 x 416.64 + 20.16 = 853.44 um wide and 4 x 118.78 + 2 x 70.22 + 21.08 = 636.64 um tall,
+or 873.6 x 657.72 um from the core's northwest corner.
+
+The event FIFO pair stays against the east edge at 879.84 um (20.05 um clear). Beside the
+block it would need 873.6 + 10 + 10 + 702.83 + 20.05 = 1,616.48 um against a core of
+1,602.72 um, so it stands south of the block, its top edge at most at
+945.00 - 10 - 10 = 925.00 um to keep both halos clear. The stage's 40 um band gap puts
+``u_sram_low`` (R0) at 767.34 um, with its top at 904.31 um, and ``u_sram_high`` (MX) at
+559.44 um, around a channel of 70.93 um.
+
+The keep-out starts at 1,202.04 um, which leaves a strip of 318.44 um between the block's
+halo and the keep-out (409.16 um on ``dpp_chip``). With slots of 84.65 um the north pads
+of ``clk_core``, ``rst_n``, ``sync`` and ``test_mode`` face that strip, their centres at
+930.12 to 1,184.12 um, and ``scan_en`` faces the keep-out as on ``dpp_chip``. The block
+stays 20.16 um from the west core edge, and bus A's nets pass it there on their way to
+the capture in the southwest. Six of bus A's data pads face the shorter block
+(``adc_a_data[8]`` to ``[13]``), against nine on ``dpp_chip`` (``[5]`` to ``[13]``).
+
+The grid keeps its 4 um TopMetal1 and TopMetal2 straps at a 60 um pitch, and Metal5 at
+15 um over each SRAM. To first order the drop of a grid that is fed from its ring depends
+on the current and the straps' resistance per square, not on the side of the core. The
+derivative may draw no more than release 2.0, whose drop was 0.208% on VDD and 0.240% on
+VSS at 150 MHz (run 22) against 1.6%. The straps also stay below 5 um wide, so TM2.bR
+holds as before.
+
+The clock trunk is built as on ``dpp_chip``, from the core edge below the ``clk_core``
+pad (core x 930.12 um) to the centroid of the datapath flops, and it is shorter on the
+smaller core.
+
+The spare cells keep release 1.4's plan. Their grid of 8 by 8 bins scales with the core to
+bins of 200.34 um and quarters of 100.17 um, the keep-out covers exactly 2 by 2 bins, and
+a cell lies within 141.7 um of the cluster at its bin's centre (152 um on ``dpp_chip``).
+With the 16 dense clusters (288 gates), 2% of about 31,600 placed cells leaves room for
+49 base clusters, against 47 in release 2.0. The shorter strips may leave more bins with
+logic, so the derivative's cell report is checked against the 1% to 2% target.
+
+One source
+~~~~~~~~~~
+
+One table in ``scripts/design_files.py`` names the history macro and depth of each part,
+and every consumer takes them from there. The script writes the design files and the
+sign-off macro lists, and ``design.json`` is the source of ``design_150.json``,
+``design_s.json`` and ``design_s_150.json``.
+
+==========================  ==============================================================
+Consumer                    Takes the part's history SRAM from
+==========================  ==============================================================
+RTL                         The defines ``DPP_HISTORY_WORDS`` (default 512) and
+                            ``DPP_HISTORY_MACRO`` in the part's design file
+Flow settings               The macro's LEF and Liberty, and the floorplan stage's master
+GDS merge                   The macro's GDS cell
+Sign-off macro list         The generated list of each level's configuration
+Own checks                  The enable-duty check, the history unit bench and the SRAM
+                            simulation model, each with its self-test
+==========================  ==============================================================
+
+The constraints select the history SRAMs by hierarchy, as the ``u_macro`` of each
+``u_sram`` wrapper under ``u_history``, and never by master. The two-cycle read
+exception then matches all eight SRAMs on both parts, and the placed checks fail if it
+matches nothing.
+
+Targets
+~~~~~~~
+
+Henfield-DPP S is held to every target of the specification at both grades, with release
+2.0's measured full-load power as its ceiling:
+
+==========================================  ========================  ===========================
+Figure                                      150 MHz                   120 MHz, same layout
+==========================================  ========================  ===========================
+Setup slack, slow corner with OCV           0.1 ns or more            0.244 ns or more
+Hold slack, slow and fast, both modes       0 ns or more              0 ns or more
+``clk_host`` insertion delay from its pad   3.5 ns at most            3.5 ns at most
+Flops behind clock gates                    85% at least              85% at least
+History SRAM enables                        Under 10% at full load,   Under 10% at full load,
+                                            none idle                 none idle
+Static IR drop at full load                 1.6% at most              1.6% at most
+Two-channel standard-cell power             35% of full load at most  33.0% of full load at most
+Idle standard-cell power                    15% of full load at most  15% of full load and
+                                                                      1.75 mW at most
+Full-load standard-cell power               33.876 mW at most         27.227 mW at most
+                                            (release 2.0, run 22)     (release 2.0, run 22)
+``clk_core`` skew, slow corner, over the    0.40 ns at most           0.40 ns at most
+registers and the SRAM clock pins
+``clk_adc`` and ``clk_host`` skew, slow     0.211 and 0.165 ns        0.211 and 0.165 ns
+Hold delay cells, 0.1 ns repair margin      1,240 at most             1,240 at most
+Spare cells                                 1% to 2% of the placed    As at 150 MHz
+                                            cells, as release 1.4
+Die area                                    5,480,000 um2 at most,    As at 150 MHz
+                                            square
+Utilization                                 About 53%, setting the    As at 150 MHz
+                                            outline at RTL freeze,
+                                            reported with and
+                                            without spares and with
+                                            the row fill
+Northeast keep-out                          A quarter of the core     As at 150 MHz
+                                            side, clear of cells and
+                                            of wires below Metal5
+Locked bench, model and cases               Every run passes          Every run passes
+==========================================  ========================  ===========================
+
+Power comes from the bench's runs at each grade's period in the same three workloads. As
+for release 2.0, a 150 MHz target that three different, well-founded attempts miss is
+listed with its best figure and cause, and no target may be missed at 120 MHz.
