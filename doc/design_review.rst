@@ -527,3 +527,133 @@ and divider queue, and by a small shaper bench of the pole's re-seed.
      - low
      - Both budgets restated with one flop count and the flop's area.
      - ``make cell-report`` and the utilization figures of the release run.
+
+Derivative plan
+---------------
+
+The plan of Henfield-DPP S, the small-die part of release 2.1 (the specification,
+Henfield-DPP S (release 2.1)), was reviewed by a reviewer who had no part in it. The
+reviewer worked from the requirements, the plan, release 2.0's specification, interface
+and floorplan documents, the history RTL, the locked bench and model, the derivative's
+draft limits and the kit's views of the 256x32 SRAM, and worked the cases by reading. No
+fault was of high severity. The 256-word ring keeps every refit exact, since the oldest
+word that a refit needs is overwritten no sooner than 2,048 cycles after the reset, while
+at 150 MHz the last of eight refits lands by cycle 458 of the 511 that the shortest
+blanking allows. By the reviewer's count the locked workload run already crosses the
+255-to-0 wrap on four channels. D1 to D4 are the review's findings. D5 to D7 were found
+when the figures of the specification's section were derived again from the kit's views
+and the floorplan stage's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The plan gave the history block as about 833 x 480 um. With the column gap, the two
+       pin channels and the back-to-back gap it is 853.44 x 634.42 um, or 873.6 x
+       654.76 um from the core corner. An event FIFO pair placed from the smaller figure
+       stands level with rows 3 and 4, 6.24 um east of the block and inside both 10 um
+       halos.
+     - medium
+     - The block is stated as the floorplan stage places it (D5). The event FIFO pair
+       stays against the east edge, south of the block, with its top edge below the
+       block's bottom halo.
+     - Planned: the floorplan check in CI on the derivative, seen to fail once on a
+       placement made from the 480 um figure; the derivative's layout picture.
+   * - D2
+     - The 512x32 master is named in the constraints, which find the history SRAMs by
+       ``ref_name``, and in the flow's settings, the GDS merge, the sign-off macro list,
+       the design file, the Makefile's SRAM model and the enable-duty check's self-test.
+       On the derivative the two-cycle read exception would match nothing, the merged
+       GDS would lack the 256x32 cell, and the own checks would simulate 512 words.
+     - medium
+     - One table names each part's history macro and depth for every consumer (the
+       specification, Henfield-DPP S, One source). The constraints select the SRAMs by
+       hierarchy.
+     - Planned: the derivative's flow through placement in CI, whose placed checks fail
+       on an exception that matches nothing; the exceptions report with eight multicycle
+       paths; the enable-duty check and its self-test on the derivative; sign-off LVS of
+       the merged GDS.
+   * - D3
+     - The requirements fix eight 512x32 SRAMs holding 1,024 samples per channel. The
+       derivative holds 512, so its memory departs from a stated requirement although
+       its function at the pins does not.
+     - medium
+     - The requirement stays ``dpp_chip``'s. The specification states the derivative's
+       memory, eight 256x32 holding 512 samples each, as its own requirement and gives
+       the depth of each part.
+     - The specification, Henfield-DPP S, Memory of each part. Planned:
+       ``design_s.json`` and the sign-off macro list of ``dpp_chip_s`` name the 256x32
+       master.
+   * - D4
+     - The history parameter and the scripts that both parts use change ``dpp_chip``'s
+       inputs. Synthesized names and the tree builder's result can move with them, so a
+       rebuild at the derivative's commit can give a ``dpp_chip`` layout that differs
+       from release 2.0's.
+     - medium
+     - At the derivative's release ``dpp_chip``'s final DEF and GDS are compared with
+       release 2.0's. Where they differ the README says why, and the part's sign-off at
+       both grades from that commit is its release.
+     - Planned: the release run, ``make signoff`` of all four configurations from one
+       clean checkout, and the comparison with release 2.0's DEF and GDS.
+   * - D5
+     - The block's 634.42 um and 654.76 um take ``dpp_chip``'s pin channel of 69.48 um
+       and gap of 20.34 um, which come from rounding 191.34 um macros to 3.78 um rows.
+       With 118.78 um macros the stage's rules give channels of 70.22 um and a
+       back-to-back gap and north clearance of 21.08 um, so the block is 636.64 um tall,
+       657.72 um from the north edge, with its bottom at core y 945.00 um. A FIFO pair
+       with its top at the plan's limit of about 928 um would stand 17.04 um below the
+       block, its halo 2.96 um into the block's, where the plan meant the halos to meet.
+     - low
+     - The specification gives the rows and the block as the stage places them, and the
+       FIFO's limit as core y 925.00 um. The stage's 40 um band gap puts the FIFO's top
+       at 904.31 um.
+     - Planned: the floorplan check in CI on the derivative, which holds every macro
+       clear of the other macros' halos; the FIFO positions in the floorplan stage's log.
+   * - D6
+     - The plan took the 256x32's read as 5.13 ns, the first entry of its slow Liberty
+       table (8 ps of clock slew, 0.8 fF). Release 2.0's 6.43 ns for the 512x32 is the
+       entry at 0.107 ns and 5.1 fF, where the 256x32 gives 5.18 ns. On the same basis a
+       single-cycle read has 0.35 ns, not 0.40 ns, and the two-cycle read 7.0 ns, not
+       7.1 ns.
+     - low
+     - Both macros are read from the same entry in the specification. The decision
+       stands, since either single-cycle figure is no more than the 0.40 ns skew target:
+       the derivative keeps the two-cycle reads.
+     - Planned: sign-off's setup timing of the derivative at 150 MHz, where the history
+       SRAM paths take the multicycle exception.
+   * - D7
+     - Utilization counts the SRAMs but not their halos. On the 1,602.72 um core the
+       SRAMs with halos leave 1,696,466 um2 of rows, and release 2.0's 672,081 um2 of
+       cells fill 39.6% of them on average while utilization reads 52.3%. Release 2.0's
+       budget allowed 38.5% (55.0% utilization on ``dpp_chip``), beyond which the pole
+       and baseline banks between the SRAM strips were expected to overflow first at
+       global route. The core cannot grow to relieve them, because 54 steps give a
+       2,363 um die, over the ceiling.
+     - medium
+     - The derivative takes no utilization ceiling from ``dpp_chip``. It reports row
+       fill beside utilization, and its first layout is taken through global route, with
+       the overflow recorded, before the outline is frozen. Overflow there is fixed in
+       the placement or the RTL's area, not in the outline.
+     - Planned: the derivative's first layout through global route, with its overflow
+       and row fill in the runs table.
+
+These figures of the plan were recomputed and hold:
+
+* SRAM area 8 x 49,488.5 + 2 x 96,266.6 = 588,441 um2, from the LEF sizes.
+* Core side 1,592.8 um at 53% with release 2.0's cells and spares (1,588.1 um without),
+  rounded up to 53 steps of 30.24 um, 1,602.72 um.
+* Die 2,333 um, 5,442,889 um2, 90.4% of ``dpp_chip``'s, with one step to spare under the
+  ceiling. Above 687,887 um2 of cells (the plan had 687,884 um2), 2.35% more than release
+  2.0's, the core takes 54 steps and the die 2,363 um (the plan had 2,364 um).
+* Pad ring minimum 2,259 um with nineteen 1 um fillers (the floorplan document gives
+  2,260 um), below the die either way.
+* Keep-out 400.68 um.
+* Single-cycle slack 0.40 ns and two-cycle slack 7.07 ns at the table's first entry
+  (0.35 ns and 7.01 ns at release 2.0's entry, D6).
+* Enable duty 1/16 + 128/8,192 = 7.81% at full load, none idle.
