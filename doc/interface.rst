@@ -212,6 +212,13 @@ Release 2.0 is new base layers with release 1.5's function, so it also reads 0x0
 and the same function: a part's grade is the clock at which it was tested, which its
 marking states, and a system running at 120 MHz can use parts of either grade.
 
+Nor does ``REVISION`` tell Henfield-DPP S from Henfield-DPP. Both parts of release 2.1
+read 0x0100, because what you see at the pins and registers is the same on both. The
+smaller part keeps 512 samples of history per channel where Henfield-DPP keeps 1,024,
+but a refit reads back at most 256 samples, so no event, slope or counter differs. The
+part is told by its marking, which names the part and its grade, and by its smaller die,
+not by a register.
+
 ============  ==========  ===============================================================
 ``REVISION``  Release     Behaviour
 ============  ==========  ===============================================================
@@ -219,7 +226,7 @@ marking states, and a system running at 120 MHz can use parts of either grade.
 0x0001        1.4.1       Counters also clear on read. A read taken from the queue while
                           a link reset lasts is served: its record is discarded and its
                           counter cleared, so the count is lost
-0x0100        1.5, 2.0    As 1.4.1, but a read taken while a link reset lasts is dropped
+0x0100        1.5 to 2.1  As 1.4.1, but a read taken while a link reset lasts is dropped
                           and counted in ``CMD_ERR``, and its counter keeps its count
 ============  ==========  ===============================================================
 
