@@ -7,29 +7,48 @@ MAKEFLAGS += --no-print-directory
 
 include tools/tools.mk
 
+# The part: dpp_chip, or its small-die derivative dpp_chip_s (PART=dpp_chip_s). Both have the
+# top module dpp_chip; each has its own design files, sign-off configurations and build folder.
+PART     ?= dpp_chip
+PARTS    := dpp_chip dpp_chip_s
 DESIGN   := dpp_chip
-BUILD    := build
+ifeq ($(filter $(PART),$(PARTS)),)
+$(error PART must be one of $(PARTS))
+endif
+PART_SUFFIX := $(patsubst $(DESIGN)%,%,$(PART))
+DESIGN_FILE := design$(PART_SUFFIX).json
+BUILD    := build$(if $(PART_SUFFIX),/$(PART))
 FLOW_DIR := flow
 STAMP    := python3 scripts/stamp.py --dir $(BUILD)/stamps
 
 # Design description
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print($(1))')
 RTL_FILES    := $(call design_field," ".join(d["files"]))
 MACROS       := $(call design_field," ".join(d["macros"]))
 CLOCK_PORTS  := $(call design_field," ".join(c["port"] for c in d["clocks"]))
 FIRST_PERIOD := $(call design_field,d["clocks"][0]["period_ns"])
 BENCH_TOP    := $(call design_field,d["bench"]["top"])
 BENCH_FILES  := $(call design_field," ".join(d["bench"]["files"]))
+# The part's history SRAM and depth, from its design file
+RTL_DEFINES   := $(call design_field," ".join("%s=%s" % item for item in d["defines"].items()))
+HISTORY_MACRO := $(call design_field,d["defines"]["DPP_HISTORY_MACRO"])
+
+# The checks' scripts and sub-makes read the part from the environment
+export PART HISTORY_MACRO
+export DESIGN_JSON := $(DESIGN_FILE)
 
 # The layout is built against the faster grade's constraints and signed off at both grades
-LAYOUT_DESIGN := design_150.json
+LAYOUT_DESIGN := design$(PART_SUFFIX)_150.json
 SDC_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["flow"]["sdc"]))')
 SDC_FUNC      := $(firstword $(SDC_FILES))
 SDC_SHIFT     := $(word 2,$(SDC_FILES))
 SDC_GRADES    := $(wildcard constraints/*.sdc)
 
 ifeq ($(RTL_FILES),)
-$(error design.json could not be read)
+$(error $(DESIGN_FILE) could not be read)
+endif
+ifeq ($(HISTORY_MACRO),)
+$(error $(DESIGN_FILE) names no history SRAM)
 endif
 
 # Kit and platform
@@ -55,7 +74,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
 SYNTH_ENV      = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(SYNTH_DIR) NUM_CORES=$(SYNTH_THREADS) \
                  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
                  LIB_FILES="$(SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) \
-                 SDC_READ_DIRS=$(SIGNOFF_DIR)
+                 SDC_READ_DIRS=$(SIGNOFF_DIR) RTL_DEFINES="$(RTL_DEFINES)"
 
 # Equivalence runs in the real folder, because the checker refuses a path through a link
 EQUIV_ROOT  = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equiv
@@ -70,10 +89,10 @@ GDS_SCRIPT := $(firstword $(wildcard $(FLOW_DIR)/gds.py $(FLOW_DIR)/gds.tcl) $(F
 GDS_FILE   := $(BUILD)/gds/$(DESIGN).gds
 FINAL_DIR  := $(BUILD)/finish
 
-LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) THREADS=$(PNR_THREADS) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) PART=$(PART) HISTORY_MACRO=$(HISTORY_MACRO) THREADS=$(PNR_THREADS) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
              STAGE_HOOKS="$(PNR_HOOKS)" CTS_EXTRA_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" \
              QT_QPA_PLATFORM=offscreen
-LAYOUT_INPUTS = $(wildcard $(FLOW_DIR)/*settings*.tcl $(FLOW_DIR)/layout_setup.tcl) $(PNR_HOOKS) $(SDC_FILES) $(wildcard constraints/*.tcl) tools/tools.mk
+LAYOUT_INPUTS = $(wildcard $(FLOW_DIR)/*settings*.tcl $(FLOW_DIR)/layout_setup.tcl) $(FLOW_DIR)/parts/$(PART).tcl $(PNR_HOOKS) $(SDC_FILES) $(wildcard constraints/*.tcl) tools/tools.mk
 
 stage_env  = $(LAYOUT_ENV) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports
 run_layout = env $(call stage_env,$(1)) $(2) $(PNR_RUN) -log $(BUILD)/$(1)/$(notdir $(basename $(3))).log $(3)
@@ -95,41 +114,45 @@ SIM_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_s
               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
+# Simulation of the part's history: its defines and SRAM model
+HISTORY_DEFINES := $(foreach define,$(RTL_DEFINES),+define+$(define))
+HISTORY_MODEL   := $(SRAM_DIR)/verilog/$(HISTORY_MACRO).v
+
 # Signoff and own checks
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(PART).toml
 # The 150 MHz grade: same sources, bench and layout, its own clocks
-GRADE_CONFIG   := signoff/$(DESIGN)_150.toml
-GRADE_DESIGN   := design_150.json
+GRADE_CONFIG   := signoff/$(PART)_150.toml
+GRADE_DESIGN   := $(LAYOUT_DESIGN)
 GRADE_CHECKS   := lock,design,bench
-EXTRA_CONFIG   := signoff/$(DESIGN)_extra.toml
+EXTRA_CONFIG   := signoff/$(PART)_extra.toml
 # Coverage is held from RTL freeze on, which the outline has passed
 RTL_FREEZE     := 1
 comma          := ,
-CI_CHECKS      := lock,design,bench,mutants$(if $(filter 1,$(RTL_FREEZE)),$(comma)coverage)
+CI_CHECKS      := lock,design,bench$(if $(PART_SUFFIX),,$(comma)mutants$(if $(filter 1,$(RTL_FREEZE)),$(comma)coverage))
 CHECK_FLOORPLAN := scripts/check_floorplan.py
 CHECK_SCAN      := scripts/check_scan_targets.py
 SCAN_SHIFT      := scripts/scan_shift_check.py
 HANDOFF_DIR     := $(BUILD)/handoff
 
-# doc/layout.png is generated by this target and committed for the README
-# Placed and routed design without fill, cells coloured by unit
+# doc/layout.png (doc/layout_s.png for the derivative) is generated by this target and committed
+# for the README. Placed and routed design without fill, cells coloured by unit
 picture: finish
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) scripts/placement_picture.py \
-	    --def $(FINAL_DIR)/final.def --out doc/layout.png
+	    --def $(FINAL_DIR)/final.def --out doc/layout$(PART_SUFFIX).png
 
 # The streamed GDS with fill and seal ring
 picture-gds: gds
-	GDS=$(GDS_FILE) IMAGE=doc/layout_gds.png $(PYTHON_EXE) scripts/layout_picture.py
+	GDS=$(GDS_FILE) IMAGE=doc/layout$(PART_SUFFIX)_gds.png $(PYTHON_EXE) scripts/layout_picture.py
 
 
 .PHONY: check-power check-power-150 check-gating check-history-enable check-history-enable-150 check-tm2 check-output-states check-selftests \
         check-pads clock-report unit-slack picture-gds cell-report check-keepout signoff-release extra-drc
-.PHONY: picture help model model-check model-check-selftest design-grades design-grades-check signoff-150 sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
+.PHONY: picture help model model-check model-check-selftest design-files design-files-check signoff-150 sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
         $(STAGES) placed-checks views check-floorplan check-scan check-scan-shift checks \
         signoff early ci stamp-selftest signoff-functional clean
 
 help:
-	@echo "Targets: model model-check design-grades signoff-150 sim synth $(STAGES) views equiv checks signoff early ci clean"
+	@echo "Targets: model model-check design-files signoff-150 sim synth $(STAGES) views equiv checks signoff early ci clean"
 
 # Reference model and test cases
 model:
@@ -167,12 +190,12 @@ sim:
 	@echo "== sim: $(BENCH_TOP) in four states, clk_core at $(SIM_PERIOD) ns"
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/files.f
-	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
+	@python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
 	@failed=0; total=0; \
 	while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); total=$$((total + 1)); \
 	    echo "sim: $$plusargs"; \
-	    if $(SIM_RUN) -f $(SIM_DIR)/files.f --top $(BENCH_TOP) $$plusargs +period_ns=$(SIM_PERIOD) \
+	    if $(SIM_RUN) $(HISTORY_DEFINES) -f $(SIM_DIR)/files.f --top $(BENCH_TOP) $$plusargs +period_ns=$(SIM_PERIOD) \
 	        > $(SIM_DIR)/$$name.log 2>&1 && [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then \
 	        echo "sim: $$name passed"; \
 	    else \
@@ -187,7 +210,7 @@ synth:
 	@echo "== synth: $(DESIGN) at the slow corner"
 	@test -f $(SDC_FUNC) || { echo "synth: $(SDC_FUNC) does not exist yet" >&2; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
-	@$(STAMP) --stage synth --inputs $(RTL_FILES) $(SDC_FUNC) $(wildcard constraints/*.tcl) $(SYNTH_SCRIPT) tools/tools.mk design.json $(LAYOUT_DESIGN) \
+	@$(STAMP) --stage synth --inputs $(RTL_FILES) $(SDC_FUNC) $(wildcard constraints/*.tcl) $(SYNTH_SCRIPT) tools/tools.mk $(DESIGN_FILE) $(LAYOUT_DESIGN) \
 	    --settings '$(SYNTH_ENV)' --outputs $(SYNTH_NETLIST) $(SYNTH_DIR)/$(DESIGN).ref.v \
 	    -- env $(SYNTH_ENV) $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@tail -n 1 $(SYNTH_DIR)/reports/units.txt
@@ -260,8 +283,8 @@ equiv-broken:
 views: gds
 	@echo "== views: collecting into $(HANDOFF_DIR)"
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	@set -e; for pair in gds/$(DESIGN).gds:$(DESIGN).gds finish/final.lef:$(DESIGN).lef finish/final.v:$(DESIGN).v \
-	    $(foreach corner,$(CORNERS),finish/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib finish/final_$(corner).spef:$(DESIGN)_$(corner).spef) \
+	@set -e; for pair in gds/$(DESIGN).gds:$(PART).gds finish/final.lef:$(PART).lef finish/final.v:$(PART).v \
+	    $(foreach corner,$(CORNERS),finish/$(DESIGN)_$(corner).lib:$(PART)_$(corner).lib finish/final_$(corner).spef:$(PART)_$(corner).spef) \
 	    $(foreach sdc,$(SDC_GRADES) $(wildcard constraints/*.tcl),$(sdc):$(notdir $(sdc))); do \
 	    source=$${pair%%:*}; target=$${pair#*:}; \
 	    case $$source in constraints/*) ;; *) source=$(BUILD)/$$source ;; esac; \
@@ -281,7 +304,7 @@ check-pads: floorplan
 
 # Placed cells by origin, and where the rebuffers sit
 CELL_DEF   ?= $(FINAL_DIR)/final.def
-CELL_TABLE ?= doc/cell_table.rst
+CELL_TABLE ?= doc/cell_table$(PART_SUFFIX).rst
 CELL_COUNT ?=
 
 cell-report:
@@ -302,7 +325,7 @@ clock-report: finish
 	    env $(call stage_env,clock) CORNERS=$$corner CLOCK_ODB=$(FINAL_DIR)/final.odb \
 	        $(PNR_RUN) -log $(CLOCK_DIR)/clock_$$corner.log scripts/clock_report.tcl || exit 1; \
 	done
-	python3 scripts/clock_table.py --dir $(CLOCK_DIR) --corners $(CORNERS) --out doc/clock_table.rst
+	python3 scripts/clock_table.py --dir $(CLOCK_DIR) --corners $(CORNERS) --out doc/clock_table$(PART_SUFFIX).rst
 
 # Setup slack by unit on the placed design, against the layout grade's constraints
 unit-slack: place
@@ -412,7 +435,7 @@ UNIT_DIR   := $(BUILD)/targets/units
 UNIT_CELLS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               rtl/dpp_clock_gate.sv
 HISTORY_UNIT_FILES := $(UNIT_CELLS) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                      $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v rtl/dpp_sram_history.sv
+                      $(HISTORY_MODEL) rtl/dpp_sram_history.sv
 HISTORY_UNIT_TB    := tests/history_tb.sv
 DIVIDER_UNIT_FILES := $(UNIT_CELLS)
 DIVIDER_UNIT_TB    := tests/divider_tb.sv
@@ -524,21 +547,32 @@ checks: check-floorplan check-pads check-scan check-scan-shift check-power check
 # Full signoff from a clean build. SIGNOFF_FLAGS=--release runs it under the release bars.
 SIGNOFF_FLAGS ?=
 
+# Both parts side by side, each from a clean build in its own folder, with its log kept there
 signoff:
-	@echo "== signoff: clean rebuild to GDS"
+	@echo "== signoff: $(PARTS), each rebuilt to GDS and signed off at both grades"
+	@mkdir -p build
+	@$(MAKE) PART=dpp_chip signoff-part > build/signoff_dpp_chip.log 2>&1 & first=$$!; \
+	$(MAKE) PART=dpp_chip_s signoff-part > build/signoff_dpp_chip_s.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	cat build/signoff_dpp_chip.log build/signoff_dpp_chip_s.log; \
+	echo "signoff: dpp_chip exit $$first_status, dpp_chip_s exit $$second_status"; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+
+signoff-part:
+	@echo "== signoff-part: $(PART), clean rebuild to GDS"
 	$(MAKE) clean
 	$(MAKE) gds views equiv-final
 	$(MAKE) signoff-release
 	$(MAKE) checks
-	@echo "signoff: done"
+	@echo "signoff-part: $(PART) done"
 
 # One layout, signed off at both grades side by side; each run writes its own folder and log
 signoff-release:
 	@mkdir -p $(BUILD)/signoff
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN)_150.log 2>&1 & second=$$!; \
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(PART).log 2>&1 & first=$$!; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(PART)_150.log 2>&1 & second=$$!; \
 	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
-	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_150.log; \
+	cat $(BUILD)/signoff/$(PART).log $(BUILD)/signoff/$(PART)_150.log; \
 	echo "signoff-release: $(SIGNOFF_CONFIG) exit $$first_status, $(GRADE_CONFIG) exit $$second_status"; \
 	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
 
@@ -556,16 +590,22 @@ early: place
 CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest check-history-unit-selftest \
                    check-divider-unit-selftest model-check-selftest equiv-synth equiv-selftest check-floorplan check-pads place
 CI_LAYOUT_STEPS := placed-checks equiv-place early check-scan
+# The derivative: functional sign-off at both grades, its floorplan, and its flow through placement
+CI_PART_STEPS        := signoff-functional check-floorplan place
+CI_PART_LAYOUT_STEPS := early
+CI_ENTRIES := $(addprefix dpp_chip:,$(CI_STEPS) $(CI_LAYOUT_STEPS)) \
+              $(addprefix dpp_chip_s:,$(CI_PART_STEPS) $(CI_PART_LAYOUT_STEPS))
 
 ci:
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS) $(CI_LAYOUT_STEPS); do \
-	    echo "== ci: $$step"; \
-	    case " $$failures " in *" place "*) \
-	        echo "ci: $$step not run, the placement failed"; failed=$$((failed + 1)); failures="$$failures $$step"; continue;; \
+	for entry in $(CI_ENTRIES); do \
+	    part=$${entry%%:*}; step=$${entry#*:}; \
+	    echo "== ci: $$part $$step"; \
+	    case " $$failures " in *" $$part:place "*) \
+	        echo "ci: $$part $$step not run, the placement failed"; failed=$$((failed + 1)); failures="$$failures $$entry"; continue;; \
 	    esac; \
-	    if $(MAKE) $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    if $(MAKE) PART=$$part $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$entry"; fi; \
 	done; \
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -574,21 +614,22 @@ ci:
 stamp-selftest:
 	python3 scripts/stamp.py --self-test
 
-signoff-functional: design-grades-check
+signoff-functional: design-files-check
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/functional
 	signoff run $(GRADE_CONFIG) --only $(GRADE_CHECKS) --out $(BUILD)/signoff/functional_150
 
 # The 150 MHz grade's functional sign-off: its bench, coverage and mutants at its clocks
-signoff-150: design-grades-check
+signoff-150: design-files-check
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/grade_150
 
-# design_150.json is generated from design.json by this target and committed
-design-grades:
-	python3 scripts/speed_grade.py --grade 150 --out $(GRADE_DESIGN)
+# The design files of both parts and grades, the parts' sign-off macro lists and layout settings
+# are generated from design.json and the part table of scripts/design_files.py, and committed
+design-files:
+	python3 scripts/design_files.py
 
-design-grades-check:
-	python3 scripts/speed_grade.py --self-test
-	python3 scripts/speed_grade.py --grade 150 --out $(GRADE_DESIGN) --check
+design-files-check:
+	python3 scripts/design_files.py --self-test
+	python3 scripts/design_files.py --check
 
 # Stage folders may also hold a scratch folder of their own, which is kept.
 clean:

@@ -48,8 +48,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 
-# Find the history SRAMs and their read data registers
-set history_srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist" *]
+# Find the history SRAMs and their read data registers by hierarchy, so that both parts' SRAMs match
+set history_srams [get_cells -hierarchical -filter "full_name =~ *u_history*u_sram?u_macro" *]
 set history_read_data [get_cells -hierarchical -filter "full_name =~ *u_history*u_sram*read_data*" *]
 
 # Give each history SRAM's read data two cycles to its capture register. The reader issues a read

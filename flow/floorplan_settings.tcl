@@ -1,5 +1,9 @@
 # Floorplan and power grid settings
 
+# The part's history SRAM, its depth and its core side
+set part [expr {[info exists ::env(PART)] ? $::env(PART) : "dpp_chip"}]
+source [file join [file dirname [info script]] parts $part.tcl]
+
 # Libraries
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -8,12 +12,12 @@ set cell_lefs [list \
     $platform_dir/lef/sg13g2_stdcell.lef \
     $platform_dir/lef/sg13g2_io.lef \
     $platform_dir/lef/bondpad_70x70.lef \
-    $sram_dir/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+    $sram_dir/lef/$history_master.lef \
     $sram_dir/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
 set typical_libs [list \
     $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-    $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+    $sram_dir/lib/${history_master}_typ_1p20V_25C.lib \
     $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib]
 set site CoreSite
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -24,8 +28,7 @@ set keepout_fraction 0.25
 # Largest NWell and pSD overhang beyond a cell's outline in the kit's cell layouts
 set cell_overhang_x 0.30
 set cell_overhang_y 0.39
-# Synthesis gives 444,377 um2 of cells, so 1,694.9 um at 53% with scan flops and 8% for tree and repair.
-set core_side 1723.68
+# The core side is the part's (flow/parts), set at its RTL freeze from 53% utilization.
 set core_to_pad 45.0
 
 # Pad ring
@@ -41,7 +44,6 @@ set io_filler_masters {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
     sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # Macros
-set history_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_halo 10.0
 set history_edge_clearance 20.0

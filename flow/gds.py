@@ -33,7 +33,7 @@ gds_file = os.environ["GDS_FILE"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 sram = os.path.join(kit, "libs.ref", "sg13g2_sram")
-srams = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
+srams = [os.environ["HISTORY_MACRO"], "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
 # Read the DEF with full LEF paths
 # LEF paths in the technology file count from the DEF's folder, and a GDS streamed from

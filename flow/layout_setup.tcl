@@ -7,7 +7,8 @@ file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+source [file join [file dirname [info script]] parts $::env(PART).tcl]
+set srams [list $history_master RM_IHPSG13_2P_256x32_c2_bm_bist]
 set rcx_rules $platform/IHP_rcx_patterns.rules
 
 # Liberty names: cells, pads, SRAM suffix

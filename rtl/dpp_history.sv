@@ -1,6 +1,14 @@
 // Sample history and refit readers
 
-module dpp_history (
+// Words of each channel's history SRAM. The design file of a part sets it, and the default is
+// dpp_chip's 512-word history.
+`ifndef DPP_HISTORY_WORDS
+`define DPP_HISTORY_WORDS 512
+`endif
+
+module dpp_history #(
+    parameter int WORDS = `DPP_HISTORY_WORDS
+) (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
@@ -23,6 +31,7 @@ module dpp_history (
 );
 
     localparam logic [7:0] MAX_PAIRS = 8'd128;
+    localparam int ADDRESS_BITS = $clog2(WORDS);
 
     logic        history_enable;
     logic        history_clk;
@@ -38,11 +47,11 @@ module dpp_history (
     logic        phase   [8];
     logic [13:0] first   [8];
     logic [7:0]  pairs   [8];
-    logic [8:0]  pointer [8];
+    logic [ADDRESS_BITS-1:0] pointer [8];
     logic        phase_now;
     logic [13:0] first_now;
     logic [7:0]  pairs_now;
-    logic [8:0]  pointer_now;
+    logic [ADDRESS_BITS-1:0] pointer_now;
     logic        phase_next;
     logic [13:0] first_next;
     logic [7:0]  pairs_next;
@@ -51,7 +60,7 @@ module dpp_history (
     logic [7:0]  start_onehot;
     logic [27:0] write_word;
     logic [7:0]  start_count;
-    logic [8:0]  start_address;
+    logic [ADDRESS_BITS-1:0] start_address;
     logic signed [14:0] step_limit;
 
     // Open the unit clock from the look-ahead, and the refit clock while a reader or read runs
@@ -178,7 +187,7 @@ module dpp_history (
         end else begin
             write_word    <= {first_now, in_sample};
             start_count   <= pairs_now;
-            start_address <= pointer_now - 9'(pairs_now);
+            start_address <= pointer_now - ADDRESS_BITS'(pairs_now);
         end
     end
 
@@ -189,7 +198,7 @@ module dpp_history (
         logic               reader_clk;
         logic               busy;
         logic               ready;
-        logic [8:0]         address;
+        logic [ADDRESS_BITS-1:0] address;
         logic [7:0]         remaining;
         logic               issued;
         logic               captured;
@@ -208,7 +217,7 @@ module dpp_history (
         logic [7:0]         count;
         logic               issue;
         logic               sram_enable;
-        logic [8:0]         sram_address;
+        logic [ADDRESS_BITS-1:0] sram_address;
         logic [31:0]        read_data;
         logic [13:0]        word_first;
         logic [13:0]        word_second;
@@ -226,13 +235,13 @@ module dpp_history (
             .gated_clk  (pointer_clk)
         );
 
-        logic [8:0] write_address;
+        logic [ADDRESS_BITS-1:0] write_address;
 
         always_ff @(posedge pointer_clk or negedge rst_n) begin
             if (!rst_n) begin
                 write_address <= '0;
             end else begin
-                write_address <= write_address + 9'd1;
+                write_address <= write_address + 1'b1;
             end
         end
 
@@ -246,7 +255,9 @@ module dpp_history (
         assign sram_enable  = write_onehot[i] | issue;
         assign sram_address = write_onehot[i] ? write_address : address;
 
-        dpp_sram_history u_sram (
+        dpp_sram_history #(
+            .WORDS(WORDS)
+        ) u_sram (
             .clk        (history_clk),
             .rst_n      (rst_n),
             .enable     (sram_enable),
@@ -322,7 +333,7 @@ module dpp_history (
 
                 // Step the read address
                 if (issue) begin
-                    address   <= address + 9'd1;
+                    address   <= address + 1'b1;
                     remaining <= remaining - 8'd1;
                 end
 

@@ -1,11 +1,18 @@
 // History SRAM wrapper
 
-module dpp_sram_history (
+// The part's history macro, named by its design file beside the depth
+`ifndef DPP_HISTORY_MACRO
+`define DPP_HISTORY_MACRO RM_IHPSG13_1P_512x32_c2_bm_bist
+`endif
+
+module dpp_sram_history #(
+    parameter int WORDS = 512
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        enable,
     input  logic        write,
-    input  logic [8:0]  address,
+    input  logic [$clog2(WORDS)-1:0] address,
     input  logic [31:0] write_data,
     input  logic        test_enable,
     output logic        active,
@@ -19,7 +26,7 @@ module dpp_sram_history (
     logic        capture_due;
     logic        capture_clk;
 
-    RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    `DPP_HISTORY_MACRO u_macro (
         .A_CLK      (clk),
         .A_MEN      (enable),
         .A_WEN      (enable & write),
@@ -34,7 +41,7 @@ module dpp_sram_history (
         .A_BIST_MEN (1'b0),
         .A_BIST_WEN (1'b0),
         .A_BIST_REN (1'b0),
-        .A_BIST_ADDR(9'd0),
+        .A_BIST_ADDR('0),
         .A_BIST_DIN (32'd0),
         .A_BIST_BM  (32'd0)
     );

@@ -104,7 +104,9 @@ def run(simulator, work, name, sources, body, plusargs, label, timeout=900, requ
     period = design()["clocks"][0]["period_ns"]
     file_list = work / f"{name}.f"
     pads = bond_pad_models(sources, work)
-    entries = [str(path) for path in model_files() + sources + pads + bench + [probe]]
+    # The part's defines, which set the history's depth and SRAM in the RTL
+    entries = [f"+define+{key}={value}" for key, value in design().get("defines", {}).items()]
+    entries += [str(path) for path in model_files() + sources + pads + bench + [probe]]
     entries += list(plusargs) + [f"+period_ns={period}"]
     file_list.write_text("".join(f"{entry}\n" for entry in entries))
 

@@ -6,6 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import part
 from pad_order import SIDES, read_pad_order
 
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -23,7 +24,8 @@ TM2_RUN_UM = 50.0
 
 
 def read_settings(path):
-    settings = {}
+    # The shared settings, then the part's (flow/parts), which the shared file sources
+    settings = dict(part.settings())
     with open(path) as handle:
         for line in handle:
             match = re.match(r"set\s+(\w+)\s+(-?[\d.]+)\s*$", line)

@@ -12,7 +12,8 @@ from bench_probe import CheckError
 LABEL = "history enable"
 CHANNELS = 8
 LIMIT_PCT = 10.0
-MACRO = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# The RTL names the part's history SRAM through this define, which the design file sets
+MACRO_DEFINE = "`DPP_HISTORY_MACRO"
 
 
 def probe_body(netlist):
@@ -102,18 +103,19 @@ def tie_enables(sources, work):
     work.mkdir(parents=True, exist_ok=True)
     copies = []
     tied = 0
+    macro = bench_probe.design()["defines"]["DPP_HISTORY_MACRO"]
     for source in sources:
         text = source.read_text()
-        if MACRO in text:
+        if macro in text or MACRO_DEFINE in text:
             def tie(instance):
                 return re.sub(r"\.A_MEN\s*\([^()]*\)", ".A_MEN(1'b1)", instance.group(0))
-            text, count = re.subn(rf"\b{MACRO}\s[^;]*;", tie, text)
+            text, count = re.subn(rf"(\b{macro}|{MACRO_DEFINE})\s[^;]*;", tie, text)
             tied += count
         copy = work / source.name
         copy.write_text(text)
         copies.append(copy)
     if tied == 0:
-        raise CheckError(f"self-test: no {MACRO} instance found to tie")
+        raise CheckError(f"self-test: no {macro} instance found to tie")
     print(f"{LABEL}: self-test, enables tied high in {tied} macro instances", flush=True)
     return copies
 

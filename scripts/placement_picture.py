@@ -12,6 +12,9 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from part import history_master  # noqa: E402
+
 LABEL = "placement picture"
 
 # Legend order, label and colour of every unit
@@ -94,7 +97,7 @@ def default_lefs():
     platform = f"{flow_home}/platforms/ihp-sg13g2/lef"
     sram = f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
     return [f"{platform}/sg13g2_tech.lef", f"{platform}/sg13g2_stdcell.lef", f"{platform}/sg13g2_io.lef",
-            f"{platform}/bondpad_70x70.lef", f"{sram}/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
+            f"{platform}/bondpad_70x70.lef", f"{sram}/{history_master()}.lef",
             f"{sram}/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
 
 

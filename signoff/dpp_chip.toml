@@ -1,6 +1,6 @@
 # Henfield-DPP chip sign-off
 
-include = ["signoff/dpp_chip.limits.toml", "signoff/dpp_chip.common.toml"]
+include = ["signoff/dpp_chip.limits.toml", "signoff/dpp_chip.common.toml", "signoff/dpp_chip.macros.toml"]
 design = "design.json"
 
 # Modes

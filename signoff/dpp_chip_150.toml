@@ -3,7 +3,7 @@
 # The grade is the same layout as the 120 MHz grade, judged against its own clocks. Its design
 # file differs from design.json only in the clock periods and the constraint files.
 
-include = ["signoff/dpp_chip_150.limits.toml", "signoff/dpp_chip.common.toml"]
+include = ["signoff/dpp_chip_150.limits.toml", "signoff/dpp_chip.common.toml", "signoff/dpp_chip.macros.toml"]
 design = "design_150.json"
 
 # Modes

@@ -1,6 +1,6 @@
 # Henfield-DPP chip with the kit's extra DRC rules
 
-include = ["signoff/dpp_chip.limits.toml", "signoff/dpp_chip.common.toml"]
+include = ["signoff/dpp_chip.limits.toml", "signoff/dpp_chip.common.toml", "signoff/dpp_chip.macros.toml"]
 design = "design.json"
 
 # Each part of the extra rules may take three hours on this die, so every time-out is doubled.
