@@ -31,7 +31,7 @@ BENCH_TOP    := $(call design_field,d["bench"]["top"])
 BENCH_FILES  := $(call design_field," ".join(d["bench"]["files"]))
 # The part's history SRAM and depth, from its design file
 RTL_DEFINES   := $(call design_field," ".join("%s=%s" % item for item in d["defines"].items()))
-HISTORY_MACRO := $(call design_field,d["defines"]["DPP_HISTORY_MACRO"])
+HISTORY_MACRO := $(call design_field,d["macros"][0])
 
 # The checks' scripts and sub-makes read the part from the environment
 export PART HISTORY_MACRO
@@ -148,7 +148,7 @@ picture-gds: gds
 .PHONY: check-power check-power-150 check-gating check-history-enable check-history-enable-150 check-tm2 check-output-states check-selftests \
         check-pads clock-report unit-slack picture-gds cell-report check-keepout signoff-release extra-drc
 .PHONY: picture help model model-check model-check-selftest design-files design-files-check signoff-150 sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
-        $(STAGES) placed-checks views check-floorplan check-scan check-scan-shift checks \
+        $(STAGES) placed-checks views check-floorplan check-floorplan-selftest check-scan check-scan-shift checks \
         signoff early ci stamp-selftest signoff-functional clean
 
 help:
@@ -297,6 +297,12 @@ check-floorplan: floorplan
 	@echo "== check-floorplan"
 	$(call need,$(CHECK_FLOORPLAN))
 	env $(LAYOUT_ENV) openroad -python -no_splash -exit $(CHECK_FLOORPLAN) $(BUILD)/floorplan/floorplan.def
+
+# Each bad floorplan of the self-test must fail, the FIFO pair placed from an 833 x 480 um
+# history block among them
+check-floorplan-selftest: floorplan
+	@echo "== check-floorplan-selftest"
+	env $(LAYOUT_ENV) openroad -python -no_splash -exit $(CHECK_FLOORPLAN) $(BUILD)/floorplan/floorplan.def --self-test
 
 check-pads: floorplan
 	@echo "== check-pads: pad tables against the floorplan"
@@ -525,7 +531,7 @@ verilator-units:
 # Each own check must fail on its bad input
 check-selftests:
 	@echo "== check-selftests"
-	env $(LAYOUT_ENV) openroad -python -no_splash -exit $(CHECK_FLOORPLAN) $(BUILD)/floorplan/floorplan.def --self-test
+	$(MAKE) check-floorplan-selftest
 	python3 $(CHECK_SCAN) $(BUILD)/place/place.def --self-test
 	python3 scripts/gated_flops.py --self-test
 	python3 scripts/pad_map.py $(BUILD)/floorplan/floorplan.def --self-test
@@ -591,7 +597,7 @@ CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest 
                    check-divider-unit-selftest model-check-selftest equiv-synth equiv-selftest check-floorplan check-pads place
 CI_LAYOUT_STEPS := placed-checks equiv-place early check-scan
 # The derivative: functional sign-off at both grades, its floorplan, and its flow through placement
-CI_PART_STEPS        := signoff-functional check-floorplan place
+CI_PART_STEPS        := signoff-functional check-floorplan-selftest place
 CI_PART_LAYOUT_STEPS := early
 CI_ENTRIES := $(addprefix dpp_chip:,$(CI_STEPS) $(CI_LAYOUT_STEPS)) \
               $(addprefix dpp_chip_s:,$(CI_PART_STEPS) $(CI_PART_LAYOUT_STEPS))

@@ -30,10 +30,7 @@
     "rtl/dpp_chip.sv"
   ],
   "inc": [],
-  "defines": {
-    "DPP_HISTORY_WORDS": "512",
-    "DPP_HISTORY_MACRO": "RM_IHPSG13_1P_512x32_c2_bm_bist"
-  },
+  "defines": {},
   "clocks": [
     {
       "port": "clk_core",

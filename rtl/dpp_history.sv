@@ -1,13 +1,14 @@
 // Sample history and refit readers
 
-// Words of each channel's history SRAM. The design file of a part sets it, and the default is
-// dpp_chip's 512-word history.
-`ifndef DPP_HISTORY_WORDS
-`define DPP_HISTORY_WORDS 512
-`endif
+// Words of each channel's history SRAM: 512 on dpp_chip, 256 where the part's design file
+// defines DPP_HISTORY_256
 
 module dpp_history #(
-    parameter int WORDS = `DPP_HISTORY_WORDS
+`ifdef DPP_HISTORY_256
+    parameter int WORDS = 256
+`else
+    parameter int WORDS = 512
+`endif
 ) (
     input  logic               clk,
     input  logic               rst_n,

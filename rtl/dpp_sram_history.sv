@@ -1,10 +1,5 @@
 // History SRAM wrapper
 
-// The part's history macro, named by its design file beside the depth
-`ifndef DPP_HISTORY_MACRO
-`define DPP_HISTORY_MACRO RM_IHPSG13_1P_512x32_c2_bm_bist
-`endif
-
 module dpp_sram_history #(
     parameter int WORDS = 512
 ) (
@@ -26,7 +21,12 @@ module dpp_sram_history #(
     logic        capture_due;
     logic        capture_clk;
 
-    `DPP_HISTORY_MACRO u_macro (
+    // The part's SRAM, under the define that sets the depth in dpp_history
+`ifdef DPP_HISTORY_256
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+`else
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+`endif
         .A_CLK      (clk),
         .A_MEN      (enable),
         .A_WEN      (enable & write),

@@ -329,6 +329,7 @@ def self_test(def_path, settings, pad_map):
         ("FIFO on the east edge", "pull the FIFO pair off the east edge"),
         ("macros clear of halos and keep-out", "push a FIFO SRAM into the keep-out"),
         ("keep-out placement blockage", "shrink the blockage to the keep-out itself"),
+        ("FIFO south of the history band", "place the FIFO pair below an 833 x 480 um history block"),
     ]
     failures = 0
     for index, (expected, action) in enumerate(cases):
@@ -363,6 +364,15 @@ def self_test(def_path, settings, pad_map):
             x, y = fifo[0].getLocation()
             inst = fifo[0]
             inst.setLocation(x, block.getCoreArea().yMax() - inst.getBBox().getDY() - 30 * scale)
+        elif index == 6:
+            # The band under a history block of 480 um, with the stage's edge clearance and band gap
+            top = block.getCoreArea().yMax() - round((settings["history_edge_clearance"] + 480.0
+                                                      + settings["fifo_band_gap"]) * scale)
+            for inst in fifo:
+                height = inst.getBBox().getDY()
+                lower = "u_sram_high" in inst.getName()
+                y = top - height - (round(settings["pin_channel_width"] * scale) + height if lower else 0)
+                inst.setLocation(inst.getLocation()[0], y)
         else:
             import odb
             keep = keepout_box(box_um(block, block.getCoreArea()), settings)
@@ -375,7 +385,7 @@ def self_test(def_path, settings, pad_map):
         failures += 0 if caught else 1
         print(f"self-test: {'PASS' if caught else 'FAIL'} {action}: "
               f"{'fails ' + expected if caught else 'not caught, failed ' + (', '.join(report.failures) or 'nothing')}")
-    return failures
+    return failures, len(cases)
 
 
 def main():
@@ -391,9 +401,9 @@ def main():
     failed = len(report.failures)
     passed = report.passes
     if args.self_test:
-        missed = self_test(args.def_file, settings, pad_map)
+        missed, cases = self_test(args.def_file, settings, pad_map)
         failed += missed
-        passed += 6 - missed
+        passed += cases - missed
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

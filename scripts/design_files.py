@@ -14,7 +14,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Each part's history SRAM, its depth in words and the core side in um set at its RTL freeze
+# Each part's history SRAM, its depth in words and the core side in um set at its RTL freeze.
+# The RTL holds dpp_chip's depth unless the design file defines DPP_HISTORY_<words>.
 PARTS = {
     "dpp_chip": {"suffix": "", "history_macro": "RM_IHPSG13_1P_512x32_c2_bm_bist",
                  "history_words": 512, "core_side_um": 1723.68},
@@ -23,6 +24,7 @@ PARTS = {
 }
 FIFO_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 BASE_PART = "dpp_chip"
+BASE_WORDS = 512
 
 # Periods in ns of each speed grade, by clock port; None keeps design.json's
 GRADES = {
@@ -43,9 +45,9 @@ class DesignError(Exception):
 
 def part_keys(part):
     entry = PARTS[part]
+    words = entry["history_words"]
     return {
-        "defines": {"DPP_HISTORY_WORDS": str(entry["history_words"]),
-                    "DPP_HISTORY_MACRO": entry["history_macro"]},
+        "defines": {} if words == BASE_WORDS else {"DPP_HISTORY_%d" % words: "1"},
         "macros": [entry["history_macro"], FIFO_MACRO],
     }
 
@@ -125,7 +127,8 @@ def self_test():
     if grade["flow"]["sdc"][1] != "constraints/dpp_chip_150.shift.sdc":
         raise DesignError("self-test: the grade's constraint files were not named")
     if grade["macros"][0] != PARTS["dpp_chip_s"]["history_macro"] or \
-            grade["defines"]["DPP_HISTORY_WORDS"] != str(PARTS["dpp_chip_s"]["history_words"]):
+            "DPP_HISTORY_%d" % PARTS["dpp_chip_s"]["history_words"] not in grade["defines"] or \
+            json.loads(files["design_150.json"])["defines"]:
         raise DesignError("self-test: the derivative's history SRAM was not named")
     if PARTS["dpp_chip_s"]["history_macro"] not in files["signoff/dpp_chip_s.macros.toml"] or \
             PARTS["dpp_chip"]["history_macro"] in files["flow/parts/dpp_chip_s.tcl"]:

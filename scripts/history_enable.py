@@ -12,8 +12,6 @@ from bench_probe import CheckError
 LABEL = "history enable"
 CHANNELS = 8
 LIMIT_PCT = 10.0
-# The RTL names the part's history SRAM through this define, which the design file sets
-MACRO_DEFINE = "`DPP_HISTORY_MACRO"
 
 
 def probe_body(netlist):
@@ -103,13 +101,14 @@ def tie_enables(sources, work):
     work.mkdir(parents=True, exist_ok=True)
     copies = []
     tied = 0
-    macro = bench_probe.design()["defines"]["DPP_HISTORY_MACRO"]
+    # The part's history SRAM is the first macro of its design file
+    macro = bench_probe.design()["macros"][0]
     for source in sources:
         text = source.read_text()
-        if macro in text or MACRO_DEFINE in text:
+        if macro in text:
             def tie(instance):
                 return re.sub(r"\.A_MEN\s*\([^()]*\)", ".A_MEN(1'b1)", instance.group(0))
-            text, count = re.subn(rf"(\b{macro}|{MACRO_DEFINE})\s[^;]*;", tie, text)
+            text, count = re.subn(rf"\b{macro}\s[^;]*;", tie, text)
             tied += count
         copy = work / source.name
         copy.write_text(text)
