@@ -300,6 +300,13 @@ module dpp_baseline (
 
         assign pending_value[c] = value;
         assign pending_valid[c] = flag;
+
+        // Check that the refit is over when the last blanked sample cancels it. A reader still
+        // busy, a job still in the divider, or a result in this very cycle would be dropped
+        // without a trace, and the slope would stay as tracked.
+        refit_in_blanking: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+            (last && bank_enable[c]) |-> !reader_busy[c] && !result_onehot[c]
+                && !(u_divider.busy && u_divider.channel == 3'(c) && !u_divider.cancelled));
     end
 
     // Serve the slope register read. The gate opens while the register block waits for
