@@ -440,8 +440,10 @@ HISTORY_UNIT_TB    := tests/history_tb.sv
 DIVIDER_UNIT_FILES := $(UNIT_CELLS)
 DIVIDER_UNIT_TB    := tests/divider_tb.sv
 
-# $(call unit_sim,NAME,FILES,TOP) runs a unit bench from NAME.f; the caller keeps its output in NAME.log
-unit_sim = printf '%s\n' $(2) > $(UNIT_DIR)/$(1).f && $(SIM_RUN) -f $(UNIT_DIR)/$(1).f --top $(3)
+# $(call unit_sim,NAME,FILES,TOP) runs a unit bench from NAME.f; the caller keeps its output in NAME.log.
+# The part's history defines go to every unit bench, so that the history bench and the RTL
+# take the depth of the SRAM model in the list.
+unit_sim = printf '%s\n' $(2) > $(UNIT_DIR)/$(1).f && $(SIM_RUN) $(HISTORY_DEFINES) -f $(UNIT_DIR)/$(1).f --top $(3)
 
 # $(call unit_check,TARGET,NAME,FILES,TOP) shows the bench's progress and passes on a clean exit with TEST PASS
 define unit_check
@@ -468,12 +470,12 @@ endef
 .PHONY: check-history-unit check-history-unit-selftest check-divider-unit check-divider-unit-selftest
 
 check-history-unit:
-	@echo "== check-history-unit: refit sums against the samples written, refits cancelled against reads in flight"
+	@echo "== check-history-unit: refit sums against the samples written, refits cancelled against reads in flight, $(PART)"
 	$(call unit_check,check-history-unit,history,$(HISTORY_UNIT_FILES) rtl/dpp_history.sv $(HISTORY_UNIT_TB),history_tb)
 
 # A trunk enable without the term for SRAM reads still settling must fail, and the real one pass
 check-history-unit-selftest:
-	@echo "== check-history-unit-selftest: a trunk gate that shuts before a cancelled read's capture must fail"
+	@echo "== check-history-unit-selftest: a trunk gate that shuts before a cancelled read's capture must fail, $(PART)"
 	@mkdir -p $(UNIT_DIR)
 	sed "/refit_enable <=/s/(|sram_settling)/1'b0/" rtl/dpp_history.sv > $(UNIT_DIR)/dpp_history_settling.sv
 	@! cmp -s rtl/dpp_history.sv $(UNIT_DIR)/dpp_history_settling.sv || \
@@ -503,7 +505,7 @@ UNIT_VERILATOR := verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lin
 
 # $(call unit_verilator,NAME,FILES,TOP) leaves NAME_verilator.log and passes with TEST PASS
 unit_verilator = printf '%s\n' $(2) > $(UNIT_DIR)/$(1)_verilator.f && \
-    $(UNIT_VERILATOR) --top-module $(3) -f $(UNIT_DIR)/$(1)_verilator.f --Mdir $(UNIT_DIR)/$(1)_verilator -o $(3) \
+    $(UNIT_VERILATOR) $(HISTORY_DEFINES) --top-module $(3) -f $(UNIT_DIR)/$(1)_verilator.f --Mdir $(UNIT_DIR)/$(1)_verilator -o $(3) \
         > $(UNIT_DIR)/$(1)_verilator_build.log 2>&1 && \
     $(UNIT_DIR)/$(1)_verilator/$(3) > $(UNIT_DIR)/$(1)_verilator.log 2>&1 && \
     grep -qx 'TEST PASS' $(UNIT_DIR)/$(1)_verilator.log

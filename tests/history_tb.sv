@@ -2,7 +2,15 @@
 
 `timescale 1ns / 1ps
 
+// Words of each history SRAM, set by the part's design file as for the RTL
+`ifndef DPP_HISTORY_WORDS
+`define DPP_HISTORY_WORDS 512
+`endif
+
 module history_tb;
+
+    localparam int      WORDS = `DPP_HISTORY_WORDS;
+    localparam int      ADDRESS_BITS = $clog2(WORDS);
 
     localparam realtime HALF_PERIOD = 4.1665ns;
     localparam int      RESET_CYCLES = 10;
@@ -40,7 +48,9 @@ module history_tb;
     logic [7:0][18:0]  job_sum;
     logic [7:0][7:0]   job_count;
 
-    dpp_history dut (
+    dpp_history #(
+        .WORDS(WORDS)
+    ) dut (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (1'b0),
@@ -93,7 +103,7 @@ module history_tb;
     logic [7:0]        sram_clk;
     logic [7:0]        sram_enable;
     logic [7:0]        sram_write;
-    logic [8:0]        sram_address [8];
+    logic [ADDRESS_BITS-1:0] sram_address [8];
     logic [31:0]       sram_write_data [8];
     logic [31:0]       sram_read_data [8];
     int                tick_at [8][HISTORY];
@@ -180,10 +190,10 @@ module history_tb;
     // SRAM monitor state
     bit          request_enable [8][HISTORY];
     bit          request_write [8][HISTORY];
-    logic [8:0]  request_address [8][HISTORY];
+    logic [ADDRESS_BITS-1:0] request_address [8][HISTORY];
     logic [31:0] request_data [8][HISTORY];
     logic [31:0] read_expected [8][HISTORY];
-    logic [31:0] shadow [8][512];
+    logic [31:0] shadow [8][WORDS];
     logic [31:0] data_before [8];
     int          checked_from = 0;
     bit          quiet_pending [8];
@@ -679,7 +689,7 @@ module history_tb;
 
         repeat (RESET_CYCLES) @(negedge clk);
         rst_n = 1'b1;
-        $display("history: reset released");
+        $display("history: reset released, %0d words per SRAM", WORDS);
 
         // Run at full load, with all eight channels resetting in one frame now and then
         enable_only(8'hFF);
