@@ -500,20 +500,85 @@ check-divider-unit-selftest:
 	@$(MAKE) check-divider-unit
 	@echo "check-divider-unit-selftest: passed, the divider with bit 25 stuck at 0 was caught"
 
-# Both unit benches built and run by Verilator, which runs the sign-off bench
+# Eight refits of 128 words started in one ADC frame at the shortest blanking, at the chip's
+# pins, on the part's history at both grades' periods. The case is generated and committed, and
+# must equal its generator's output.
+REFIT_LOAD_DIR     := $(BUILD)/targets/refit_load
+REFIT_LOAD_TB      := tests/refit_load_tb.sv
+REFIT_LOAD_CASE    := tests/refit_load.hex
+REFIT_LOAD_FILES   := $(SIM_MODELS) $(RTL_FILES) $(REFIT_LOAD_TB)
+REFIT_LOAD_PERIODS := 8.333 6.667
+
+# $(call refit_load_run,NAME,FILES,PERIOD) leaves NAME.log and passes on a clean exit with TEST PASS
+refit_load_run = printf '%s\n' $(2) > $(REFIT_LOAD_DIR)/$(1).f && \
+    $(SIM_RUN) $(HISTORY_DEFINES) -f $(REFIT_LOAD_DIR)/$(1).f --top refit_load_tb +period_ns=$(3) \
+        > $(REFIT_LOAD_DIR)/$(1).log 2>&1 && \
+    grep -qx 'TEST PASS' $(REFIT_LOAD_DIR)/$(1).log
+
+.PHONY: check-refit-load check-refit-load-selftest
+
+check-refit-load:
+	@echo "== check-refit-load: eight refits of 128 words in one frame, $(PART), clk_core at $(REFIT_LOAD_PERIODS) ns"
+	@mkdir -p $(REFIT_LOAD_DIR)
+	@python3 tests/refit_load.py --out $(REFIT_LOAD_DIR)/refit_load.hex
+	@cmp -s $(REFIT_LOAD_CASE) $(REFIT_LOAD_DIR)/refit_load.hex || \
+	    { echo "check-refit-load: FAILED, $(REFIT_LOAD_CASE) differs from its generator's output"; exit 1; }
+	@for period in $(REFIT_LOAD_PERIODS); do \
+	    echo "check-refit-load: clk_core at $$period ns"; \
+	    if $(call refit_load_run,rtl_$$period,$(REFIT_LOAD_FILES),$$period); then \
+	        grep '^refit_load: [0-9]* \(refits\|events\)\|^refit_load: \(results\|worst\)' $(REFIT_LOAD_DIR)/rtl_$$period.log; \
+	    else \
+	        tail -n 20 $(REFIT_LOAD_DIR)/rtl_$$period.log; \
+	        echo "check-refit-load: FAILED at $$period ns, see $(REFIT_LOAD_DIR)/rtl_$$period.log"; exit 1; \
+	    fi; \
+	done
+	@echo "check-refit-load: passed"
+
+# A divider that holds each job 24 cycles longer must fail through refit_in_blanking, and the real
+# one pass. The bench's own verdict alone is no catch, so the assertion must be in the log.
+check-refit-load-selftest:
+	@echo "== check-refit-load-selftest: a divider 24 cycles slower a job must fail, $(PART)"
+	@mkdir -p $(REFIT_LOAD_DIR)
+	sed -e "s/^    assign dropped .*/&\n\n    logic [4:0] hold;\n\n    always_ff @(posedge divider_clk or negedge rst_n)\n        if (!rst_n) hold <= '0; else hold <= starting ? hold + 5'd1 : 5'd0;/" \
+	    -e "s/^            if (starting) begin/            if (starting \&\& hold != 5'd24) begin\n                cancelled <= dropped;\n            end else if (starting) begin/" \
+	    rtl/dpp_divider.sv > $(REFIT_LOAD_DIR)/dpp_divider_slow.sv
+	@[ $$(diff rtl/dpp_divider.sv $(REFIT_LOAD_DIR)/dpp_divider_slow.sv | grep -c '^>') -eq 8 ] || \
+	    { echo "check-refit-load-selftest: no job start to hold" >&2; exit 1; }
+	@for period in $(REFIT_LOAD_PERIODS); do \
+	    echo "check-refit-load-selftest: slow divider, clk_core at $$period ns"; \
+	    if $(call refit_load_run,slow_$$period,$(filter-out rtl/dpp_divider.sv,$(REFIT_LOAD_FILES)) $(REFIT_LOAD_DIR)/dpp_divider_slow.sv,$$period); then \
+	        echo "check-refit-load-selftest: FAILED, the slow divider passed at $$period ns"; exit 1; \
+	    fi; \
+	    grep -qx 'TEST FAIL' $(REFIT_LOAD_DIR)/slow_$$period.log || \
+	        { tail -n 20 $(REFIT_LOAD_DIR)/slow_$$period.log; echo "check-refit-load-selftest: FAILED, the slow divider did not run to a verdict"; exit 1; }; \
+	    grep -q 'refit_in_blanking' $(REFIT_LOAD_DIR)/slow_$$period.log || \
+	        { echo "check-refit-load-selftest: FAILED, refit_in_blanking never fired at $$period ns"; exit 1; }; \
+	    echo "check-refit-load-selftest: refit_in_blanking fired $$(grep -c 'refit_in_blanking' $(REFIT_LOAD_DIR)/slow_$$period.log) times"; \
+	    grep -m 2 'refit_in_blanking' $(REFIT_LOAD_DIR)/slow_$$period.log; \
+	    grep -m 2 '^ERROR at' $(REFIT_LOAD_DIR)/slow_$$period.log; \
+	    grep '^refit_load: [0-9]* refits' $(REFIT_LOAD_DIR)/slow_$$period.log; \
+	done
+	@$(MAKE) check-refit-load
+	@echo "check-refit-load-selftest: passed, the slow divider was caught by refit_in_blanking"
+
+# The unit benches and the refit load bench built and run by Verilator, which runs the sign-off bench
 UNIT_VERILATOR := verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 
-# $(call unit_verilator,NAME,FILES,TOP) leaves NAME_verilator.log and passes with TEST PASS
+# $(call unit_verilator,NAME,FILES,TOP[,FLAGS]) leaves NAME_verilator.log and passes with TEST PASS
 unit_verilator = printf '%s\n' $(2) > $(UNIT_DIR)/$(1)_verilator.f && \
-    $(UNIT_VERILATOR) $(HISTORY_DEFINES) --top-module $(3) -f $(UNIT_DIR)/$(1)_verilator.f --Mdir $(UNIT_DIR)/$(1)_verilator -o $(3) \
+    $(UNIT_VERILATOR) $(HISTORY_DEFINES) $(4) --top-module $(3) -f $(UNIT_DIR)/$(1)_verilator.f --Mdir $(UNIT_DIR)/$(1)_verilator -o $(3) \
         > $(UNIT_DIR)/$(1)_verilator_build.log 2>&1 && \
     $(UNIT_DIR)/$(1)_verilator/$(3) > $(UNIT_DIR)/$(1)_verilator.log 2>&1 && \
     grep -qx 'TEST PASS' $(UNIT_DIR)/$(1)_verilator.log
 
+# The kit's pad models have an inout pad on each input port of the chip, which Verilator takes
+# for a write to an input unless told otherwise
+REFIT_LOAD_VERILATOR_FLAGS := -Wno-ASSIGNIN
+
 .PHONY: verilator-units
 
 verilator-units:
-	@echo "== verilator-units: the history and divider benches in Verilator"
+	@echo "== verilator-units: the history, divider and refit load benches in Verilator, $(PART)"
 	@mkdir -p $(UNIT_DIR)
 	@echo "verilator-units: building history_tb"
 	@$(call unit_verilator,history,$(HISTORY_UNIT_FILES) rtl/dpp_history.sv $(HISTORY_UNIT_TB),history_tb) || \
@@ -523,6 +588,15 @@ verilator-units:
 	@$(call unit_verilator,divider,$(DIVIDER_UNIT_FILES) rtl/dpp_divider.sv $(DIVIDER_UNIT_TB),divider_tb) || \
 	    { tail -n 5 $(UNIT_DIR)/divider_verilator*.log; echo "verilator-units: FAILED, divider_tb"; exit 1; }
 	@echo "verilator-units: divider_tb passed"
+	@echo "verilator-units: building refit_load_tb"
+	@$(call unit_verilator,refit_load,$(REFIT_LOAD_FILES),refit_load_tb,$(REFIT_LOAD_VERILATOR_FLAGS)) || \
+	    { tail -n 5 $(UNIT_DIR)/refit_load_verilator*.log; echo "verilator-units: FAILED, refit_load_tb"; exit 1; }
+	@grep '^refit_load: worst' $(UNIT_DIR)/refit_load_verilator.log
+	@$(UNIT_DIR)/refit_load_verilator/refit_load_tb +period_ns=6.667 > $(UNIT_DIR)/refit_load_verilator_6.667.log 2>&1 && \
+	    grep -qx 'TEST PASS' $(UNIT_DIR)/refit_load_verilator_6.667.log || \
+	    { tail -n 5 $(UNIT_DIR)/refit_load_verilator_6.667.log; echo "verilator-units: FAILED, refit_load_tb at 6.667 ns"; exit 1; }
+	@grep '^refit_load: worst' $(UNIT_DIR)/refit_load_verilator_6.667.log
+	@echo "verilator-units: refit_load_tb passed"
 
 # Each own check must fail on its bad input
 check-selftests:
@@ -540,10 +614,11 @@ check-selftests:
 	$(MAKE) check-adc-capture-selftest
 	$(MAKE) check-history-unit-selftest
 	$(MAKE) check-divider-unit-selftest
+	$(MAKE) check-refit-load-selftest
 
 checks: check-floorplan check-pads check-scan check-scan-shift check-power check-power-150 check-gating \
         check-history-enable check-history-enable-150 \
-        check-tm2 check-keepout check-output-states check-adc-capture check-history-unit check-divider-unit \
+        check-tm2 check-keepout check-output-states check-adc-capture check-history-unit check-divider-unit check-refit-load \
         clock-report
 
 # Full signoff from a clean build. SIGNOFF_FLAGS=--release runs it under the release bars.
@@ -590,10 +665,12 @@ early: place
 # What CI runs. Every step is tried, but the steps on the placed design are
 # counted as failed without a run once the placement itself has failed.
 CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest check-history-unit-selftest \
-                   check-divider-unit-selftest model-check-selftest equiv-synth equiv-selftest check-floorplan check-pads place
+                   check-divider-unit-selftest check-refit-load-selftest model-check-selftest equiv-synth equiv-selftest \
+                   check-floorplan check-pads place
 CI_LAYOUT_STEPS := placed-checks equiv-place early check-scan
-# The derivative: functional sign-off at both grades, its floorplan, and its flow through placement
-CI_PART_STEPS        := signoff-functional check-floorplan place
+# The derivative: functional sign-off at both grades, its history and refit load at 256 words, its
+# floorplan, and its flow through placement
+CI_PART_STEPS        := signoff-functional check-history-unit-selftest check-refit-load-selftest check-floorplan place
 CI_PART_LAYOUT_STEPS := early
 CI_ENTRIES := $(addprefix dpp_chip:,$(CI_STEPS) $(CI_LAYOUT_STEPS)) \
               $(addprefix dpp_chip_s:,$(CI_PART_STEPS) $(CI_PART_LAYOUT_STEPS))
