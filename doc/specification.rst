@@ -401,7 +401,12 @@ pins, and the derate grows with it, so release 2.0 reads in two cycles instead:
   cycles. With the divider of release 1.5 (16 cycles between takes, the result 18 cycles
   after its take) the margin is 83 cycles. In the refit run seven refits of 128 words and one of 47 start
   in one frame, and the last result lands 92 cycles before it is needed at both periods,
-  against 248 in release 1.5.
+  against 248 in release 1.5. The refit load bench (``make check-refit-load``) starts eight
+  refits of 128 words in one frame six times at the shortest blanking, and there the last
+  result lands 76 cycles before it is needed, at both periods and on both parts. In
+  ``dpp_baseline`` the assertion ``refit_in_blanking`` fails if the last blanked sample comes
+  while the channel's reader is still busy, its job is still in the divider or its result
+  arrives in that cycle, since the result would then be dropped and the slope left as tracked.
 * Each access is still one enabled cycle, so the enable duty stays at
   1/16 + 128/8,192 = 7.8% at full load and none idle. The workload run enables each SRAM
   on exactly as many cycles as in release 1.5.
