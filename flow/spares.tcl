@@ -1,8 +1,10 @@
 # Spare cells
 
 namespace eval spares {
-    # Base grid over the core, one cluster per bin that holds logic
-    variable grid 8
+    # Base grid over the core, one cluster per bin that holds logic. The bins keep about the size
+    # that dpp_chip's core gives 8 bins, so that a smaller core does not take more base clusters
+    # for the same logic: the grid is the core side over this, rounded.
+    variable bin_size 215.46
     variable base_min_cells 10
     # Each quarter bin that holds this many cells of the units below gets a dense cluster as well,
     # at the centre of those cells
@@ -197,6 +199,7 @@ foreach blockage [$spares::block getBlockages] {
 puts "spares: [llength $spares::forbidden] macro and blockage boxes kept clear"
 
 # Count the placed logic by bin and by quarter bin
+set spares::grid [expr {max(1, round([ord::dbu_to_microns [$spares::core dx]] / $spares::bin_size))}]
 set spares::pitch [expr {double([$spares::core dx]) / $spares::grid}]
 set spares::quarter [expr {$spares::pitch / 2}]
 array set spares::bin_points {}
