@@ -146,7 +146,7 @@ picture-gds: gds
 	GDS=$(GDS_FILE) IMAGE=doc/layout$(PART_SUFFIX)_gds.png $(PYTHON_EXE) scripts/layout_picture.py
 
 
-.PHONY: pad-table check-power check-power-150 check-gating check-history-enable check-history-enable-150 check-tm2 check-output-states check-selftests \
+.PHONY: check-history-enable-selftest pad-table check-power check-power-150 check-gating check-history-enable check-history-enable-150 check-tm2 check-output-states check-selftests \
         check-pads clock-report unit-slack picture-gds cell-report check-keepout signoff-release extra-drc
 .PHONY: picture help model model-check model-check-selftest design-files design-files-check signoff-150 sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
         $(STAGES) placed-checks views check-floorplan check-floorplan-selftest check-scan check-scan-shift checks \
@@ -388,6 +388,11 @@ check-history-enable-150:
 	@echo "== check-history-enable-150: SRAM enable duty, 150 MHz"
 	$(GRADE_ENV) python3 scripts/history_enable.py $(NETLIST_SIM) --work $(BUILD)/targets/history_enable_150
 
+# The part's RTL with every history SRAM enable tied high must fail
+check-history-enable-selftest:
+	@echo "== check-history-enable-selftest: enables tied high must fail, $(PART)"
+	python3 scripts/history_enable.py $(NETLIST_SIM) --self-test --work $(BUILD)/targets/history_enable
+
 check-tm2: gds
 	@echo "== check-tm2: TopMetal2 spacing"
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(GDS_FILE)
@@ -613,6 +618,7 @@ verilator-units:
 check-selftests:
 	@echo "== check-selftests"
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-history-enable-selftest
 	python3 $(CHECK_SCAN) $(BUILD)/place/place.def --self-test
 	python3 scripts/gated_flops.py --self-test
 	python3 scripts/pad_map.py $(BUILD)/floorplan/floorplan.def --table $(PAD_TABLE) --self-test

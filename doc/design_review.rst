@@ -563,8 +563,10 @@ and the floorplan stage's rules.
      - The block is stated as the floorplan stage places it (D5). The event FIFO pair
        stays against the east edge, south of the block, with its top edge below the
        block's bottom halo.
-     - Planned: the floorplan check in CI on the derivative, seen to fail once on a
-       placement made from the 480 um figure; the derivative's layout picture.
+     - ``make PART=dpp_chip_s check-floorplan-selftest`` in CI: the check fails
+       ("FIFO south of the history band") on the pair placed below an 833 x 480 um block
+       and passes the derivative's floorplan (run 24). The FIFO's top stands 40.69 um
+       below the block, ``doc/layout_s.png``.
    * - D2
      - The 512x32 master is named in the constraints, which find the history SRAMs by
        ``ref_name``, and in the flow's settings, the GDS merge, the sign-off macro list,
@@ -575,10 +577,11 @@ and the floorplan stage's rules.
      - One table names each part's history macro and depth for every consumer (the
        specification, Henfield-DPP S, One source). The constraints select the SRAMs by
        hierarchy.
-     - Planned: the derivative's flow through placement in CI, whose placed checks fail
-       on an exception that matches nothing; the exceptions report with eight multicycle
-       paths; the enable-duty check and its self-test on the derivative; sign-off LVS of
-       the merged GDS.
+     - The derivative's flow through placement and ``make PART=dpp_chip_s early`` in CI,
+       whose exceptions check fails on an exception that matches nothing; sign-off's
+       timing views list all eight ``gen_channel[*].u_sram.u_macro`` in the two-cycle
+       exception; ``make PART=dpp_chip_s check-history-enable`` and its self-test pass
+       on the 256-word RTL; sign-off LVS passes on the merged GDS at both grades (run 24).
    * - D3
      - The requirements fix eight 512x32 SRAMs holding 1,024 samples per channel. The
        derivative holds 512, so its memory departs from a stated requirement although
@@ -587,9 +590,9 @@ and the floorplan stage's rules.
      - The requirement stays ``dpp_chip``'s. The specification states the derivative's
        memory, eight 256x32 holding 512 samples each, as its own requirement and gives
        the depth of each part.
-     - The specification, Henfield-DPP S, Memory of each part. Planned:
-       ``design_s.json`` and the sign-off macro list of ``dpp_chip_s`` name the 256x32
-       master.
+     - The specification, Henfield-DPP S, Memory of each part. ``design_s.json`` and
+       ``signoff/dpp_chip_s.macros.toml`` name the 256x32 master, and sign-off's macros
+       check passes on the derivative's layout with eight of them (run 24).
    * - D4
      - The history parameter and the scripts that both parts use change ``dpp_chip``'s
        inputs. Synthesized names and the tree builder's result can move with them, so a
@@ -613,8 +616,9 @@ and the floorplan stage's rules.
      - The specification gives the rows and the block as the stage places them, and the
        FIFO's limit as core y 925.00 um. The stage's 40 um band gap puts the FIFO's top
        at 904.31 um.
-     - Planned: the floorplan check in CI on the derivative, which holds every macro
-       clear of the other macros' halos; the FIFO positions in the floorplan stage's log.
+     - The floorplan check on the derivative holds every macro clear of the other
+       macros' halos and passes; the rows and the FIFO stand as given (the floorplan
+       document, Henfield-DPP S, Macros; run 24).
    * - D6
      - The plan took the 256x32's read as 5.13 ns, the first entry of its slow Liberty
        table (8 ps of clock slew, 0.8 fF). Release 2.0's 6.43 ns for the 512x32 is the
@@ -625,8 +629,8 @@ and the floorplan stage's rules.
      - Both macros are read from the same entry in the specification. The decision
        stands, since either single-cycle figure is no more than the 0.40 ns skew target:
        the derivative keeps the two-cycle reads.
-     - Planned: sign-off's setup timing of the derivative at 150 MHz, where the history
-       SRAM paths take the multicycle exception.
+     - Sign-off's setup timing of the derivative at 150 MHz passes with 0.875 ns of
+       slack, the history SRAM paths under the multicycle exception (run 24).
    * - D7
      - Utilization counts the SRAMs but not their halos. On the 1,602.72 um core the
        SRAMs with halos leave 1,696,466 um2 of rows, and release 2.0's 672,081 um2 of
@@ -640,8 +644,32 @@ and the floorplan stage's rules.
        fill beside utilization, and its first layout is taken through global route, with
        the overflow recorded, before the outline is frozen. Overflow there is fixed in
        the placement or the RTL's area, not in the outline.
-     - Planned: the derivative's first layout through global route, with its overflow
-       and row fill in the runs table.
+     - The derivative's first layout through global route (run 24): 1,242 gcell edges over
+       their adjusted capacity by 3,093 tracks, all with free tracks (``dpp_chip``: 1,496
+       by 3,734), 16 edges with more wires than free tracks at the end of the stage, and
+       no router violation after detailed routing. The outline stood.
+
+D8 was found on the derivative's layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D8
+     - The plan expected static IR drop only to fall on the smaller core. On the
+       derivative's layout the VSS drop at 120 MHz is 0.230%, against 0.195% on
+       ``dpp_chip``, and 0.283% against 0.240% at 150 MHz: about the same current enters
+       through the same ten supply pads and a grid with 7% shorter sides, and the worst
+       point is a clock buffer near the core's middle.
+     - low
+     - None needed: the drop stays under a fifth of the 1.6% limit. The grid is kept, and
+       the figure is taken from sign-off rather than from the plan.
+     - Sign-off's ir check on both configurations of the derivative (run 24).
 
 These figures of the plan were recomputed and hold:
 

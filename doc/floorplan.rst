@@ -566,6 +566,114 @@ no unit needed a region or a new branch of the tree for its paths at 150 MHz. A 
 that held the shaper, peak and event builder east of the history SRAMs left the tree
 builder's sinks 2.13 ns apart and was not kept (run 22, trial 22d).
 
+Henfield-DPP S
+--------------
+
+The derivative Henfield-DPP S (``PART=dpp_chip_s``) is built by the same stage scripts
+from the same settings, except for the three figures of its part file,
+``flow/parts/dpp_chip_s.tcl``: the 256x32 history SRAM, its 256 words and the core side.
+Everything else below follows from the rules of the sections above applied to the
+smaller core, and the floorplan check (``make PART=dpp_chip_s check-floorplan``) holds
+the derivative to the same rules as ``dpp_chip``. The figures come from the derivative's
+layout of run 24 unless named.
+
+Outline
+~~~~~~~
+
+The derivative's first synthesis gives 23,272 cells of 466,845 um2, 1,627 um2 less than
+``dpp_chip``'s 23,374 cells, from the history's narrower addresses. With the scan flops
+and the 8% allowance, ``scripts/core_size.tcl`` gives a side of 1,564.0 um. The
+allowance fell short on every release so far, so the side is taken instead from release
+2.0's placed cells and spares, 672,081 um2 (the specification, Henfield-DPP S, Outline):
+with the ten SRAMs' 588,441 um2 the side at 53% is 1,592.8 um, and 53 steps of 30.24 um
+give a core of 1,602.72 um. The die adds 2 x (320 + 45) um and rounds up to 2,333 um,
+5,442,889 um2, 37,111 um2 under the specification's ceiling of 5,480,000 um2 and 90.4%
+of ``dpp_chip``'s die. One step more would give a 2,363 um die and miss the ceiling, so
+the derivative has no outline step to spare: its standard cells may grow by 2.35% at
+most. The pad ring needs at least 2,259 um (2,260 um as counted above), so the core
+still sets the die. The core origin is again 362.88 um.
+
+Pad ring
+~~~~~~~~
+
+The pad order, the supply pads and the bond pad placement are ``dpp_chip``'s. Each side
+has 1,693 um between its corners, so each pad sits in a slot of 84.65 um, and the gaps
+of 4 um or 5 um between pads are closed by I/O fillers. The bond pad coordinates are in
+the pad and supply map (Henfield-DPP S). ``clk_core`` keeps the north side's twelfth
+pad, now at x = 1,293 um, which faces the strip between the history block and the
+keep-out.
+
+Macros
+~~~~~~
+
+The stage's rules place the 118.78 um tall SRAMs as follows, relative to the core
+origin:
+
+==============  ===========  ===============  ==============  ===========
+Row             Orientation  Lower edge (um)  West column     East column
+==============  ===========  ===============  ==============  ===========
+1 (north)       R0           1,462.86         channel 3       channel 7
+2               MX           1,273.86         channel 2       channel 6
+3               R0           1,134.00         channel 1       channel 5
+4 (south)       MX           945.00           channel 0       channel 4
+==============  ===========  ===============  ==============  ===========
+
+The columns stand at 20.16 um and 456.96 um. The block is 853.44 x 636.64 um, or
+873.6 x 657.72 um from the core's northwest corner, with pin channels of 70.22 um and
+rows 2 and 3 back to back 21.08 um apart. The event FIFO pair keeps the east edge
+(x = 879.84 um), with ``u_sram_low`` (R0) at 767.34 um and ``u_sram_high`` (MX) at
+559.44 um around a 70.93 um channel. Its top edge, 904.31 um, lies 40.69 um below the
+history block's bottom, so the two 10 um halos are 20.69 um apart (the design review,
+Derivative plan, D1). Beside the block in one band, the pair would need 1,616.48 um
+against the 1,602.72 um core; the check's self-test places it below an 833 x 480 um
+block, the figure of the first plan, and sees the check fail.
+
+The keep-out is 400.68 um square, from (1,564.92, 1,564.92) um, with its placement
+blockage from (1,564.44, 1,561.14) um; 107 rows are trimmed at it. The strip between the
+history block's east halo and the keep-out is 318.44 um wide, against 409.16 um on
+``dpp_chip``, and bus A's west core edge stays clear of macros.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is ``dpp_chip``'s: straps of 4 um at a 60 um pitch on TopMetal1 and TopMetal2,
+the 10 um core ring, Metal5 straps over the SRAMs and one strap from each of the five
+VDD and five VSS pads. About the same current now enters a grid with 7% shorter sides,
+and sign-off finds 0.157% on VDD and 0.230% on VSS at 120 MHz, 0.193% and 0.283% at
+150 MHz, against 0.169% and 0.195%, 0.208% and 0.240% on ``dpp_chip`` (run 24; the design
+review, Derivative plan, D8). That is under a fifth of the 1.6% limit, so the pitch
+stays.
+
+Clock trunk and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk runs from below the ``clk_core`` pad at (1,293.0, 1,965.0) um to the
+datapath flops' centroid at (1,153.8, 891.5) um, against (1,363.0, 2,086.0) to
+(1,280.0, 1,144.7) um on ``dpp_chip``; the 42 root gates stand on it as before.
+
+The spare grid keeps bins of about ``dpp_chip``'s size, the core side over 215.46 um
+rounded, so the derivative has 7 by 7 bins of 228.96 um. On an 8 by 8 grid, bins of
+200.34 um, 54 bins held logic and the spares came to 666 gates, 2.13% of the placed
+cells, over the plan's 2% (run 24, first layout). On the 7 by 7 grid 43 bins take a base
+cluster, and with the 16 dense clusters (13 in the busiest quarters, three at the
+register file's centre) the derivative holds 589 spare gates and 182 tie cells.
+``dpp_chip``'s core gives 8 bins as before, so its spares are unchanged.
+
+The derivative's placed cells by origin (``make PART=dpp_chip_s cell-report``, run 24):
+
+.. include:: cell_table_s.rst
+
+and its clock trees at the three corners, with the 150 MHz constraints
+(``make PART=dpp_chip_s clock-report``, run 24):
+
+.. include:: clock_table_s.rst
+
+The first global route of the derivative, before its spares, left 1,242 gcell edges
+over their adjusted capacity by 3,093 tracks, all with free tracks (``dpp_chip``:
+1,496 by 3,734); after the repairs and spares, 16 edges held more wires than free
+tracks, and detailed routing closed with no violation (the design review, Derivative
+plan, D7).
+
 Running the stage
 -----------------
 

@@ -239,6 +239,40 @@ stage builds the blockage and the shortened rows, so the layout needs no ECO for
 The fill takes the keep-out from the layout's DEF, as described in the stream-out, seal
 ring and fill document (Fill).
 
+Henfield-DPP S
+--------------
+
+The derivative is delivered like ``dpp_chip``: ``make PART=dpp_chip_s views`` copies its
+views to ``build/dpp_chip_s/handoff/``, named ``dpp_chip_s.gds``, ``dpp_chip_s.lef``,
+``dpp_chip_s.v``, ``dpp_chip_s_CORNER.lib`` and ``dpp_chip_s_CORNER.spef``, beside the
+same constraint files. The top cell and module are still ``dpp_chip``, and the pins,
+pad order, supplies, clocks, resets, pin timing and scan chains are ``dpp_chip``'s, so a
+board or tester written for ``dpp_chip`` serves the derivative once the bond pad
+positions are changed. ``REVISION`` reads 0x0100 on both parts (interface document,
+Registers).
+
+==========================  ===============================================  ===============================================
+Item                        ``dpp_chip``                                     Henfield-DPP S
+==========================  ===============================================  ===============================================
+Die                         2,454 um square, 6,022,116 um2                   2,333 um square, 5,442,889 um2
+Core                        1,723.68 um square from (362.88, 362.88) um      1,602.72 um square from (362.88, 362.88) um
+Pad slots, bond pad pitch   90.7 um, centres 90 um or 91 um apart            84.65 um, centres 84 um or 85 um apart
+Bond pad coordinates        The pad and supply map, ``pad_table.rst``        ``pad_table_s.rst``, generated and checked the
+                                                                             same way
+History SRAMs               Eight ``RM_IHPSG13_1P_512x32_c2_bm_bist``        Eight ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+Keep-out, die frame         (1,655.64, 1,655.64) to (2,086.56, 2,086.56) um  (1,564.92, 1,564.92) to (1,965.60, 1,965.60) um
+Keep-out size               430.92 um square                                 400.68 um square
+Placement blockage          From (1,655.16, 1,651.86) um                     From (1,564.44, 1,561.14) um
+Nearest cell shape          0.36 um west of the keep-out                     0.36 um west of the keep-out
+Nearest wire below Metal5   0.275 um west of the keep-out                    0.275 um east of the keep-out (Metal3 of a via)
+==========================  ===============================================  ===============================================
+
+The keep-out clearances of the derivative were read from its GDS by ``make
+PART=dpp_chip_s check-keepout`` (run 24). The fuse bank planned for ``dpp_chip``'s
+keep-out is 30.24 um narrower on each side here. Pin timing was signed off at both
+grades on the derivative's own layout (run 24); its clock insertion delays differ from
+``dpp_chip``'s by up to 0.31 ns (the project README, Release 2.1).
+
 Open items
 ----------
 

@@ -33,3 +33,37 @@ dpp_chip_150,setup_slack_ns,0.972495
 dpp_chip_150,synth_cells,23426
 dpp_chip_150,timed_endpoints,38576
 dpp_chip_150,wire_length_um,2.22542e+06
+dpp_chip_s,bench_link_util_pct,100
+dpp_chip_s,bench_window_end_ns,280380
+dpp_chip_s,bench_window_start_ns,30360
+dpp_chip_s,cell_area_um2,666088
+dpp_chip_s,core_area_um2,2.56871e+06
+dpp_chip_s,die_area_um2,5.44289e+06
+dpp_chip_s,excepted_endpoints,812
+dpp_chip_s,exceptions,16
+dpp_chip_s,hold_slack_ns,0.040783
+dpp_chip_s,max_delays_ns,8.333
+dpp_chip_s,multicycles,3
+dpp_chip_s,period_ns,8.333
+dpp_chip_s,power_mw,37.573
+dpp_chip_s,setup_slack_ns,2.49101
+dpp_chip_s,synth_cells,23324
+dpp_chip_s,timed_endpoints,38458
+dpp_chip_s,wire_length_um,2.14562e+06
+dpp_chip_s_150,bench_link_util_pct,100
+dpp_chip_s_150,bench_window_end_ns,225065
+dpp_chip_s_150,bench_window_start_ns,25025
+dpp_chip_s_150,cell_area_um2,666088
+dpp_chip_s_150,core_area_um2,2.56871e+06
+dpp_chip_s_150,die_area_um2,5.44289e+06
+dpp_chip_s_150,excepted_endpoints,812
+dpp_chip_s_150,exceptions,16
+dpp_chip_s_150,hold_slack_ns,0.040783
+dpp_chip_s_150,max_delays_ns,6.667
+dpp_chip_s_150,multicycles,3
+dpp_chip_s_150,period_ns,6.667
+dpp_chip_s_150,power_mw,43.6555
+dpp_chip_s_150,setup_slack_ns,0.875013
+dpp_chip_s_150,synth_cells,23324
+dpp_chip_s_150,timed_endpoints,38458
+dpp_chip_s_150,wire_length_um,2.14562e+06
