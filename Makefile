@@ -445,8 +445,8 @@ check-adc-capture-selftest:
 	@$(MAKE) check-adc-capture
 	@echo "check-adc-capture-selftest: passed, the stale receiver was caught"
 
-# Refit readers and the divider alone. The history bench watches each SRAM at its wrapper's
-# pins, and a failed assertion in the history makes the simulator's exit unclean.
+# Refit readers, the divider and the event FIFO alone. The history bench watches each SRAM at
+# its wrapper's pins, and a failed assertion in the history makes the simulator's exit unclean.
 UNIT_DIR   := $(BUILD)/targets/units
 UNIT_CELLS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               rtl/dpp_clock_gate.sv
@@ -455,6 +455,9 @@ HISTORY_UNIT_FILES := $(UNIT_CELLS) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behav
 HISTORY_UNIT_TB    := tests/history_tb.sv
 DIVIDER_UNIT_FILES := $(UNIT_CELLS)
 DIVIDER_UNIT_TB    := tests/divider_tb.sv
+EVENT_FIFO_UNIT_FILES := $(UNIT_CELLS) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                         $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v rtl/dpp_sram_event.sv rtl/dpp_sync.sv
+EVENT_FIFO_UNIT_TB    := tests/event_fifo_tb.sv
 
 # $(call unit_sim,NAME,FILES,TOP) runs a unit bench from NAME.f; the caller keeps its output in NAME.log.
 # The part's history defines go to every unit bench, so that the history bench and the RTL
@@ -515,6 +518,25 @@ check-divider-unit-selftest:
 	$(call unit_selftest,check-divider-unit-selftest,bit25,$(DIVIDER_UNIT_FILES) $(UNIT_DIR)/dpp_divider_bit25.sv $(DIVIDER_UNIT_TB),divider_tb,divider with bit 25 stuck at 0)
 	@$(MAKE) check-divider-unit
 	@echo "check-divider-unit-selftest: passed, the divider with bit 25 stuck at 0 was caught"
+
+.PHONY: check-event-fifo-unit check-event-fifo-unit-selftest
+
+check-event-fifo-unit:
+	@echo "== check-event-fifo-unit: words in order across unrelated clocks and link resets, known outputs, reset values"
+	$(call unit_check,check-event-fifo-unit,event_fifo,$(EVENT_FIFO_UNIT_FILES) rtl/dpp_event_fifo.sv $(EVENT_FIFO_UNIT_TB),event_fifo_tb)
+
+# A FIFO whose draining flag keeps its value through the read reset must fail, and the real
+# one pass. The change must hit exactly the reset branch.
+check-event-fifo-unit-selftest:
+	@echo "== check-event-fifo-unit-selftest: a FIFO with draining not reset must fail"
+	@mkdir -p $(UNIT_DIR)
+	sed "/if (!read_rst_n) begin/{n;s/draining <= 1'b0;/draining <= draining;/}" \
+	    rtl/dpp_event_fifo.sv > $(UNIT_DIR)/dpp_event_fifo_draining.sv
+	@[ $$(diff rtl/dpp_event_fifo.sv $(UNIT_DIR)/dpp_event_fifo_draining.sv | grep -c '^>') -eq 1 ] || \
+	    { echo "check-event-fifo-unit-selftest: no reset of draining to change" >&2; exit 1; }
+	$(call unit_selftest,check-event-fifo-unit-selftest,draining,$(EVENT_FIFO_UNIT_FILES) $(UNIT_DIR)/dpp_event_fifo_draining.sv $(EVENT_FIFO_UNIT_TB),event_fifo_tb,FIFO with draining not reset)
+	@$(MAKE) check-event-fifo-unit
+	@echo "check-event-fifo-unit-selftest: passed, the FIFO with draining not reset was caught"
 
 # Eight refits of 128 words started in one ADC frame at the shortest blanking, at the chip's
 # pins, on the part's history at both grades' periods. The case is generated and committed, and
@@ -594,7 +616,7 @@ REFIT_LOAD_VERILATOR_FLAGS := -Wno-ASSIGNIN
 .PHONY: verilator-units
 
 verilator-units:
-	@echo "== verilator-units: the history, divider and refit load benches in Verilator, $(PART)"
+	@echo "== verilator-units: the history, divider, event FIFO and refit load benches in Verilator, $(PART)"
 	@mkdir -p $(UNIT_DIR)
 	@echo "verilator-units: building history_tb"
 	@$(call unit_verilator,history,$(HISTORY_UNIT_FILES) rtl/dpp_history.sv $(HISTORY_UNIT_TB),history_tb) || \
@@ -604,6 +626,10 @@ verilator-units:
 	@$(call unit_verilator,divider,$(DIVIDER_UNIT_FILES) rtl/dpp_divider.sv $(DIVIDER_UNIT_TB),divider_tb) || \
 	    { tail -n 5 $(UNIT_DIR)/divider_verilator*.log; echo "verilator-units: FAILED, divider_tb"; exit 1; }
 	@echo "verilator-units: divider_tb passed"
+	@echo "verilator-units: building event_fifo_tb"
+	@$(call unit_verilator,event_fifo,$(EVENT_FIFO_UNIT_FILES) rtl/dpp_event_fifo.sv $(EVENT_FIFO_UNIT_TB),event_fifo_tb) || \
+	    { tail -n 5 $(UNIT_DIR)/event_fifo_verilator*.log; echo "verilator-units: FAILED, event_fifo_tb"; exit 1; }
+	@echo "verilator-units: event_fifo_tb passed"
 	@echo "verilator-units: building refit_load_tb"
 	@$(call unit_verilator,refit_load,$(REFIT_LOAD_FILES),refit_load_tb,$(REFIT_LOAD_VERILATOR_FLAGS)) || \
 	    { tail -n 5 $(UNIT_DIR)/refit_load_verilator*.log; echo "verilator-units: FAILED, refit_load_tb"; exit 1; }
@@ -631,11 +657,13 @@ check-selftests:
 	$(MAKE) check-adc-capture-selftest
 	$(MAKE) check-history-unit-selftest
 	$(MAKE) check-divider-unit-selftest
+	$(MAKE) check-event-fifo-unit-selftest
 	$(MAKE) check-refit-load-selftest
 
 checks: check-floorplan check-pads check-scan check-scan-shift check-power check-power-150 check-gating \
         check-history-enable check-history-enable-150 \
-        check-tm2 check-keepout check-output-states check-adc-capture check-history-unit check-divider-unit check-refit-load \
+        check-tm2 check-keepout check-output-states check-adc-capture check-history-unit check-divider-unit \
+        check-event-fifo-unit check-refit-load \
         clock-report
 
 # Full signoff from a clean build. SIGNOFF_FLAGS=--release runs it under the release bars.
@@ -682,7 +710,8 @@ early: place
 # What CI runs. Every step is tried, but the steps on the placed design are
 # counted as failed without a run once the placement itself has failed.
 CI_STEPS        := stamp-selftest signoff-functional check-adc-capture-selftest check-history-unit-selftest \
-                   check-divider-unit-selftest check-refit-load-selftest model-check-selftest equiv-synth equiv-selftest \
+                   check-divider-unit-selftest check-event-fifo-unit-selftest check-refit-load-selftest model-check-selftest \
+                   equiv-synth equiv-selftest \
                    check-floorplan check-pads place
 CI_LAYOUT_STEPS := placed-checks equiv-place early check-scan
 # The derivative: functional sign-off at both grades, its history and refit load at 256 words, its
