@@ -147,7 +147,7 @@ picture-gds: gds
 
 
 .PHONY: check-history-enable-selftest pad-table check-power check-power-150 check-gating check-history-enable check-history-enable-150 check-tm2 check-output-states check-selftests \
-        check-pads clock-report unit-slack picture-gds cell-report check-keepout signoff-release extra-drc
+        check-pads clock-report unit-slack picture-gds cell-report check-keepout signoff-release signoff-part signoff-build extra-drc
 .PHONY: picture help model model-check model-check-selftest design-files design-files-check signoff-150 sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
         $(STAGES) placed-checks views check-floorplan check-floorplan-selftest check-scan check-scan-shift checks \
         signoff early ci stamp-selftest signoff-functional clean
@@ -669,21 +669,34 @@ checks: check-floorplan check-pads check-scan check-scan-shift check-power check
 # Full signoff from a clean build. SIGNOFF_FLAGS=--release runs it under the release bars.
 SIGNOFF_FLAGS ?=
 
-# Both parts side by side, each from a clean build in its own folder, with its log kept there
+# Both parts, each from a clean build in its own folder, with its log kept there. The two
+# layouts are built side by side. Sign-off runs go two at a time, one part's two grades, since
+# four at once ran out of the machine's memory (run 25); each part's own checks run beside the
+# next part's sign-off. Every step runs, and the target fails if any step failed.
 signoff:
 	@echo "== signoff: $(PARTS), each rebuilt to GDS and signed off at both grades"
 	@mkdir -p build
-	@$(MAKE) PART=dpp_chip signoff-part > build/signoff_dpp_chip.log 2>&1 & first=$$!; \
-	$(MAKE) PART=dpp_chip_s signoff-part > build/signoff_dpp_chip_s.log 2>&1 & second=$$!; \
-	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	@: > build/signoff_dpp_chip.log; : > build/signoff_dpp_chip_s.log; failed=""; \
+	$(MAKE) PART=dpp_chip signoff-build >> build/signoff_dpp_chip.log 2>&1 & first=$$!; \
+	$(MAKE) PART=dpp_chip_s signoff-build >> build/signoff_dpp_chip_s.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed dpp_chip:build"; wait $$second || failed="$$failed dpp_chip_s:build"; \
+	$(MAKE) PART=dpp_chip signoff-release >> build/signoff_dpp_chip.log 2>&1 || failed="$$failed dpp_chip:signoff"; \
+	$(MAKE) PART=dpp_chip checks >> build/signoff_dpp_chip.log 2>&1 & first=$$!; \
+	$(MAKE) PART=dpp_chip_s signoff-release >> build/signoff_dpp_chip_s.log 2>&1 || failed="$$failed dpp_chip_s:signoff"; \
+	wait $$first || failed="$$failed dpp_chip:checks"; \
+	$(MAKE) PART=dpp_chip_s checks >> build/signoff_dpp_chip_s.log 2>&1 || failed="$$failed dpp_chip_s:checks"; \
 	cat build/signoff_dpp_chip.log build/signoff_dpp_chip_s.log; \
-	echo "signoff: dpp_chip exit $$first_status, dpp_chip_s exit $$second_status"; \
-	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: both parts built, signed off at both grades and checked"
 
-signoff-part:
-	@echo "== signoff-part: $(PART), clean rebuild to GDS"
+# One part from a clean build: layout, hand-off views and the final netlist's equivalence
+signoff-build:
+	@echo "== signoff-build: $(PART), clean rebuild to GDS"
 	$(MAKE) clean
 	$(MAKE) gds views equiv-final
+
+# One part alone: its clean build, sign-off at both grades and own checks
+signoff-part: signoff-build
 	$(MAKE) signoff-release
 	$(MAKE) checks
 	@echo "signoff-part: $(PART) done"
