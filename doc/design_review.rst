@@ -602,8 +602,10 @@ and the floorplan stage's rules.
      - At the derivative's release ``dpp_chip``'s final DEF and GDS are compared with
        release 2.0's. Where they differ the README says why, and the part's sign-off at
        both grades from that commit is its release.
-     - Planned: the release run, ``make signoff`` of all four configurations from one
-       clean checkout, and the comparison with release 2.0's DEF and GDS.
+     - The release run (run 25): ``make signoff`` of both parts from one clean checkout
+       of ``bd432d1``. ``dpp_chip``'s synthesized netlist, final DEF and GDS equal
+       release 2.0's byte for byte, so its layout is release 2.0's, and its sign-off at
+       both grades from that commit is part of release 2.1.
    * - D5
      - The block's 634.42 um and 654.76 um take ``dpp_chip``'s pin channel of 69.48 um
        and gap of 20.34 um, which come from rounding 191.34 um macros to 3.78 um rows.

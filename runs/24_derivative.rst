@@ -69,31 +69,31 @@ check-power`` and ``check-power-150`` (``runs/power/24_release_2_1_s_120.txt`` a
 ``_150.txt``), skew and insertion from ``make clock-report``, cells from ``make
 cell-report``. Release 2.0's figures are from its runs 22 and 23.
 
-===========================================  =======================  =======================
-Figure (slow corner unless named)            Release 2.0, dpp_chip    Release 2.1, dpp_chip_s
-===========================================  =======================  =======================
-Die side, area                               2,454 um, 6,022,116 um2  2,333 um, 5,442,889 um2
-Core side                                    1,723.68 um              1,602.72 um
-Utilization, without / with spares           53.67% / 53.94%          51.80% / 52.09%
-Synthesized cells, without pads              23,374                   23,272
-Placed cells                                 31,619                   31,220
-Registers, scan flops from synthesis         6,175, 6,084             6,158, 6,078
-Hold delay cells                             467                      356
-Clock tree buffers and gates                 1,974                    1,893
-Spare gates / tie cells                      617 / 190 (1.95%)        589 / 182 (1.89%)
-Wire length                                  2,225,422 um             2,145,616 um
-Setup slack, functional, 120 / 150 MHz       2.589 / 0.972 ns         2.491 / 0.875 ns
-Setup slack, shift, 120 / 150 MHz            6.766 / 5.100 ns         6.821 / 5.155 ns
-Hold slack, functional, fast / slow          0.090 / 0.258 ns         0.087 / 0.215 ns
-Hold slack, shift, fast / slow               0.056 / 0.193 ns         0.041 / 0.215 ns
-``clk_core`` skew, slow / typ / fast         0.272 / 0.164 / 0.117 ns 0.262 / 0.139 / 0.094 ns
-``clk_adc`` skew, slow / typ / fast          0.160 / 0.111 / 0.080 ns 0.166 / 0.098 / 0.069 ns
-``clk_host`` skew, slow / typ / fast         0.117 / 0.075 / 0.050 ns 0.127 / 0.089 / 0.070 ns
-``clk_host`` insertion from its pad          1.692 ns                 1.636 ns
-Worst clock-gate enable slack, 150 MHz       1.310 ns                 1.338 ns
-Static IR drop VDD / VSS, 120 MHz            0.169 / 0.195%           0.157 / 0.230%
-Static IR drop VDD / VSS, 150 MHz            0.208 / 0.240%           0.193 / 0.283%
-===========================================  =======================  =======================
+===========================================  ==========================  ==========================
+Figure (slow corner unless named)            Release 2.0, dpp_chip       Release 2.1, dpp_chip_s
+===========================================  ==========================  ==========================
+Die side, area                               2,454 um, 6,022,116 um2     2,333 um, 5,442,889 um2
+Core side                                    1,723.68 um                 1,602.72 um
+Utilization, without / with spares           53.67% / 53.94%             51.80% / 52.09%
+Synthesized cells, without pads              23,374                      23,272
+Placed cells                                 31,619                      31,220
+Registers, scan flops from synthesis         6,175, 6,084                6,158, 6,078
+Hold delay cells                             467                         356
+Clock tree buffers and gates                 1,974                       1,893
+Spare gates / tie cells                      617 / 190 (1.95%)           589 / 182 (1.89%)
+Wire length                                  2,225,422 um                2,145,616 um
+Setup slack, functional, 120 / 150 MHz       2.589 / 0.972 ns            2.491 / 0.875 ns
+Setup slack, shift, 120 / 150 MHz            6.766 / 5.100 ns            6.821 / 5.155 ns
+Hold slack, functional, fast / slow          0.090 / 0.258 ns            0.087 / 0.215 ns
+Hold slack, shift, fast / slow               0.056 / 0.193 ns            0.041 / 0.215 ns
+``clk_core`` skew, slow / typ / fast         0.272 / 0.164 / 0.117 ns    0.262 / 0.139 / 0.094 ns
+``clk_adc`` skew, slow / typ / fast          0.160 / 0.111 / 0.080 ns    0.166 / 0.098 / 0.069 ns
+``clk_host`` skew, slow / typ / fast         0.117 / 0.075 / 0.050 ns    0.127 / 0.089 / 0.070 ns
+``clk_host`` insertion from its pad          1.692 ns                    1.636 ns
+Worst clock-gate enable slack, 150 MHz       1.310 ns                    1.338 ns
+Static IR drop VDD / VSS, 120 MHz            0.169 / 0.195%              0.157 / 0.230%
+Static IR drop VDD / VSS, 150 MHz            0.208 / 0.240%              0.193 / 0.283%
+===========================================  ==========================  ==========================
 
 Hold slack is the same at both grades; the hold figures of the table hold for both.
 
@@ -125,3 +125,55 @@ core's middle. It stays far within the 1.6% limit, and the design review's expec
 that the drop would only fall does not hold (Derivative plan, D8).
 
 Every target of the specification's Henfield-DPP S section is met at both grades.
+
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules, which the release configurations leave out, ran in the
+background with ``signoff run signoff/dpp_chip_extra.toml --only drc`` on release 2.0's
+GDS (the clean build of ``751b8e1``, run 23) and ``signoff/dpp_chip_s_extra.toml`` on the
+derivative's GDS of this record, which the clean run below rebuilt byte for byte. Both
+passed with no marker outside the kit's black boxes (the SRAMs, pads, corners, fillers
+and bond pads). Inside them, 1,044 markers where a bond pad meets its I/O cell
+(``Pad.fR_*`` on Metal2 to TopMetal2) are not counted, as on release 1.3's GDS (run 16).
+Release 2.0's run took 10,549 s and the derivative's 9,475 s, each beside other runs.
+
+Clean run (run 25)
+------------------
+
+Release 2.1 is built and signed off from one commit with both parts. The first attempt,
+at commit ``2d9f120``, ran the four sign-off runs side by side, beside two runs of the
+kit's extra DRC rules and unit benches. The machine's 48 GB ran out while the sign-off
+runs checked DRC and LVS, and the kernel ended three of them (exit 137); the fourth,
+``signoff/dpp_chip_150.toml``, gave ``SIGNOFF PASS`` under the release bars. Its layouts
+were already those below. ``make signoff`` now builds the two layouts side by side and
+then runs one part's two sign-off runs at a time, with the other part's own checks beside
+them (commit ``bd432d1``).
+
+That first attempt's mutation run at 150 MHz found one surviving control mutant: the
+event FIFO's ``draining`` without its reset (19 of 20 control mutants caught, so the
+check passes; run 22 and run 24 had set it aside by the sign-off command's rule, and the
+release run below sets it aside on the derivative and reports it on ``dpp_chip`` at both
+grades). The
+locked bench passes it in both simulators, since the first read edge after a reset
+clears the flag while the empty FIFO holds its reads back. ``make
+check-event-fifo-unit``, a new unit bench of the FIFO, catches it by the register values
+in reset and by a chip reset in the middle of a link reset's drain.
+
+The release run: a clean clone of ``bd432d1`` with ``build/`` empty, ``make signoff
+SIGNOFF_FLAGS=--release`` at the pinned 8 layout threads, 85 minutes. Both layouts were
+built once; each final netlist was proved equal to the RTL; ``signoff/dpp_chip.toml``,
+``signoff/dpp_chip_150.toml``, ``signoff/dpp_chip_s.toml`` and
+``signoff/dpp_chip_s_150.toml`` each gave ``SIGNOFF PASS`` under the release bars with 30
+checks passed, the record among them (frozen, rebuilt, levels and faults not
+applicable); and ``make checks`` passed on both parts. ``runs/signoff_excerpt.txt`` holds
+the verdicts.
+
+``dpp_chip``'s synthesized netlist, final DEF and GDS are those of release 2.0's clean run
+(run 23, commit ``751b8e1``) byte for byte, so the history parameter, the shared scripts
+and the spare grid changed nothing in its layout (the design review, Derivative plan,
+D4), and its figures are release 2.0's at both grades. Its power tables from this run
+equal those of run 22. The derivative's final DEF and GDS equal the recording build's of
+this record byte for byte, and so do its power tables. CI (``.ci/run``, 23 steps with the
+derivative's) passed with an empty HOME on clean clones of ``ec83955`` (22 steps, before
+the FIFO bench) and ``bd432d1``, in 12 minutes each.

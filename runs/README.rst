@@ -77,11 +77,17 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
 24   Henfield-DPP S recording        sign-off    0.875      0         0.041      16        0      1,254,529
      build, 7 by 7 spare bins,
      150 MHz (2.491 ns at 120 MHz)
+25   Clean rebuild and release 2.1,  sign-off    0.875      0         0.041      16        0      1,254,529
+     commit bd432d1, Henfield-DPP
+     S at 150 MHz (2.491 ns at 120
+     MHz); dpp_chip as run 23
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
 The sign-off figures of the latest recording builds (run 22 for ``dpp_chip`` and run 24
-for Henfield-DPP S, each at both grades) are in ``signoff.csv``. The power tables of runs
+for Henfield-DPP S, each at both grades) are in ``signoff.csv``, and the verdict of each
+check of the latest clean run (run 25, recorded in run 24's file) in
+``signoff_excerpt.txt``. The power tables of runs
 06 to 09, 11, 12 to 16, 18, 20, 22 and 24 (at each grade) are in ``power/``, each written
 by ``scripts/power_ratios.py``. Runs 12, 13, 15, 17, 20, 22 and 24 are series of trials
 or builds, and their records give each one's figures. The 150 MHz rows are at 6.667 ns,
