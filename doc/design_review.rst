@@ -65,8 +65,8 @@ or run that covers the fix. Bench runs are the top-level testbench's runs (``+te
      - The first synthesis counts cells per unit. ``POLES`` is set to the value nearest
        32,000 and the measured count becomes the planned size. Nothing is added to
        reach a size, and the outline follows the measured area.
-     - First synthesis run record in runs/, cell count per unit, and the README's
-       planned against measured row.
+     - First synthesis run record in runs/, cell count per unit, and the planned against
+       measured count in the release history (Release 2.0, Targets).
    * - R6
      - At the measured size the history block (two 417 um SRAM columns) and the event
        FIFO pair (703 um wide) do not fit side by side in one band of the core.
@@ -249,7 +249,7 @@ against the sign-off limit of 0.150 ns.
        no margin.
      - high
      - Measured in every trial of run 13. Release 1.2 misses the full-load, two-channel
-       and idle power targets, and the README lists the misses with their causes.
+       and idle power targets, and run 14 lists the misses with their causes.
      - ``make check-power``, run 14.
 
 Release 1.3 power plan

@@ -271,7 +271,7 @@ The keep-out clearances of the derivative were read from its GDS by ``make
 PART=dpp_chip_s check-keepout`` (run 24). The fuse bank planned for ``dpp_chip``'s
 keep-out is 30.24 um narrower on each side here. Pin timing was signed off at both
 grades on the derivative's own layout (run 24); its clock insertion delays differ from
-``dpp_chip``'s by up to 0.31 ns (the project README, Release 2.1).
+``dpp_chip``'s by up to 0.31 ns (floorplan document, Core clock tree and Henfield-DPP S).
 
 Open items
 ----------

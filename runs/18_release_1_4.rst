@@ -62,7 +62,7 @@ Keep-out clearance, cells / wires              0.360 / 0.275 um          0.360 /
 
 Every target of the specification's Release 1.4 targets is met. The idle figure stays
 within release 1.3's 1.968 mW, and the release 1.3 target of 1.925 mW stays listed as
-missed (README, Open items). Shift hold at the fast corner is back from 0.028 to
+missed (release history, Release 1.3). Shift hold at the fast corner is back from 0.028 to
 0.047 ns with the ECO stage's new order, against 0.049 ns for the same order on release
 1.3's layout (run 17). The trees and the global-route stage's repair are release 1.3's,
 so the reset trees, the SRAM hold cells and the clock tree power are too; the small
