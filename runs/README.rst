@@ -81,6 +81,9 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      commit bd432d1, Henfield-DPP
      S at 150 MHz (2.491 ns at 120
      MHz); dpp_chip as run 23
+26   Density deck and seal ring on   GDS         n/a        n/a       n/a        n/a       n/a    n/a
+     release 2.1's GDS of both
+     parts, no violation
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
