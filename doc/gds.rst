@@ -1,11 +1,15 @@
 Stream-out, seal ring and fill
 ==============================
 
-The mask data of ``dpp_chip`` is one GDS file with a single top cell, ``dpp_chip``. It
+The mask data of each part is one GDS file with a single top cell, ``dpp_chip``. It
 holds the routed design, the kit's drawn cells, pads and SRAMs, the seal ring and the
-fill. You make it from the finished layout with ``make gds``, which runs
-``flow/gds.py`` in KLayout and writes ``build/gds/dpp_chip.gds``. The run takes about
-three and a half minutes on four threads and prints each step as it goes.
+fill. You make it from the finished layout with ``make gds``, which runs ``flow/gds.py``
+in KLayout and writes ``build/gds/dpp_chip.gds``. For Henfield-DPP S, ``make
+PART=dpp_chip_s gds`` runs the same script on the derivative's layout and writes
+``build/dpp_chip_s/gds/dpp_chip.gds``, which ``make PART=dpp_chip_s views`` hands off as
+``dpp_chip_s.gds``. The script takes nothing from the part but the layout's DEF and the
+history SRAM named by the part's settings, so both parts get the same seal ring, fill
+patterns and keep-out margins. It prints each step as it goes and takes a few minutes.
 
 Steps
 -----
@@ -15,10 +19,21 @@ and then replaces each abstract by the drawn cell from the kit's GDS. It stops w
 error if a placed cell has no drawing or was lost in the merge. The I/O library keeps its
 cells under a gallery cell, which is pruned so that the pads stay.
 
-The seal ring is the kit's ``sealring`` PCell with an edge box of 25 um, so it is
-2,404 um square on the 2,454 um die. Its shapes are placed in the top cell itself,
-because sign-off accepts extra shapes only there. Pins are written on datatype 2 by the
-layer map, which is what the kit's decks read, so no pin copy is needed.
+The seal ring is the kit's ``sealring`` PCell with an edge box of 25 um on every side, so
+its size follows the die:
+
+==================  ===========  ===============  ============================
+Part                Die (um)     Seal ring (um)   Metal rings (um)
+==================  ===========  ===============  ============================
+``dpp_chip``        2,454        2,404            2,389.6, from 32.2 to 2,421.8
+Henfield-DPP S      2,333        2,283            2,268.6, from 32.2 to 2,300.8
+==================  ===========  ===============  ============================
+
+The seal ring's size is its outer edge on the passivation layer (9/0), and the metal
+rings lie 7.2 um inside it. Both were read from the released GDS of each part (run 26).
+The ring's shapes are placed in the top cell itself, because sign-off accepts extra
+shapes only there. Pins are written on datatype 2 by the layer map, which is what the
+kit's decks read, so no pin copy is needed.
 
 Fill is drawn as plain boxes in the top cell on the filler datatype (22) of each layer.
 The file is written without time stamps, so the same DEF gives the same bytes.
@@ -29,9 +44,10 @@ Fill
 Fill is placed on fixed grids tied to the die origin. On each layer the largest pattern
 is placed first, and each later pattern fills what is left at 0.8 um from the earlier
 ones. A site is kept only if it lies at least 2 um inside the seal ring and touches no
-keep-out. The die is worked in tiles of 200 um on four threads. Each tile reads 12 um
-beyond its edges and keeps only the part of a site inside itself, so a site on a tile
-edge is drawn only when both tiles keep it.
+keep-out, so on both parts the fill starts 39 um from the die edge. The die is worked in
+tiles of 200 um on the layout's threads. Each tile reads 12 um beyond its edges and
+keeps only the part of a site inside itself, so a site on a tile edge is drawn only when
+both tiles keep it.
 
 =================  ====================================  ==============  ===========
 Layer              Pattern (um)                          Pitch (um)      Coverage
@@ -65,51 +81,67 @@ Northeast keep-out                finer pattern, Metal5         400           wi
 ================================  ============================  ============  ==============================
 
 Device layers never lie over a cell, because sign-off rejects them there. Metal fill may
-pass over standard cells at its spacing. The northeast keep-out holds no cells and no
-wires below Metal5. Fill is not routing, so the keep-out takes the regular 4.5 um pattern
-on every metal but none of the finer ones: without fill there the 800 um window over the
-corner fell to 24.7% on Metal2 (minimum 25%), and with every pattern it rose to 75.2% on
-Metal5 (maximum 75%). On Metal5 the finer pattern also stays 400 um clear of the
+pass over standard cells at its spacing. The northeast keep-out (430.92 um square on
+``dpp_chip``, 400.68 um on the derivative) holds no cells and no wires below Metal5.
+Fill is not routing, so the keep-out takes the regular 4.5 um pattern on every metal but
+none of the finer ones. Without fill there, the 800 um window over the corner of
+``dpp_chip`` fell to 24.7% on Metal2 (minimum 25%), and with every pattern it rose to
+75.2% on Metal5 (maximum 75%). On Metal5 the finer pattern also stays 400 um clear of the
 keep-out, because its pads, straps and the open band inside the ring already carry much
 metal there. With the regular pattern alone everywhere, the window in the middle of the
 core fell to 24.4% on Metal5 (minimum 25%) once the core clock trunk changed the
-routing. The keep-out and the row origin are read from the layout's DEF.
+routing. The keep-out and the row origin are read from the layout's DEF, so the
+derivative's smaller keep-out needs no setting of its own.
 
 Density
 -------
 
-The table gives the global density of the finished layout, drawn shapes and fill
-together, against the kit's limits, from the kit's density deck on the stream-out of
-run 09's layout. Every 800 um window also meets the local limits. The densities were not
-tabulated again for later layouts; the sign-off DRC, with the density rules, passed on
-release 1.3's GDS (run 16).
+The table gives the global density of each part's released GDS, drawn shapes and fill
+together, against the kit's limits. Both files are those of release 2.1 (commit
+``bd432d1``), and ``dpp_chip``'s is release 2.0's byte for byte. The figures come from the
+kit's density deck, run on both files as shown under Checks (run 26). The deck takes the
+die as the chip area (6,022,116 um2 and 5,442,889 um2) and found no violation on either
+part, so every 800 um window also meets the local limits of Activ (25% to 65%) and of
+Metal1 to Metal5 (25% to 75%).
 
-==========  =========  ============
-Layer       With fill  Limit
-==========  =========  ============
-Activ       38.8%      35% to 55%
-GatPoly     21.0%      15% or more
-Metal1      45.2%      35% to 60%
-Metal2      37.9%      35% to 60%
-Metal3      54.2%      35% to 60%
-Metal4      56.5%      35% to 60%
-Metal5      53.5%      35% to 60%
-TopMetal1   34.5%      25% or more
-TopMetal2   28.4%      25% or more
-==========  =========  ============
+==========  ============  ==============  ============
+Layer       ``dpp_chip``  Henfield-DPP S  Limit
+==========  ============  ==============  ============
+Activ       38.94%        39.08%          35% to 55%
+GatPoly     20.99%        20.70%          15% or more
+Metal1      45.58%        44.80%          35% to 60%
+Metal2      37.70%        37.37%          35% to 60%
+Metal3      53.74%        53.97%          35% to 60%
+Metal4      56.18%        56.14%          35% to 60%
+Metal5      53.01%        53.71%          35% to 60%
+TopMetal1   34.54%        35.80%          25% to 70%
+TopMetal2   28.39%        29.44%          25% to 70%
+==========  ============  ==============  ============
+
+The least margin is Metal2 on the derivative, 2.37 points above its minimum. The deck
+checks every 800 um window but prints only the global figures, so the window densities
+are not tabulated, and the share of the fill in each figure was not measured apart. The
+table replaces figures taken on run 09's layout, and the GDS of releases 1.0 to 1.5 were
+not measured. The sign-off DRC, which includes the density rules, passed on both
+files in the release run (run 25). Timing is signed off on the routed DEF, which holds
+no fill, so the fill's capacitance is not in the timing figures.
 
 Checks
 ------
 
-You can run the kit's density deck on its own in a few minutes:
+You can run the kit's density deck on its own in about eight minutes on two threads:
 
 .. code-block:: sh
 
    python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
        --path=build/gds/dpp_chip.gds --topcell=dpp_chip --run_dir=build/gds/density \
-       --density_only --density_thr=4
+       --density_only --density_thr=2
 
-The main deck runs with ``--mp=4 --density_thr=1 --disable_extra_rules --no_density``
-in place of ``--density_only`` and takes about 35 minutes. Note that ``--density_thr``
-also sets the threads of each of the ``--mp`` processes, which otherwise take every core. Sign-off runs both decks on the same file, so these runs are only
-for a quick look after a change to the fill.
+For the derivative, give ``--path=build/dpp_chip_s/gds/dpp_chip.gds`` and a run folder
+under ``build/dpp_chip_s/``. The densities are printed at the end of the log in the run
+folder, and the report database there lists any violation. The main deck runs with
+``--mp=4 --density_thr=1 --disable_extra_rules --no_density`` in place of
+``--density_only`` and takes about 35 minutes. Note that ``--density_thr`` also sets the
+threads of each of the ``--mp`` processes, which otherwise take every core. Sign-off runs
+both decks on the same file, so these runs are only for a quick look after a change to
+the fill.
