@@ -123,8 +123,8 @@ Bench at the grade's clocks                              every run passes    12 
 
 Its clock trees have 1,893 buffers and gates and the worst clock-gate enable slack is
 1.338 ns at 150 MHz (3.004 ns at 120 MHz). ``dpp_chip``'s targets at both grades are
-those of release 2.0 (Release 2.0, Targets), since its layout is release 2.0's byte for byte; the
-clean run (run 25) signed both parts off again from one commit.
+those of release 2.0 (Release 2.0, Targets), since its layout is release 2.0's byte for
+byte; the clean run (run 25) signed both parts off again from one commit.
 
 The before-and-after table against release 2.0, with power by group, is in run 24's
 record. The targets are the specification's (Henfield-DPP S, Targets); the power targets
@@ -432,6 +432,9 @@ release 2.1's (run 25).
 
 Building at release 2.1
 -----------------------
+
+The README described the build at release 2.1 as follows, with every make target of the
+commit.
 
 The project needs the installed EDA tools named in ``tools/README.rst``, the IHP SG13G2
 PDK under ``$PDK_ROOT``, OpenROAD-flow-scripts under ``$FLOW_HOME`` for the platform
