@@ -640,6 +640,68 @@ verilator-units:
 	@grep '^refit_load: worst' $(UNIT_DIR)/refit_load_verilator_6.667.log
 	@echo "verilator-units: refit_load_tb passed"
 
+# Electromigration of the core grid at full load, on the released layout. CORNER and GRADE pick the
+# Liberty, parasitics and constraints, and VCD the activity (make em-vcd writes the grade's).
+CORNER     ?= fast
+GRADE      ?= 150
+EM_DIR     := $(BUILD)/targets/em
+EM_RUN     := $(EM_DIR)/$(CORNER)_$(GRADE)
+EM_DESIGN  := design$(PART_SUFFIX)$(if $(filter 150,$(GRADE)),_150).json
+EM_SDC      = $(shell python3 -c 'import json; print(json.load(open("$(EM_DESIGN)"))["flow"]["sdc"][0])')
+VCD        ?= $(EM_DIR)/full_load_$(GRADE).vcd
+EM_SCOPE   := probe_top/bench/dut
+IO_SUPPLY  := scripts/io_supply.py
+IO_LIBS    := slow:sg13g2_io_slow_1p08V_3p0V_125C typ:sg13g2_io_typ_1p2V_3p3V_25C fast:sg13g2_io_fast_1p32V_3p6V_m40C
+IO_LIB     := $(PLATFORM_DIR)/lib/$(patsubst $(CORNER):%,%,$(filter $(CORNER):%,$(IO_LIBS))).lib
+
+ifeq ($(filter $(GRADE),120 150),)
+$(error GRADE must be 120 or 150)
+endif
+ifeq ($(filter $(CORNER),$(CORNERS)),)
+$(error CORNER must be one of $(CORNERS))
+endif
+
+.PHONY: em-vcd check-em check-em-selftest io-supply io-supply-selftest
+
+# The solver and the activity reader run on one thread
+check-em: PNR_THREADS := 1
+
+em-vcd:
+	@echo "== em-vcd: full-load activity of the final netlist at $(GRADE) MHz, $(PART)"
+	$(call need,$(FINAL_NETLIST))
+	DESIGN_JSON=$(EM_DESIGN) python3 scripts/full_load_vcd.py $(NETLIST_SIM) --netlist $(FINAL_NETLIST) \
+	    --work $(EM_DIR)/vcd_$(GRADE) --out $(VCD)
+
+check-em:
+	@echo "== check-em: core grid currents, $(PART), $(CORNER) corner, $(GRADE) MHz, activity $(VCD)"
+	$(call need,$(FINAL_DIR)/final.odb $(FINAL_DIR)/final_$(CORNER).spef $(VCD) $(TECH_LEF))
+	@rm -rf $(EM_RUN) && mkdir -p $(EM_RUN)
+	env $(call stage_env,targets/em) CORNERS=$(CORNER) SDC_FILE=$(EM_SDC) EM_ODB=$(FINAL_DIR)/final.odb \
+	    EM_SPEF=$(FINAL_DIR)/final_$(CORNER).spef EM_VCD=$(VCD) EM_SCOPE=$(EM_SCOPE) EM_DIR=$(EM_RUN) \
+	    $(PNR_RUN) -log $(EM_RUN)/em_grid.log scripts/em_grid.tcl
+	python3 scripts/em_report.py --run $(EM_RUN) --lef $(TECH_LEF) --out $(BUILD)/targets/em.txt \
+	    --title "$(PART), $(CORNER) corner, $(GRADE) MHz constraints $(EM_SDC), activity $(VCD)"
+
+# The check on the last run's currents must fail with every limit divided by 100, without
+# TopMetal1's limit, with a broken current line and without a current file
+check-em-selftest:
+	@echo "== check-em-selftest: scaled and missing limits and broken currents must fail, $(PART)"
+	$(call need,$(EM_RUN)/power.txt)
+	python3 scripts/em_report.py --run $(EM_RUN) --lef $(TECH_LEF) --self-test --work $(EM_DIR)/selftest
+
+# Switching current of the output pads on each IOVDD and IOVSS pad, at the corner's IOVDD
+io-supply:
+	@echo "== io-supply: output switching current per I/O supply pad, $(PART), $(CORNER) corner"
+	python3 $(IO_SUPPLY) --pads $(PAD_TABLE) --design $(EM_DESIGN) --constraints constraints/dpp_chip.common.tcl \
+	    --vcd $(VCD) --tech-lef $(TECH_LEF) --io-lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+	    --io-lib $(IO_LIB) --out $(BUILD)/targets/io_supply.txt
+
+io-supply-selftest:
+	@echo "== io-supply-selftest: missing and broken inputs must fail, $(PART)"
+	python3 $(IO_SUPPLY) --pads $(PAD_TABLE) --design $(EM_DESIGN) --constraints constraints/dpp_chip.common.tcl \
+	    --vcd $(VCD) --tech-lef $(TECH_LEF) --io-lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+	    --io-lib $(IO_LIB) --self-test --work $(EM_DIR)/io_selftest
+
 # Each own check must fail on its bad input
 check-selftests:
 	@echo "== check-selftests"
