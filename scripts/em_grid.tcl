@@ -42,9 +42,9 @@ proc microns {value} {
     return [format %.4f [expr {double($value) / $::dbu}]]
 }
 
-# Write the power by group and of each SRAM
-# The pads draw their output current from IOVDD and their vdd share is a few microwatts, so
-# they are taken off the core grid.
+# Write the power by group and of each SRAM, and take the pads off the core grid
+# A pad's power is mostly its output current from IOVDD, and the power analysis gives one
+# figure per cell, so its small vdd share cannot be told apart.
 set handle [open $out/power.txt w]
 puts $handle "corner $corner"
 puts $handle "volts $volts"

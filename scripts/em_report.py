@@ -145,7 +145,8 @@ def find_via(vias, cut, x0, y0, x1, y1):
     found = [via for via in candidates(vias, cut, *middle)
              if inside(via[0], x0, y0) and inside(via[0], x1, y1)]
     if not found:
-        found = [via for via in candidates(vias, cut, *middle) if inside(via[0], *middle)]
+        found = [via for point in ((x0, y0), (x1, y1), middle) for via in candidates(vias, cut, *point)
+                 if inside(via[0], *point)]
     if not found:
         return None
     return min(found, key=lambda via: math.dist(middle, ((via[0][0] + via[0][2]) / 2, (via[0][1] + via[0][3]) / 2)))
