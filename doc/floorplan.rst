@@ -481,6 +481,144 @@ estimate leaves out the pads' own current and the real placement, and that the
 sign-off run repeats it with the workload's power. On release 1.3's layout (run 16) the
 sign-off run found 2.09 mV (0.174%) on VDD and 2.29 mV (0.190%) on VSS.
 
+Current density
+---------------
+
+Every piece of the core grid must carry no more than the average DC current that the
+technology LEF allows it (``DCCURRENTDENSITY AVERAGE``). These are the limits of the
+kit's process specification (section 2.15, Maximum Current Densities), which hold for
+11 years at 105 C. The specification gives the cut limits per via, and so the check
+reads the LEF's cut values per cut:
+
+=====================  ================
+Layer                  DC limit
+=====================  ================
+Metal1                 1 mA/um
+Metal2 to Metal5       2 mA/um
+TopMetal1              15 mA/um
+TopMetal2              16 mA/um
+Via1 to Via4           0.4 mA per cut
+TopVia1                1.4 mA per cut
+TopVia2                10 mA per cut
+=====================  ================
+
+For lines narrower than 0.36 um (Metal1) and 0.3 um (Metal2 to Metal5) the
+specification allows a fixed 0.36 mA and 0.6 mA. The check still multiplies the width
+by the density, which is stricter there.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+The check runs on the released layout and rebuilds nothing:
+
+.. code-block:: sh
+
+   make em-vcd                 # full-load activity of the final netlist
+   make check-em               # currents, drops and build/targets/em.txt
+   make check-em-selftest      # the check must fail on bad limits and outputs
+   make io-supply              # I/O supply currents, build/targets/io_supply.txt
+   make io-supply-selftest
+
+Add ``PART=dpp_chip_s`` for the derivative. ``CORNER`` (slow, typ or fast) picks the
+Liberty and SPEF, and ``GRADE`` (120 or 150) the functional constraints and the bench
+period of ``make em-vcd``. ``VCD`` names another activity dump. The defaults, the fast
+corner and the 150 MHz grade, are expected to draw the most power.
+
+``make em-vcd`` simulates the final netlist in the full-load workload and dumps its
+activity over the bench's measurement window (``scripts/full_load_vcd.py``). ``make
+check-em`` then runs ``scripts/em_grid.tcl`` in the router, because plain OpenROAD cannot
+read the final database. The script reads the corner's Liberty and SPEF, the grade's
+constraints and the dump, and solves VDD and VSS with the static solver. Each net is fed
+at the pins of its five pad straps, as in the IR drop estimate, and the script stops if
+a net has fewer feeds than supply pads. SRAM power counts. The pad cells are left off the
+core grid, because the power analysis gives one figure per cell and a pad's figure is
+mostly output current from IOVDD. Their vdd share is left out with them: in the Liberty
+about 1 nW of leakage per pad and at most 0.27 pJ per output edge and 0.075 pJ per input
+edge, and the switching of the nets that the input pads drive into the core.
+
+``scripts/em_report.py`` reads the solver's current of every resistor and places it in the
+grid. A wire piece is judged on the width of the widest shape that holds it, measured
+across the piece. Where the piece crosses from one shape into another, the narrowest of
+those widths is used. The resistors of one via array run side by side, so their currents
+are added and divided by the array's cuts. The report gives the worst ratio of current to
+limit for each layer and via layer of each net, with its place, and the worst and average
+drop over the cell pins. The check fails if a ratio exceeds 1, if a layer in the grid has
+no limit in the LEF, if fewer than 95% of the pins take activity from the dump, or if any
+output file is missing or cannot be read. The self-test passes only if the check fails with
+every limit divided by 100, without TopMetal1's limit, with one broken line in the current
+file and without the VSS current file, and passes on the unchanged run.
+
+Results
+~~~~~~~
+
+In the electromigration run on release 2.1, both layouts were checked at the fast corner
+with the 150 MHz constraints and the full-load activity. Every layer is far within its
+limit:
+
+===================================  =====================  =====================
+Figure                               ``dpp_chip``           ``dpp_chip_s``
+===================================  =====================  =====================
+Power on the core grid               37.29 mW (28.25 mA)    36.11 mW (27.35 mA)
+Of which the ten SRAMs               3.39 mW                3.13 mW
+Worst ratio, TopMetal2               0.043                  0.051
+Worst ratio, TopMetal1               0.029                  0.038
+Worst ratio, Metal1 to Metal5        0.030                  0.030
+Worst ratio, any via layer           0.037 (TopVia1)        0.025 (TopVia1, TopVia2)
+VDD drop, worst and average          5.53 mV, 1.43 mV       8.56 mV, 1.29 mV
+VSS drop, worst and average          4.50 mV, 1.18 mV       4.65 mV, 1.28 mV
+===================================  =====================  =====================
+
+The most heavily loaded piece on both parts is the TopMetal2 strap of the south VDD pad
+(``gen_core_supply[1].u_vdd``), 10 um wide, which carries 6.80 mA on ``dpp_chip`` and
+8.17 mA on the derivative. The full tables are in ``build/targets/em.txt``.
+
+The derivative's worst VDD drop, 0.65% of 1.32 V, lies in a strip about 20 um wide along
+the west halo of the event FIFO's ``u_sram_high`` (x from 1,213 to 1,232 um, y from 941
+to 1,017 um), and 49 pins there lose more than 6 mV. It is well under the 1.6% limit.
+These drops are larger than those of the sign-off ``ir`` check (0.193% on the derivative's
+VDD at 150 MHz), which solves at the typical corner with its own activity and solver.
+
+I/O supplies
+~~~~~~~~~~~~
+
+The nine host outputs (``sg13g2_IOPadOut30mA``) sit on the east side and drive the
+specification's 10 pF at IOVDD, 3.6 V at the fast corner. ``scripts/io_supply.py`` counts
+each output's edges in the full-load dump and takes the average current as C * V * f, where
+f is the rate of rising edges for IOVDD and of falling edges for IOVSS. The worst case has
+every output toggle on every ``clk_host`` edge, 20 MHz of rising edges at 40 MHz. The
+supply rails run through every pad cell, so each output is fed by the nearest supply pad
+of the net on either side along the ring, in inverse proportion to their distance. Both
+parts have the same pad order, and their figures differ by less than 0.05 mA:
+
+=============================  ====================  ====================  =====================
+Supply pad                     Position              Full load (mA)        Worst case (mA)
+=============================  ====================  ====================  =====================
+``gen_io_supply[2].u_iovdd``   South 20              1.45                  3.49
+``gen_io_supply[3].u_iovdd``   East 20               1.11                  2.99
+``gen_io_supply[2].u_iovss``   East 1                2.05                  4.99
+``gen_io_supply[8].u_iovss``   North 20              0.52                  1.49
+=============================  ====================  ====================  =====================
+
+The figures are those of ``dpp_chip`` in the same run. The other 14 I/O supply pads
+carry no output current in this model. All outputs together draw 2.56 mA in the workload and
+6.48 mA in the worst case. The kit's I/O documentation gives the output drivers' DC
+strength (30 mA nominal, up to 47.8 mA at the fast corner for the 30 mA pad) but no
+current limit per supply pad or per I/O cell, so these currents are not analysed against
+a limit. The ring's IOVDD rail is 51 um wide on Metal3 to TopMetal1 and 45 um on
+TopMetal2 in every cell, which the LEF's limits allow 1,791 mA. IOVSS allows 2,039 mA.
+The worst case takes 0.2% of either.
+
+The currents are averages. While the whole bus switches on one edge, each driver can
+draw up to its drive strength for a few nanoseconds, which the model does not cover.
+The pads' own internal current and the input pads are not counted.
+
+Signal nets
+~~~~~~~~~~~
+
+Neither the technology LEF nor the kit's documents give an RMS or peak current limit
+(``ACCURRENTDENSITY`` or a table in the process specification), so signal-net
+electromigration is not judged.
+
 Core clock tree
 ---------------
 
