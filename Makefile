@@ -640,6 +640,115 @@ verilator-units:
 	@grep '^refit_load: worst' $(UNIT_DIR)/refit_load_verilator_6.667.log
 	@echo "verilator-units: refit_load_tb passed"
 
+# Timing-annotated runs of the final netlist, outside CI. Each corner's SDF is written from the
+# final netlist and that corner's parasitics, and every run is one single-thread simulation, so
+# TIMED_JOBS runs go side by side. Each run leaves its result, and the summary table fails if any
+# run failed; remove $(TIMED_DIR)/results to run again.
+TIMED_DIR     := $(BUILD)/timed
+TIMED_NETLIST := $(TIMED_DIR)/netlist.v
+TIMED_RESULTS := $(TIMED_DIR)/results
+TIMED_RUN     := python3 scripts/timed_sim.py
+TIMED_JOBS    ?= 6
+TIMED_CASES   := workload resets refit registers backpressure
+TIMED_POWER   := workload two_channel idle
+TIMED_CORNERS := typ_120 slow_120 slow_150 fast_150
+
+timed_design = $(if $(filter 150,$(1)),$(GRADE_DESIGN),$(DESIGN_FILE))
+timed_sdf    = $(TIMED_DIR)/sdf/$(1)_$(if $(2),$(2),functional).sdf
+
+$(TIMED_NETLIST): $(FINAL_NETLIST)
+	@mkdir -p $(TIMED_DIR)
+	$(TIMED_RUN) netlist --final $(FINAL_NETLIST) --out $@
+
+# One corner to a session. Each mode's SDF is kept only once it covers the netlist.
+$(TIMED_DIR)/sdf/%.raw.sdf: $(TIMED_NETLIST) $(FINAL_DIR)/final_%.spef scripts/write_sdf.tcl
+	@mkdir -p $(TIMED_DIR)/sdf
+	@echo "== sdf: $(PART) at the $* corner"
+	env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) SDF_CORNER=$* SDF_MACROS="$(MACROS)" SDF_NETLIST=$(TIMED_NETLIST) \
+	    SDF_SDC=$(SDC_FUNC_120) SDF_SPEF=$(FINAL_DIR)/final_$*.spef SDF_FILE=$@.part \
+	    sta -no_splash -threads 1 -exit scripts/write_sdf.tcl > $(TIMED_DIR)/sdf/$*.log 2>&1
+	@grep '^sdf: \|unannotated' $(TIMED_DIR)/sdf/$*.log
+	@mv $@.part $@
+
+$(TIMED_DIR)/sdf/%_functional.sdf: $(TIMED_DIR)/sdf/%.raw.sdf
+	$(TIMED_RUN) mode-sdf --mode functional --raw $< --out $@.part
+	$(TIMED_RUN) check-sdf --sdf $@.part --netlist $(TIMED_NETLIST)
+	@mv $@.part $@
+
+$(TIMED_DIR)/sdf/%_shift.sdf: $(TIMED_DIR)/sdf/%.raw.sdf
+	$(TIMED_RUN) mode-sdf --mode shift --raw $< --out $@.part
+	$(TIMED_RUN) check-sdf --sdf $@.part --netlist $(TIMED_NETLIST)
+	@mv $@.part $@
+
+# $(call timed_bench,CORNER,GRADE,CASE,FLAGS) writes the rule of one bench run
+define timed_bench
+$(TIMED_RESULTS)/$(1)_$(2)_$(3).json: $(call timed_sdf,$(1)) tools/hooks/simulate_timed.sh
+	-$(TIMED_RUN) bench --corner $(1) --grade $(2) --design $(call timed_design,$(2)) --case $(3) $(4) \
+	    --sdf $(call timed_sdf,$(1)) --netlist $(TIMED_NETLIST) --work $(TIMED_DIR)/$(1)_$(2) --result $$@ \
+	    > $(TIMED_DIR)/$(1)_$(2)_$(3).run.log 2>&1; tail -n 3 $(TIMED_DIR)/$(1)_$(2)_$(3).run.log
+endef
+
+define timed_refit_load
+$(TIMED_RESULTS)/$(1)_$(2)_refit_load.json: $(call timed_sdf,$(1)) tools/hooks/simulate_timed.sh $(REFIT_LOAD_TB)
+	-$(TIMED_RUN) refit-load --corner $(1) --grade $(2) --design $(call timed_design,$(2)) \
+	    --sdf $(call timed_sdf,$(1)) --netlist $(TIMED_NETLIST) --work $(TIMED_DIR)/$(1)_$(2)/refit_load --result $$@ \
+	    > $(TIMED_DIR)/$(1)_$(2)_refit_load.run.log 2>&1; tail -n 3 $(TIMED_DIR)/$(1)_$(2)_refit_load.run.log
+endef
+
+define timed_scan
+$(TIMED_RESULTS)/$(1)_scan_shift.json: $(call timed_sdf,$(1),shift) tools/hooks/simulate_timed.sh $(SCAN_SHIFT)
+	-$(TIMED_RUN) scan --corner $(1) --sdf $(call timed_sdf,$(1),shift) --netlist $(TIMED_NETLIST) \
+	    --chains $(BUILD)/place/chains.txt --work $(TIMED_DIR)/$(1)_scan_shift --result $$@ \
+	    > $(TIMED_DIR)/$(1)_scan_shift.run.log 2>&1; tail -n 3 $(TIMED_DIR)/$(1)_scan_shift.run.log
+endef
+
+$(foreach case,$(TIMED_POWER),$(eval $(call timed_bench,typ,120,$(case),--vcd)))
+$(foreach corner,slow_120 slow_150 fast_150,$(foreach case,$(TIMED_CASES),\
+    $(eval $(call timed_bench,$(word 1,$(subst _, ,$(corner))),$(word 2,$(subst _, ,$(corner))),$(case),))))
+$(foreach corner,slow_120 slow_150 fast_150,\
+    $(eval $(call timed_refit_load,$(word 1,$(subst _, ,$(corner))),$(word 2,$(subst _, ,$(corner))))))
+$(foreach corner,slow fast,$(eval $(call timed_scan,$(corner))))
+
+TIMED_TYP_RESULTS  := $(foreach case,$(TIMED_POWER),$(TIMED_RESULTS)/typ_120_$(case).json)
+TIMED_RUN_RESULTS  := $(foreach corner,slow_120 slow_150 fast_150,$(foreach case,$(TIMED_CASES) refit_load,$(TIMED_RESULTS)/$(corner)_$(case).json))
+TIMED_SCAN_RESULTS := $(foreach corner,slow fast,$(TIMED_RESULTS)/$(corner)_scan_shift.json)
+
+.PHONY: timed timed-sdf timed-sdf-selftest timed-typ timed-corners timed-scan timed-summary timed-selftest
+
+timed-sdf: $(foreach corner,$(CORNERS),$(call timed_sdf,$(corner))) $(foreach corner,slow fast,$(call timed_sdf,$(corner),shift))
+
+# An SDF without a flop's entry and without its wires must fail the coverage check
+timed-sdf-selftest: $(call timed_sdf,typ)
+	$(TIMED_RUN) check-sdf --self-test --sdf $(call timed_sdf,typ) --netlist $(TIMED_NETLIST) --work $(TIMED_DIR)/selftest
+
+# The glitch-inclusive activity of the power runs, at the typical corner and 120 MHz
+timed-typ: $(TIMED_TYP_RESULTS)
+	@$(TIMED_RUN) summary --results $(TIMED_RESULTS) --out $(TIMED_DIR)/summary.txt
+
+timed-corners: $(TIMED_RUN_RESULTS)
+	@$(TIMED_RUN) summary --results $(TIMED_RESULTS) --out $(TIMED_DIR)/summary.txt
+
+timed-scan: $(TIMED_SCAN_RESULTS)
+	@$(TIMED_RUN) summary --results $(TIMED_RESULTS) --out $(TIMED_DIR)/summary.txt
+
+# The power runs first, then the corners and the scan shift, TIMED_JOBS at a time
+timed: timed-sdf
+	$(MAKE) -j $(TIMED_JOBS) $(TIMED_TYP_RESULTS)
+	$(MAKE) -j $(TIMED_JOBS) $(TIMED_RUN_RESULTS) $(TIMED_SCAN_RESULTS)
+	$(MAKE) timed-summary
+
+timed-summary:
+	@echo "== timed-summary: $(TIMED_DIR)/summary.txt"
+	@$(TIMED_RUN) summary --results $(TIMED_RESULTS) --out $(TIMED_DIR)/summary.txt
+
+# The history SRAMs' clock-to-output raised past two core periods in a copy of the typical SDF must
+# fail the workload run, and the target passes only then
+timed-selftest: $(call timed_sdf,typ)
+	@echo "== timed-selftest: history SRAMs read past two core periods must fail, $(PART)"
+	$(TIMED_RUN) selftest --corner typ --grade 120 --design $(DESIGN_FILE) --case workload \
+	    --sdf $(call timed_sdf,typ) --netlist $(TIMED_NETLIST) --work $(TIMED_DIR)/selftest \
+	    --result $(TIMED_DIR)/selftest/result.json
+
 # Each own check must fail on its bad input
 check-selftests:
 	@echo "== check-selftests"
