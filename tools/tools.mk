@@ -36,6 +36,9 @@ SIM_RUN = $(SIM) sim -nospecify --threads 1 --seed $(SIM_SEED)
 # Netlist simulation, called with a file list and the top module
 SIM_NETLIST := tools/hooks/simulate_netlist.sh
 
+# Netlist simulation with SDF delays and timing checks, called the same way
+SIM_TIMED := tools/hooks/simulate_timed.sh
+
 # Equivalence of a netlist with the synthesis reference
 EQUIV_TEMPLATE := tools/equiv.yaml.in
 EQUIV_BUDGET_S := 1800
