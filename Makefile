@@ -648,6 +648,7 @@ TIMED_DIR     := $(BUILD)/timed
 TIMED_NETLIST := $(TIMED_DIR)/netlist.v
 TIMED_RESULTS := $(TIMED_DIR)/results
 TIMED_RUN     := python3 scripts/timed_sim.py
+TIMED_SIM     := --simulator "sh $(CURDIR)/$(SIM_TIMED)"
 TIMED_JOBS    ?= 6
 TIMED_CASES   := workload resets refit registers backpressure
 TIMED_POWER   := workload two_channel idle
@@ -682,22 +683,22 @@ $(TIMED_DIR)/sdf/%_shift.sdf: $(TIMED_DIR)/sdf/%.raw.sdf
 
 # $(call timed_bench,CORNER,GRADE,CASE,FLAGS) writes the rule of one bench run
 define timed_bench
-$(TIMED_RESULTS)/$(1)_$(2)_$(3).json: $(call timed_sdf,$(1)) tools/hooks/simulate_timed.sh
-	-$(TIMED_RUN) bench --corner $(1) --grade $(2) --design $(call timed_design,$(2)) --case $(3) $(4) \
+$(TIMED_RESULTS)/$(1)_$(2)_$(3).json: $(call timed_sdf,$(1)) $(SIM_TIMED)
+	-$(TIMED_RUN) bench $(TIMED_SIM) --corner $(1) --grade $(2) --design $(call timed_design,$(2)) --case $(3) $(4) \
 	    --sdf $(call timed_sdf,$(1)) --netlist $(TIMED_NETLIST) --work $(TIMED_DIR)/$(1)_$(2) --result $$@ \
 	    > $(TIMED_DIR)/$(1)_$(2)_$(3).run.log 2>&1; tail -n 3 $(TIMED_DIR)/$(1)_$(2)_$(3).run.log
 endef
 
 define timed_refit_load
-$(TIMED_RESULTS)/$(1)_$(2)_refit_load.json: $(call timed_sdf,$(1)) tools/hooks/simulate_timed.sh $(REFIT_LOAD_TB)
-	-$(TIMED_RUN) refit-load --corner $(1) --grade $(2) --design $(call timed_design,$(2)) \
+$(TIMED_RESULTS)/$(1)_$(2)_refit_load.json: $(call timed_sdf,$(1)) $(SIM_TIMED) $(REFIT_LOAD_TB)
+	-$(TIMED_RUN) refit-load $(TIMED_SIM) --corner $(1) --grade $(2) --design $(call timed_design,$(2)) \
 	    --sdf $(call timed_sdf,$(1)) --netlist $(TIMED_NETLIST) --work $(TIMED_DIR)/$(1)_$(2)/refit_load --result $$@ \
 	    > $(TIMED_DIR)/$(1)_$(2)_refit_load.run.log 2>&1; tail -n 3 $(TIMED_DIR)/$(1)_$(2)_refit_load.run.log
 endef
 
 define timed_scan
-$(TIMED_RESULTS)/$(1)_scan_shift.json: $(call timed_sdf,$(1),shift) tools/hooks/simulate_timed.sh $(SCAN_SHIFT)
-	-$(TIMED_RUN) scan --corner $(1) --sdf $(call timed_sdf,$(1),shift) --netlist $(TIMED_NETLIST) \
+$(TIMED_RESULTS)/$(1)_scan_shift.json: $(call timed_sdf,$(1),shift) $(SIM_TIMED) $(SCAN_SHIFT)
+	-$(TIMED_RUN) scan $(TIMED_SIM) --corner $(1) --sdf $(call timed_sdf,$(1),shift) --netlist $(TIMED_NETLIST) \
 	    --chains $(BUILD)/place/chains.txt --work $(TIMED_DIR)/$(1)_scan_shift --result $$@ \
 	    > $(TIMED_DIR)/$(1)_scan_shift.run.log 2>&1; tail -n 3 $(TIMED_DIR)/$(1)_scan_shift.run.log
 endef
@@ -745,7 +746,7 @@ timed-summary:
 # fail the workload run, and the target passes only then
 timed-selftest: $(call timed_sdf,typ)
 	@echo "== timed-selftest: history SRAMs read past two core periods must fail, $(PART)"
-	$(TIMED_RUN) selftest --corner typ --grade 120 --design $(DESIGN_FILE) --case workload \
+	$(TIMED_RUN) selftest $(TIMED_SIM) --corner typ --grade 120 --design $(DESIGN_FILE) --case workload \
 	    --sdf $(call timed_sdf,typ) --netlist $(TIMED_NETLIST) --work $(TIMED_DIR)/selftest \
 	    --result $(TIMED_DIR)/selftest/result.json
 

@@ -20,7 +20,6 @@ LABEL = "timed"
 # max delays and the fast corner on its min delays, as in the setup and hold views.
 DELAYS = {"slow": "max", "typ": "typ", "fast": "min"}
 
-SIMULATOR = f"sh {ROOT / 'tools' / 'hooks' / 'simulate_timed.sh'}"
 TIMEOUT_S = 4 * 3600
 
 # Cells without a timing arc, which the SDF leaves out
@@ -363,7 +362,7 @@ def run_bench(args):
         plusargs = plusargs + [f"+vcd_file={vcd}"]
         body = power_ratios.PROBE_BODY + RESET_BODY
     try:
-        lines = bench_probe.run(SIMULATOR, work, args.case, [Path(args.netlist).resolve()], body, plusargs, LABEL,
+        lines = bench_probe.run(args.simulator, work, args.case, [Path(args.netlist).resolve()], body, plusargs, LABEL,
                                 timeout=TIMEOUT_S)
         if vcd:
             result["window"], result["vcd_mb"], result["vcd_gz_mb"] = dump_window(lines, vcd)
@@ -492,7 +491,7 @@ def run_refit_load(args):
     print(f"{LABEL}: simulating refit_load at {period} ns", flush=True)
     try:
         with open(log_path, "w") as log:
-            status = subprocess.run(SIMULATOR.split() + [str(file_list), "refit_load_tb"], cwd=ROOT, stdout=log,
+            status = subprocess.run(args.simulator.split() + [str(file_list), "refit_load_tb"], cwd=ROOT, stdout=log,
                                     stderr=subprocess.STDOUT, timeout=TIMEOUT_S).returncode
     except subprocess.TimeoutExpired:
         status = None
@@ -524,7 +523,7 @@ def run_scan(args):
     work.mkdir(parents=True, exist_ok=True)
     simulator_environment(args.sdf, "scan_shift_tb.dut", args.corner, report)
     command = [sys.executable, str(ROOT / "scripts" / "scan_shift_check.py"), "--netlist", args.netlist,
-               "--chains", args.chains, "--work", str(work), "--simulator", SIMULATOR]
+               "--chains", args.chains, "--work", str(work), "--simulator", args.simulator]
     status = subprocess.run(command, cwd=ROOT, timeout=TIMEOUT_S).returncode
     if status != 0:
         result["problems"].append(f"the scan shift check failed (exit {status})")
@@ -643,6 +642,9 @@ def main():
         run.add_argument("--netlist", required=True)
         run.add_argument("--work", required=True)
         run.add_argument("--result", required=True, help="JSON file of the run's result")
+        run.add_argument("--simulator", required=True,
+                         help="simulator command with SDF, given FILE_LIST TOP and SDF_FILE, SDF_SCOPE, SDF_DELAYS "
+                              "and TIMING_REPORT in the environment")
         if command == "scan":
             run.add_argument("--chains", required=True)
         else:
