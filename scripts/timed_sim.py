@@ -31,16 +31,9 @@ SYNCHRONIZER = re.compile(r"(?<!reset)_sync\.stage1(\[\d+\])?\$")
 RESET_SYNCHRONIZER = re.compile(r"_reset_sync\.stage[12]\$")
 EXPECTED = {
     "synchronizer": "first stage of a two-flop synchronizer, which samples another clock domain at any phase",
-    "reset release": "recovery or removal at a reset synchronizer, which takes the asynchronous rst_n release",
-    "in reset": "a cell of the kit while rst_n is low at its pin, when every flop is held in reset",
+    "reset release": "recovery or removal at a reset synchronizer, which takes an asynchronous reset release",
+    "in reset": "a flop, a clock gate or an SRAM access whose resets were all asserted, which reach it at any phase",
 }
-
-# The chip's reset pin, as the probe beside the bench reports it
-RESET_BODY = """
-    // Report the chip reset at its pin
-    always @(bench.rst_n)
-        $display("PROBE rst_n %b %0.3f", bench.rst_n, $realtime);
-"""
 
 
 def design_path(name):
@@ -137,6 +130,155 @@ def mode_sdf(raw, out, mode):
         raise CheckError(f"{raw} has no SRAM checks to fold or no {mode} checks to leave out")
     print(f"{LABEL}: {out}: {folded} SRAM bit checks folded into {kept} bus checks, "
           f"{dropped} checks of pins that {mode} mode does not select left out", flush=True)
+
+
+# Reset sources
+
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
+PASSING = re.compile(r"^sg13g2_(buf|inv|dlygate\w+)_\d+$")
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+
+
+class Connectivity:
+    """Instances and nets of a flat netlist, enough to find the reset that each cell waits on."""
+
+    def __init__(self, path):
+        self.master = {}
+        self.pins = {}
+        self.driver = {}
+        self.loads = {}
+        text = Path(path).read_text()
+        for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
+            if master in ("module", "input", "output", "inout", "wire"):
+                continue
+            name = name.lstrip("\\")
+            self.master[name] = master
+            pins = {}
+            for pin, nets in CONNECTION.findall(body):
+                names = [net.strip() for net in nets.strip("{}").split(",")] if nets.startswith("{") else [nets.strip()]
+                pins[pin] = names
+                for net in names:
+                    if pin in OUTPUT_PINS or pin.endswith("DOUT"):
+                        self.driver[net] = (name, pin)
+                    else:
+                        self.loads.setdefault(net, []).append((name, pin))
+            self.pins[name] = pins
+
+    def source(self, net):
+        # Walk back through buffers, inverters and delay cells to the cell that drives the tree
+        inverted = False
+        for _ in range(64):
+            found = self.driver.get(net)
+            if not found:
+                return None
+            name, _ = found
+            master = self.master[name]
+            if not PASSING.match(master):
+                return (name, found[1], inverted)
+            inverted ^= "_inv_" in master
+            net = self.pins[name]["A"][0]
+        return None
+
+    def reset_of(self, name):
+        nets = self.pins.get(name, {}).get("RESET_B")
+        if not nets:
+            return set()
+        found = self.source(nets[0])
+        return {found} if found and not self.master[found[0]].startswith("sg13g2_tie") else set()
+
+    def clocked_flops(self, name):
+        # Follow a clock gate's output through the clock buffers to the flops that it clocks
+        flops = set()
+        queue = list(self.pins[name].get("GCLK", []))
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in self.loads.get(net, []):
+                master = self.master[load]
+                if PASSING.match(master) or master.startswith("sg13g2_slgcp"):
+                    queue += [output for key in ("X", "Y", "GCLK") for output in self.pins[load].get(key, [])]
+                elif pin == "CLK":
+                    flops.add(load)
+        return flops
+
+    def input_flops(self, name, depth=8):
+        # The flops in an SRAM's input cone, a few cells deep
+        flops = set()
+        frontier = [net for pin, nets in self.pins[name].items()
+                    if pin.startswith(("A_", "B_")) and "BIST" not in pin and "CLK" not in pin and "DOUT" not in pin
+                    for net in nets]
+        seen = set()
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                if net in seen or net not in self.driver:
+                    continue
+                seen.add(net)
+                cell, _ = self.driver[net]
+                if "RESET_B" in self.pins[cell]:
+                    flops.add(cell)
+                elif self.master[cell].startswith("sg13g2_") and not self.master[cell].startswith("sg13g2_tie"):
+                    following += [net for pin, nets in self.pins[cell].items()
+                                  if pin not in OUTPUT_PINS for net in nets]
+            frontier = following
+        return flops
+
+    def resets(self, name):
+        """Return the reset sources that must all be asserted for the cell's violations to be harmless."""
+        master = self.master.get(name, "")
+        if master.startswith("sg13g2_slgcp"):
+            cells = self.clocked_flops(name)
+        elif master.startswith("RM_IHPSG13_"):
+            cells = self.input_flops(name)
+        else:
+            cells = {name}
+        sources = set()
+        for cell in cells:
+            found = self.reset_of(cell)
+            if not found:
+                return set()
+            sources |= found
+        return sources
+
+
+def reset_probe(connectivity, scope):
+    """Return the probe text that reports every reset source of the netlist."""
+    sources = {}
+    for name, pins in connectivity.pins.items():
+        if "RESET_B" in pins:
+            for source in connectivity.reset_of(name):
+                sources[source[:2]] = True
+    if not sources:
+        raise CheckError("no reset source found in the netlist")
+    lines = ["\n    // Report each reset source of the netlist\n"]
+    for name, pin in sorted(sources):
+        path = f"{scope}.\\{name} .{pin}"
+        lines.append(f"    always @({path})\n        $display(\"PROBE reset {name} %b %0.3f\", {path}, $realtime);\n")
+    return "".join(lines)
+
+
+def reset_history(lines):
+    history = {}
+    for words in bench_probe.probe_values(lines, "reset"):
+        if len(words) != 3:
+            raise CheckError(f"cannot read the reset report {' '.join(words)}")
+        history.setdefault(words[0], []).append((float(words[2]), words[1]))
+    return history
+
+
+def asserted(history, source, time_ns):
+    name, _, inverted = source
+    value = "x"
+    for when, level in history.get(name, []):
+        if when > time_ns:
+            break
+        value = level
+    if value == "x":
+        return True
+    return (value == "1") == inverted
 
 
 # SDF coverage
@@ -239,33 +381,20 @@ def annotation(lines):
     return text, problems
 
 
-def reset_windows(lines):
-    """Return the spans in ns during which rst_n was low at the pin, the power-up included."""
-    windows = []
-    start = 0.0
-    for value, time_ns in bench_probe.probe_values(lines, "rst_n"):
-        if value == "0" and start is None:
-            start = float(time_ns)
-        elif value == "1" and start is not None:
-            windows.append((start, float(time_ns)))
-            start = None
-    if start is not None:
-        windows.append((start, float("inf")))
-    return windows
-
-
-def classify(fields, windows):
+def classify(fields, scope, connectivity, history):
     time_ps, instance, cell, check = fields[:4]
     if check in ("$setup", "$hold") and SYNCHRONIZER.search(instance):
         return "synchronizer"
     if check in ("$recovery", "$removal") and RESET_SYNCHRONIZER.search(instance):
         return "reset release"
-    if cell.startswith("sg13g2_") and any(start <= int(time_ps) / 1000 <= end for start, end in windows):
-        return "in reset"
+    if connectivity and history and instance.startswith(scope + "."):
+        sources = connectivity.resets(instance[len(scope) + 1:])
+        if sources and all(asserted(history, source, int(time_ps) / 1000) for source in sources):
+            return "in reset"
     return None
 
 
-def violations(report, windows):
+def violations(report, scope, connectivity, history):
     """Split the timing check table into expected and unexpected rows."""
     path = Path(report)
     if not path.is_file():
@@ -281,7 +410,7 @@ def violations(report, windows):
         fields = row.split("\t")
         if len(fields) != 8:
             raise CheckError(f"cannot read timing check row: {row}")
-        reason = classify(fields, windows)
+        reason = classify(fields, scope, connectivity, history)
         if reason:
             expected[reason] = expected.get(reason, 0) + 1
         else:
@@ -296,16 +425,14 @@ def describe(fields):
 
 # Runs
 
-def judge(result, lines, report, windows=None):
+def judge(result, lines, report, scope, connectivity):
     summary, problems = annotation(lines)
     result["annotation"] = summary
     result["problems"] += problems
-    if windows is None:
-        windows = reset_windows(lines)
-        if not windows:
-            result["problems"].append("the probe reported no rst_n edge")
-    result["reset_windows_ns"] = [[start, end if end != float("inf") else None] for start, end in windows]
-    expected, unexpected = violations(report, windows)
+    history = reset_history(lines) if connectivity else {}
+    if connectivity and not history:
+        result["problems"].append("the probe reported no reset source")
+    expected, unexpected = violations(report, scope, connectivity, history)
     result["expected_violations"] = expected
     result["violations"] = len(unexpected)
     for reason, count in expected.items():
@@ -350,31 +477,34 @@ def run_bench(args):
               "case": args.case, "problems": []}
     started = time.time()
     report = work / f"{args.case}.violations.tsv"
-    simulator_environment(args.sdf, f"{bench_probe.PROBE_TOP}.bench.dut", args.corner, report)
+    scope = f"{bench_probe.PROBE_TOP}.bench.dut"
+    simulator_environment(args.sdf, scope, args.corner, report)
     plusargs = bench_plusargs(design, args.case)
     result["plusargs"] = " ".join(plusargs)
-    body = RESET_BODY
+    connectivity = Connectivity(args.netlist)
+    body = reset_probe(connectivity, "bench.dut")
     vcd = None
     if args.vcd:
         vcd = (work / f"{args.case}.vcd").resolve()
         vcd.unlink(missing_ok=True)
         vcd.with_suffix(".vcd.gz").unlink(missing_ok=True)
         plusargs = plusargs + [f"+vcd_file={vcd}"]
-        body = power_ratios.PROBE_BODY + RESET_BODY
+        body = power_ratios.PROBE_BODY + body
     try:
         lines = bench_probe.run(args.simulator, work, args.case, [Path(args.netlist).resolve()], body, plusargs, LABEL,
                                 timeout=TIMEOUT_S)
         if vcd:
             result["window"], result["vcd_mb"], result["vcd_gz_mb"] = dump_window(lines, vcd)
-        judge(result, lines, report)
+        judge(result, lines, report, scope, connectivity)
     except CheckError as error:
         result["problems"].append(str(error).splitlines()[0])
-        lines = (work / f"{args.case}.log").read_text(errors="replace").splitlines() if (work / f"{args.case}.log").is_file() else []
+        log_path = work / f"{args.case}.log"
+        lines = log_path.read_text(errors="replace").splitlines() if log_path.is_file() else []
         for line in [line for line in lines if line.startswith("ERROR")][:5]:
             print(f"{LABEL}: {name}: {line}", flush=True)
         if report.is_file():
             try:
-                judge(result, lines, report)
+                judge(result, lines, report, scope, connectivity)
             except CheckError as problem:
                 result["problems"].append(str(problem))
     return finish_run(result, Path(args.result), started)
@@ -415,7 +545,7 @@ TAPS = {
 DIVIDER_TAPS = {"result_onehot": 8}
 
 
-def shell_source(netlist_text, ports, words, netlist_scope):
+def shell_source(netlist_text, ports, words, netlist_scope, probe):
     def flop(path, bit):
         index = f"[{bit}]" if bit is not None else ""
         name = f"u_core.u_datapath.{path}{index}$_DFF_PN0_"
@@ -440,8 +570,8 @@ def shell_source(netlist_text, ports, words, netlist_scope):
     return ("// Generated by timed_sim.py: the final netlist under the name dpp_chip, with refit taps\n"
             "`timescale 1ns / 1ps\n\n"
             f"module dpp_chip ({names});\n{declarations}\n"
-            "    dpp_chip_final netlist (.*);\n    refit_taps_core u_core ();\n\n"
-            "    always @(rst_n)\n        $display(\"PROBE rst_n %b %0.3f\", rst_n, $realtime);\n\nendmodule\n\n"
+            "    dpp_chip_final netlist (.*);\n    refit_taps_core u_core ();\n"
+            f"{probe}\nendmodule\n\n"
             "module refit_taps_core;\n    refit_taps_datapath u_datapath ();\nendmodule\n\n"
             "module refit_taps_datapath;\n    refit_taps_history u_history ();\n"
             "    refit_taps_baseline u_baseline ();\nendmodule\n\n"
@@ -476,7 +606,8 @@ def run_refit_load(args):
     renamed.write_text(re.sub(r"^module dpp_chip \(", "module dpp_chip_final (", text, count=1, flags=re.M))
     words = int(re.search(r"_1P_(\d+)x", design["macros"][0]).group(1))
     shell = work / "refit_shell.sv"
-    shell.write_text(shell_source(text, ports, words, "refit_load_tb.dut.netlist"))
+    connectivity = Connectivity(args.netlist)
+    shell.write_text(shell_source(text, ports, words, "refit_load_tb.dut.netlist", reset_probe(connectivity, "netlist")))
 
     defines = [f"+define+{key}={value}" for key, value in design.get("defines", {}).items()]
     period = design["clocks"][0]["period_ns"]
@@ -505,7 +636,7 @@ def run_refit_load(args):
         for line in [line for line in lines if line.startswith("ERROR")][:5]:
             print(f"{LABEL}: {name}: {line}", flush=True)
     try:
-        judge(result, lines, report)
+        judge(result, lines, report, "refit_load_tb.dut.netlist", connectivity)
     except CheckError as error:
         result["problems"].append(str(error))
     return finish_run(result, Path(args.result), started)
@@ -530,7 +661,7 @@ def run_scan(args):
     log_path = work / "simulation.log"
     lines = log_path.read_text(errors="replace").splitlines() if log_path.is_file() else []
     try:
-        judge(result, lines, report, windows=[])
+        judge(result, lines, report, "scan_shift_tb.dut", None)
     except CheckError as error:
         result["problems"].append(str(error))
     return finish_run(result, Path(args.result), started)
