@@ -714,13 +714,16 @@ TIMED_TYP_RESULTS  := $(foreach case,$(TIMED_POWER),$(TIMED_RESULTS)/typ_120_$(c
 TIMED_RUN_RESULTS  := $(foreach corner,slow_120 slow_150 fast_150,$(foreach case,$(TIMED_CASES) refit_load,$(TIMED_RESULTS)/$(corner)_$(case).json))
 TIMED_SCAN_RESULTS := $(foreach corner,slow fast,$(TIMED_RESULTS)/$(corner)_scan_shift.json)
 
-.PHONY: timed timed-sdf timed-sdf-selftest timed-typ timed-corners timed-scan timed-summary timed-selftest
+.PHONY: timed timed-sdf timed-checks-selftest timed-typ timed-corners timed-scan timed-summary timed-selftest
 
 timed-sdf: $(foreach corner,$(CORNERS),$(call timed_sdf,$(corner))) $(foreach corner,slow fast,$(call timed_sdf,$(corner),shift))
 
-# An SDF without a flop's entry and without its wires must fail the coverage check
-timed-sdf-selftest: $(call timed_sdf,typ)
+# An SDF without a flop's entry and without its wires must fail the coverage check, and the idle
+# run's log and table must fail once a check is left unapplied or a flop out of reset violates
+timed-checks-selftest: $(call timed_sdf,typ) $(TIMED_RESULTS)/typ_120_idle.json
 	$(TIMED_RUN) check-sdf --self-test --sdf $(call timed_sdf,typ) --netlist $(TIMED_NETLIST) --work $(TIMED_DIR)/selftest
+	$(TIMED_RUN) judge-selftest --log $(TIMED_DIR)/typ_120/idle.log --report $(TIMED_DIR)/typ_120/idle.violations.tsv \
+	    --netlist $(TIMED_NETLIST) --work $(TIMED_DIR)/selftest
 
 # The glitch-inclusive activity of the power runs, at the typical corner and 120 MHz
 timed-typ: $(TIMED_TYP_RESULTS)

@@ -714,6 +714,40 @@ def run_selftest(args):
     return True
 
 
+def judge_self_test(log, report, netlist, work):
+    """A clean run must pass, and the same run with an unapplied check or a stray violation must fail."""
+    work.mkdir(parents=True, exist_ok=True)
+    lines = Path(log).read_text(errors="replace").splitlines()
+    rows = Path(report).read_text().splitlines()
+    connectivity = Connectivity(netlist)
+    scope = f"{bench_probe.PROBE_TOP}.bench.dut"
+    flop = next(name for name, master in sorted(connectivity.master.items()) if master.startswith("sg13g2_sdfrbp")
+                and "sync" not in name)
+    end = max(float(words[2]) for words in bench_probe.probe_values(lines, "reset"))
+    stray = f"{int(end * 1000) + 1000}\t{scope}.{flop}\tsg13g2_sdfrbp_1\t$setup\t0\t0\t300\t10"
+    summary = next(line for line in lines if line.startswith("[sdf] "))
+    unapplied = re.sub(r"TIMINGCHECK (\d+) \((\d+) applied\)",
+                       lambda match: f"TIMINGCHECK {match.group(1)} ({int(match.group(2)) - 1} applied)", summary)
+    cases = {
+        "clean": (lines, rows, True),
+        "unapplied check": ([unapplied if line == summary else line for line in lines], rows, False),
+        "stray violation": (lines, rows + [stray], False),
+    }
+    passed = True
+    for name, (case_lines, case_rows, clean) in cases.items():
+        table = work / f"{name.replace(' ', '_')}.tsv"
+        table.write_text("\n".join(case_rows) + "\n")
+        result = {"run": f"self-test {name}", "problems": []}
+        judge(result, case_lines, table, scope, connectivity)
+        if bool(result["problems"]) == clean:
+            print(f"{LABEL}: judge self-test FAIL, the {name} case gave {result['problems'] or 'no problem'}")
+            passed = False
+        else:
+            print(f"{LABEL}: judge self-test: the {name} case {'passed' if clean else 'was caught'}")
+    print(f"{LABEL}: judge self-test {'PASS' if passed else 'FAIL'}")
+    return passed
+
+
 # Summary
 
 def write_summary(args):
@@ -785,6 +819,12 @@ def main():
             run.add_argument("--case", required=True)
             run.add_argument("--vcd", action="store_true", help="dump the chip over the measurement window")
 
+    judged = commands.add_parser("judge-selftest", help="a clean run's log and table with a fault added must fail")
+    judged.add_argument("--log", required=True)
+    judged.add_argument("--report", required=True)
+    judged.add_argument("--netlist", required=True)
+    judged.add_argument("--work", required=True)
+
     summary = commands.add_parser("summary")
     summary.add_argument("--results", required=True)
     summary.add_argument("--out", required=True)
@@ -814,6 +854,8 @@ def main():
             passed = run_scan(args)
         elif args.command == "selftest":
             passed = run_selftest(args)
+        elif args.command == "judge-selftest":
+            passed = judge_self_test(args.log, args.report, args.netlist, Path(args.work))
         else:
             passed = write_summary(args)
     except CheckError as error:
