@@ -348,37 +348,33 @@ def sdf_self_test(sdf, netlist, work):
 
 # Simulator reports
 
+ANNOTATION = re.compile(r"^SDF annotation: cells (\d+) of (\d+), missing (\d+), other type (\d+); paths (\d+) of (\d+); "
+                        r"wires (\d+) of (\d+), unresolved (\d+); checks (\d+) of (\d+); parse errors (\d+); "
+                        r"entries left out (\d+)$")
+
+
 def annotation(lines):
-    """Return the simulator's annotation summary and the problems in it."""
-    summary = [line for line in lines if line.startswith("[sdf] ")]
+    """Return the hook's annotation summary and the problems in it."""
+    summary = [line for line in lines if line.startswith("SDF annotation: ")]
     if len(summary) != 1:
         return None, [f"{len(summary)} SDF annotation summaries in the log, expected one"]
-    text = summary[0]
+    match = ANNOTATION.match(summary[0])
+    if not match:
+        return summary[0], [f"cannot read the annotation summary: {summary[0]}"]
+    (cells, cell_total, missing, other, paths, path_total, wires, wire_total, unresolved, checks, check_total,
+     errors, left_out) = (int(value) for value in match.groups())
     problems = []
-    fields = {
-        "cells": r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)",
-        "iopath": r"IOPATH (\d+) \((\d+) applied\)",
-        "interconnect": r"INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\)",
-        "checks": r"TIMINGCHECK (\d+) \((\d+) applied\)",
-        "parse": r"parse errors (\d+)",
-    }
-    values = {}
-    for key, pattern in fields.items():
-        match = re.search(pattern, text)
-        if not match:
-            return text, [f"cannot read '{key}' in the annotation summary"]
-        values[key] = [int(group) for group in match.groups()]
-    if values["cells"][2]:
-        problems.append(f"{values['cells'][2]} SDF cells not found in the netlist")
-    if values["interconnect"][2]:
-        problems.append(f"{values['interconnect'][2]} INTERCONNECT entries unresolved")
-    if values["checks"][1] != values["checks"][0]:
-        problems.append(f"{values['checks'][0] - values['checks'][1]} timing checks not applied")
-    if values["parse"][0]:
-        problems.append(f"{values['parse'][0]} SDF parse errors")
-    if values["iopath"][1] == 0 or values["interconnect"][1] == 0:
-        problems.append("no IOPATH or no INTERCONNECT applied")
-    return text, problems
+    if missing or other or cells != cell_total:
+        problems.append(f"{cell_total - cells} of {cell_total} SDF cells not matched in the netlist")
+    if paths != path_total or wires != wire_total or unresolved:
+        problems.append(f"{path_total - paths} paths and {wire_total - wires} wires not applied")
+    if checks != check_total:
+        problems.append(f"{check_total - checks} timing checks not applied")
+    if errors or left_out:
+        problems.append(f"{errors} SDF parse errors, {left_out} entries left out")
+    if paths == 0 or wires == 0:
+        problems.append("no path or no wire delay applied")
+    return summary[0], problems
 
 
 def classify(fields, scope, connectivity, history):
@@ -400,7 +396,7 @@ def violations(report, scope, connectivity, history):
     if not path.is_file():
         raise CheckError(f"no timing check table {report}")
     rows = path.read_text().splitlines()
-    if not rows or not rows[0].startswith("t\tinstance"):
+    if not rows or not rows[0].startswith("# time_ps\tinstance"):
         raise CheckError(f"{report} has no header")
     expected = {}
     unexpected = []
@@ -725,9 +721,8 @@ def judge_self_test(log, report, netlist, work):
                 and "sync" not in name)
     end = max(float(words[2]) for words in bench_probe.probe_values(lines, "reset"))
     stray = f"{int(end * 1000) + 1000}\t{scope}.{flop}\tsg13g2_sdfrbp_1\t$setup\t0\t0\t300\t10"
-    summary = next(line for line in lines if line.startswith("[sdf] "))
-    unapplied = re.sub(r"TIMINGCHECK (\d+) \((\d+) applied\)",
-                       lambda match: f"TIMINGCHECK {match.group(1)} ({int(match.group(2)) - 1} applied)", summary)
+    summary = next(line for line in lines if line.startswith("SDF annotation: "))
+    unapplied = re.sub(r"checks (\d+) of", lambda match: f"checks {int(match.group(1)) - 1} of", summary)
     cases = {
         "clean": (lines, rows, True),
         "unapplied check": ([unapplied if line == summary else line for line in lines], rows, False),
