@@ -662,6 +662,8 @@ $(TIMED_NETLIST): $(FINAL_NETLIST)
 	$(TIMED_RUN) netlist --final $(FINAL_NETLIST) --out $@
 
 # One corner to a session. Each mode's SDF is kept only once it covers the netlist.
+.PRECIOUS: $(TIMED_DIR)/sdf/%.raw.sdf
+
 $(TIMED_DIR)/sdf/%.raw.sdf: $(TIMED_NETLIST) $(FINAL_DIR)/final_%.spef scripts/write_sdf.tcl
 	@mkdir -p $(TIMED_DIR)/sdf
 	@echo "== sdf: $(PART) at the $* corner"
