@@ -36,16 +36,10 @@ EXPECTED = {
 }
 
 
-def design_path(name):
-    path = ROOT / name
-    if not path.is_file():
-        raise CheckError(f"no design description {path}")
-    return path
-
-
 def use_design(name):
     # bench_probe reads the grade's clocks and the part's macros from DESIGN_JSON
-    design_path(name)
+    if not (ROOT / name).is_file():
+        raise CheckError(f"no design description {ROOT / name}")
     os.environ["DESIGN_JSON"] = name
     return bench_probe.design()
 
