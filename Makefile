@@ -146,7 +146,7 @@ picture-gds: gds
 	GDS=$(GDS_FILE) IMAGE=doc/layout$(PART_SUFFIX)_gds.png $(PYTHON_EXE) scripts/layout_picture.py
 
 
-.PHONY: check-history-enable-selftest pad-table check-power check-power-150 check-gating check-history-enable check-history-enable-150 check-tm2 check-output-states check-selftests \
+.PHONY: check-history-enable-selftest pad-table check-power check-power-150 power-corners power-corners-150 power-glitch power-corners-selftest check-gating check-history-enable check-history-enable-150 check-tm2 check-output-states check-selftests \
         check-pads clock-report unit-slack picture-gds cell-report check-keepout signoff-release signoff-part signoff-build extra-drc
 .PHONY: picture help model model-check model-check-selftest design-files design-files-check signoff-150 sim synth equiv equiv-synth equiv-place equiv-final equiv-selftest equiv-broken \
         $(STAGES) placed-checks views check-floorplan check-floorplan-selftest check-scan check-scan-shift checks \
@@ -375,6 +375,43 @@ check-power-150: finish
 	$(GRADE_ENV) python3 scripts/power_ratios.py $(NETLIST_SIM) --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC) \
 	    --spef $(FINAL_DIR)/final_typ.spef --work $(BUILD)/targets/power_150 --out $(BUILD)/targets/power_150.txt --jobs 3 \
 	    --breakdown
+
+# Power at every corner: each workload simulated once at the grade's periods, its dump kept and
+# reported with each corner's Liberty and SPEF. These read the released views without the layout's
+# stamps, because a stamp whose inputs changed since the release would start the layout again.
+POWER_JOBS    ?= 4
+POWER_VIEWS   := $(FINAL_NETLIST) $(foreach corner,$(CORNERS),$(FINAL_DIR)/final_$(corner).spef)
+POWER_CORNERS  = python3 scripts/power_ratios.py $(NETLIST_SIM) --netlist $(FINAL_NETLIST) \
+                 --spef '$(FINAL_DIR)/final_{corner}.spef' --jobs $(POWER_JOBS) --timeout 2400
+WORKLOADS     := workload two_channel idle
+
+power-corners:
+	@echo "== power-corners: three workloads at the $(CORNERS) corners, 120 MHz, $(PART)"
+	$(call need,$(POWER_VIEWS))
+	$(POWER_CORNERS) --corners $(CORNERS) --sdc $(SDC_FUNC_120) --keep-vcd \
+	    --work $(BUILD)/targets/power_corners --out $(BUILD)/targets/power_corners.txt
+
+power-corners-150:
+	@echo "== power-corners-150: three workloads at the $(CORNERS) corners, 150 MHz, $(PART)"
+	$(call need,$(POWER_VIEWS))
+	$(GRADE_ENV) $(POWER_CORNERS) --corners $(CORNERS) --sdc $(SDC_FUNC) --keep-vcd \
+	    --work $(BUILD)/targets/power_corners_150 --out $(BUILD)/targets/power_corners_150.txt
+
+# Glitch power: the timed simulation's dumps at 120 MHz, typical corner, against power-corners.
+# The timed simulation's target writes TIMED_VCD_DIR and becomes a prerequisite here once it lands.
+TIMED_VCD_DIR ?= $(BUILD)/timed/typ_120
+
+power-glitch:
+	@echo "== power-glitch: timed activity from $(TIMED_VCD_DIR) at the typical corner, 120 MHz, $(PART)"
+	$(call need,$(POWER_VIEWS) $(BUILD)/targets/power_corners.txt $(foreach name,$(WORKLOADS),$(TIMED_VCD_DIR)/$(name).vcd))
+	$(POWER_CORNERS) --corners typ --sdc $(SDC_FUNC_120) --vcd-dir $(TIMED_VCD_DIR) \
+	    --against $(BUILD)/targets/power_corners --work $(BUILD)/targets/power_glitch --out $(BUILD)/targets/power_glitch.txt
+
+# Unreadable report rows, a missing Liberty or SPEF and a dump that annotates half the pins must fail
+power-corners-selftest:
+	@echo "== power-corners-selftest: bad inputs to the corner reports must fail, $(PART)"
+	$(call need,$(POWER_VIEWS))
+	$(POWER_CORNERS) --sdc $(SDC_FUNC_120) --input-self-test --work $(BUILD)/targets/power_corners
 
 check-gating: finish
 	@echo "== check-gating: flops behind clock gates"

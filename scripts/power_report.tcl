@@ -1,6 +1,6 @@
 # Power of one workload
 
-# Read the typical views
+# Read the corner's views
 foreach liberty $::env(POWER_LIBS) {
     read_liberty $liberty
 }
