@@ -382,29 +382,29 @@ check-power-150: finish
 POWER_JOBS    ?= 4
 POWER_VIEWS   := $(FINAL_NETLIST) $(foreach corner,$(CORNERS),$(FINAL_DIR)/final_$(corner).spef)
 POWER_CORNERS  = python3 scripts/power_ratios.py $(NETLIST_SIM) --netlist $(FINAL_NETLIST) \
-                 --spef '$(FINAL_DIR)/final_{corner}.spef' --jobs $(POWER_JOBS) --timeout 2400
-WORKLOADS     := workload two_channel idle
+                 --spef '$(FINAL_DIR)/final_{corner}.spef' --jobs $(POWER_JOBS)
 
 power-corners:
 	@echo "== power-corners: three workloads at the $(CORNERS) corners, 120 MHz, $(PART)"
 	$(call need,$(POWER_VIEWS))
-	$(POWER_CORNERS) --corners $(CORNERS) --sdc $(SDC_FUNC_120) --keep-vcd \
+	$(POWER_CORNERS) --corners $(CORNERS) --sdc $(SDC_FUNC_120) --keep-vcd --timeout 2400 \
 	    --work $(BUILD)/targets/power_corners --out $(BUILD)/targets/power_corners.txt
 
 power-corners-150:
 	@echo "== power-corners-150: three workloads at the $(CORNERS) corners, 150 MHz, $(PART)"
 	$(call need,$(POWER_VIEWS))
-	$(GRADE_ENV) $(POWER_CORNERS) --corners $(CORNERS) --sdc $(SDC_FUNC) --keep-vcd \
+	$(GRADE_ENV) $(POWER_CORNERS) --corners $(CORNERS) --sdc $(SDC_FUNC) --keep-vcd --timeout 2400 \
 	    --work $(BUILD)/targets/power_corners_150 --out $(BUILD)/targets/power_corners_150.txt
 
-# Glitch power: the timed simulation's dumps at 120 MHz, typical corner, against power-corners.
-# The timed simulation's target writes TIMED_VCD_DIR and becomes a prerequisite here once it lands.
+# Glitch power: the timed simulation's dumps at 120 MHz, plain or packed, at the typical corner
+# against power-corners. The timed simulation's target writes TIMED_VCD_DIR and becomes a
+# prerequisite here once it lands.
 TIMED_VCD_DIR ?= $(BUILD)/timed/typ_120
 
 power-glitch:
 	@echo "== power-glitch: timed activity from $(TIMED_VCD_DIR) at the typical corner, 120 MHz, $(PART)"
-	$(call need,$(POWER_VIEWS) $(BUILD)/targets/power_corners.txt $(foreach name,$(WORKLOADS),$(TIMED_VCD_DIR)/$(name).vcd))
-	$(POWER_CORNERS) --corners typ --sdc $(SDC_FUNC_120) --vcd-dir $(TIMED_VCD_DIR) \
+	$(call need,$(POWER_VIEWS) $(BUILD)/targets/power_corners.txt)
+	$(POWER_CORNERS) --corners typ --sdc $(SDC_FUNC_120) --vcd-dir $(TIMED_VCD_DIR) --timeout 7200 \
 	    --against $(BUILD)/targets/power_corners --work $(BUILD)/targets/power_glitch --out $(BUILD)/targets/power_glitch.txt
 
 # Unreadable report rows, a missing Liberty or SPEF and a dump that annotates half the pins must fail

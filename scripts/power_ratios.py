@@ -2,6 +2,7 @@
 # Workload power ratios
 
 import argparse
+import gzip
 import os
 import re
 import shutil
@@ -124,22 +125,38 @@ def say(text):
     sys.stdout.flush()
 
 
+def open_dump(path):
+    return gzip.open(path, "rb") if path.suffix == ".gz" else open(path, "rb")
+
+
 def dump_window(path):
     """Return a dump's first and last time in ns, and the offset of a $dumpoff that ends it, if any."""
     scales = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
+    keep = 64 * 1024 * 1024
     header = []
     first = None
-    with open(path, "rb") as vcd:
+    with open_dump(path) as vcd:
         for line in vcd:
             if line.startswith(b"#"):
                 first = int(line[1:])
                 break
             if len(header) < 64:
                 header.append(line)
-        size = vcd.seek(0, os.SEEK_END)
-        chunk = min(size, 64 * 1024 * 1024)
-        vcd.seek(size - chunk)
-        tail = vcd.read()
+
+        # A packed dump cannot seek from its end, so it is read through for its last blocks
+        if path.suffix == ".gz":
+            size, blocks, held = vcd.tell(), [], 0
+            while block := vcd.read(16 * 1024 * 1024):
+                size += len(block)
+                blocks.append(block)
+                held += len(block)
+                while held - len(blocks[0]) >= keep:
+                    held -= len(blocks.pop(0))
+            tail = b"".join(blocks)
+        else:
+            size = vcd.seek(0, os.SEEK_END)
+            vcd.seek(size - min(size, keep))
+            tail = vcd.read()
     timescale = re.search(rb"\$timescale\s+(\d+)\s*([munpf]?s)\s+\$end", b" ".join(header))
     if not timescale or first is None:
         raise CheckError(f"{path} has no timescale or no time")
@@ -150,13 +167,15 @@ def dump_window(path):
     if not last:
         raise CheckError(f"{path} has no time before its end")
     scale = int(timescale.group(1)) * scales[timescale.group(2).decode()]
-    return first * scale, int(last.group(1)) * scale, None if cut < 0 else size - chunk + cut
+    return first * scale, int(last.group(1)) * scale, None if cut < 0 else size - len(tail) + cut
 
 
-def given_dump(source, work, name):
-    """Take a dump made elsewhere, copied up to its $dumpoff if it has one, and read its window."""
+def given_dump(folder, work, name):
+    """Take a dump made elsewhere, plain or packed, copied up to its $dumpoff if it has one, and read its window."""
+    plain, packed = folder / f"{name}.vcd", folder / f"{name}.vcd.gz"
+    source = plain if plain.is_file() else packed
     if not source.is_file():
-        raise CheckError(f"{name}: no dump {source}")
+        raise CheckError(f"{name}: no dump {plain} or {packed}")
     start, end, cut = dump_window(source)
     say(f"{LABEL}: {name}: dump {source}, {start:.0f}-{end:.0f} ns")
     if cut is None:
@@ -166,7 +185,7 @@ def given_dump(source, work, name):
     copy = (work / f"{name}.vcd").resolve()
     if copy == source.resolve():
         raise CheckError(f"{name}: {source} ends in $dumpoff and cannot be copied onto itself")
-    with open(source, "rb") as original, open(copy, "wb") as out:
+    with open_dump(source) as original, open(copy, "wb") as out:
         left = cut
         while left > 0:
             block = original.read(min(left, 16 * 1024 * 1024))
@@ -364,7 +383,7 @@ def comparison_table(args, runs, windows, results):
         if max(abs(windows[name][0] - start), abs(windows[name][1] - end)) > 0.01 * (end - start):
             raise CheckError(f"{name}: dump window {windows[name][0]:.0f}-{windows[name][1]:.0f} ns against "
                              f"the reference's {start:.0f}-{end:.0f} ns")
-    rows = ["", f"Against zero-delay activity ({args.against}), {JUDGED_CORNER} corner",
+    rows = ["", f"Dumps of {args.vcd_dir} against the zero-delay run in {args.against}, {JUDGED_CORNER} corner",
             "Workload      Group                      Zero-delay (mW)   Dumps (mW)   Change (mW)   Change"]
     for name in runs:
         ours = group_rows(results[(name, JUDGED_CORNER)]["groups"])
@@ -401,7 +420,7 @@ def check(args, work, runs):
     try:
         # Simulate each workload once, or take its dump from elsewhere
         if args.vcd_dir:
-            started = {name: pool.submit(given_dump, Path(args.vcd_dir) / f"{name}.vcd", work, name) for name in runs}
+            started = {name: pool.submit(given_dump, Path(args.vcd_dir), work, name) for name in runs}
         else:
             started = {name: pool.submit(simulate, args, work, name, test) for name, test in runs.items()}
         dumps = {name: future.result() for name, future in started.items()}
@@ -440,7 +459,7 @@ def check(args, work, runs):
 def bad_dump(source, target):
     """Write a copy of a dump with every second net renamed, so that half the pins find no activity."""
     renamed = 0
-    with open(source, "rb") as original, open(target, "wb") as out:
+    with open_dump(source) as original, open(target, "wb") as out:
         for line in original:
             words = line.split()
             if len(words) >= 5 and words[0] == b"$var":
@@ -512,7 +531,7 @@ def input_self_test(args):
 
     # A real dump, then the same dump with half its nets renamed
     if args.vcd_dir:
-        vcd, _, _ = given_dump(Path(args.vcd_dir) / "idle.vcd", work, "idle")
+        vcd, _, _ = given_dump(Path(args.vcd_dir), work, "idle")
     else:
         vcd, _, _ = simulate(args, work, "idle", "idle")
     try:
@@ -544,8 +563,8 @@ def main():
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS),
                         help="report each dump at these corners, in the corner tables (typical only and the "
                              "original table without it)")
-    parser.add_argument("--vcd-dir", help="take workload.vcd, two_channel.vcd and idle.vcd from this folder "
-                                          "instead of simulating")
+    parser.add_argument("--vcd-dir", help="take workload.vcd, two_channel.vcd and idle.vcd, or the same packed "
+                                          "(.vcd.gz), from this folder instead of simulating")
     parser.add_argument("--scope", default=SCOPE, help="the chip's scope in the dumps")
     parser.add_argument("--against", help="folder of a zero-delay corner run to compare with at the typical corner")
     parser.add_argument("--work", default=str(ROOT / "build" / "targets" / "power"))
