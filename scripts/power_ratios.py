@@ -529,6 +529,11 @@ def input_self_test(args):
         one_file = argparse.Namespace(spef=str(typical), corners=list(CORNERS))
         expect_refusal("one SPEF for three corners", lambda: corner_spef(one_file, "slow"))
 
+        # A folder without the dump, and a dump that holds no time
+        expect_refusal("no dump in the folder", lambda: given_dump(Path(folder), work, "idle"))
+        (Path(folder) / "idle.vcd").write_text("$timescale 1ps $end\n$enddefinitions $end\n")
+        expect_refusal("a dump without a time", lambda: given_dump(Path(folder), work, "idle"))
+
     # A real dump, then the same dump with half its nets renamed
     if args.vcd_dir:
         vcd, _, _ = given_dump(Path(args.vcd_dir), work, "idle")
