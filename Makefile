@@ -397,8 +397,8 @@ power-corners-150:
 	    --work $(BUILD)/targets/power_corners_150 --out $(BUILD)/targets/power_corners_150.txt
 
 # Glitch power: the timed simulation's dumps at 120 MHz, plain or packed, at the typical corner
-# against power-corners. The timed simulation's target writes TIMED_VCD_DIR and becomes a
-# prerequisite here once it lands.
+# against power-corners. The timed simulation's target timed-typ writes TIMED_VCD_DIR, and it
+# becomes the prerequisite here once both are merged.
 TIMED_VCD_DIR ?= $(BUILD)/timed/typ_120
 
 power-glitch:
