@@ -401,7 +401,7 @@ power-corners-150:
 # becomes the prerequisite here once both are merged.
 TIMED_VCD_DIR ?= $(BUILD)/timed/typ_120
 
-power-glitch:
+power-glitch: timed-typ
 	@echo "== power-glitch: timed activity from $(TIMED_VCD_DIR) at the typical corner, 120 MHz, $(PART)"
 	$(call need,$(POWER_VIEWS) $(BUILD)/targets/power_corners.txt)
 	$(POWER_CORNERS) --corners typ --sdc $(SDC_FUNC_120) --vcd-dir $(TIMED_VCD_DIR) --timeout 7200 \
@@ -678,7 +678,8 @@ verilator-units:
 	@echo "verilator-units: refit_load_tb passed"
 
 # Electromigration of the core grid at full load, on the released layout. CORNER and GRADE pick the
-# Liberty, parasitics and constraints, and VCD the activity (make em-vcd writes the grade's).
+# Liberty, parasitics and constraints, and VCD the activity (make em-vcd writes the grade's). The
+# timer gives each instance its power, as in the power reports, and the grid is solved with it.
 CORNER     ?= fast
 GRADE      ?= 150
 EM_DIR     := $(BUILD)/targets/em
@@ -713,8 +714,11 @@ check-em:
 	@echo "== check-em: core grid currents, $(PART), $(CORNER) corner, $(GRADE) MHz, activity $(VCD)"
 	$(call need,$(FINAL_DIR)/final.odb $(FINAL_DIR)/final_$(CORNER).spef $(VCD) $(TECH_LEF))
 	@rm -rf $(EM_RUN) && mkdir -p $(EM_RUN)
+	python3 scripts/em_power.py --netlist $(FINAL_NETLIST) --vcd $(VCD) --corner $(CORNER) \
+	    --spef $(FINAL_DIR)/final_$(CORNER).spef --sdc $(EM_SDC) --work $(EM_RUN)/instance_power
 	env $(call stage_env,targets/em) CORNERS=$(CORNER) SDC_FILE=$(EM_SDC) EM_ODB=$(FINAL_DIR)/final.odb \
 	    EM_SPEF=$(FINAL_DIR)/final_$(CORNER).spef EM_VCD=$(VCD) EM_SCOPE=$(EM_SCOPE) EM_DIR=$(EM_RUN) \
+	    EM_INSTANCE_POWER=$(EM_RUN)/instance_power/full_load.$(CORNER).instances \
 	    $(PNR_RUN) -log $(EM_RUN)/em_grid.log scripts/em_grid.tcl
 	python3 scripts/em_report.py --run $(EM_RUN) --lef $(TECH_LEF) --out $(BUILD)/targets/em.txt \
 	    --title "$(PART), $(CORNER) corner, $(GRADE) MHz constraints $(EM_SDC), activity $(VCD)"

@@ -4,12 +4,12 @@ if {![info exists ::env(CORNERS)] || [llength $::env(CORNERS)] != 1} {
     error "em: give exactly one corner in CORNERS"
 }
 set corner $::env(CORNERS)
-foreach name {EM_ODB EM_SPEF EM_VCD EM_SCOPE EM_DIR} {
+foreach name {EM_ODB EM_SPEF EM_VCD EM_SCOPE EM_DIR EM_INSTANCE_POWER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "em: $name is not set"
     }
 }
-foreach name {EM_ODB EM_SPEF EM_VCD} {
+foreach name {EM_ODB EM_SPEF EM_VCD EM_INSTANCE_POWER} {
     if {![file isfile $::env($name)]} {
         error "em: $name $::env($name) does not exist"
     }
@@ -42,25 +42,79 @@ proc microns {value} {
     return [format %.4f [expr {double($value) / $::dbu}]]
 }
 
-# Write the power by group and of each SRAM, and take the pads off the core grid
-# A pad's power is mostly its output current from IOVDD, and the power analysis gives one
-# figure per cell, so its small vdd share cannot be told apart.
+# Give every instance the power that the power reports compute
+# The router's own power engine gave 28% less sequential power than the timer on the same
+# inputs, so each instance's power comes from the timer's report (EM_INSTANCE_POWER). A pad's
+# power is mostly its output current from IOVDD, and the report gives one figure per cell, so
+# its small vdd share cannot be told apart: pads are taken off the core grid.
+set instance_power [dict create]
+set handle [open $::env(EM_INSTANCE_POWER)]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+        && [string is double -strict $total]} {
+        dict set instance_power [string map {\\ {}} $name] $total
+    }
+}
+close $handle
+if {[dict size $instance_power] == 0} {
+    error "em: no instance rows in $::env(EM_INSTANCE_POWER)"
+}
+set sums [dict create total 0.0 macro 0.0 pad 0.0]
+set srams {}
+set pads 0
+set missing {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set key [string map {\\ {}} $name]
+    if {[$master isPad]} {
+        if {[dict exists $instance_power $key]} {
+            dict set sums pad [expr {[dict get $sums pad] + [dict get $instance_power $key]}]
+            dict set sums total [expr {[dict get $sums total] + [dict get $instance_power $key]}]
+        }
+        set_pdnsim_inst_power -inst $name -power 0.0
+        incr pads
+        continue
+    }
+    if {![dict exists $instance_power $key]} {
+        # Fill, tap and decap cells and the bond pads, pad fillers and corners, which the
+        # power reports leave out as they have no model, are not in the logic netlist; any
+        # other cell must be
+        set signal 0
+        if {[regexp {^(bondpad_|sg13g2_Filler|sg13g2_Corner)} [$master getName]]} {
+            set_pdnsim_inst_power -inst $name -power 0.0
+            continue
+        }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                set signal 1
+            }
+        }
+        if {$signal} {
+            lappend missing $name
+        }
+        set_pdnsim_inst_power -inst $name -power 0.0
+        continue
+    }
+    set watts [dict get $instance_power $key]
+    set_pdnsim_inst_power -inst $name -power $watts
+    dict set sums total [expr {[dict get $sums total] + $watts}]
+    if {[$master isBlock]} {
+        dict set sums macro [expr {[dict get $sums macro] + $watts}]
+        lappend srams [$master getName] $name $watts
+    }
+}
+if {[llength $missing] > 0} {
+    error "em: [llength $missing] cells with signal pins have no power row, such as [lrange $missing 0 4]"
+}
 set handle [open $out/power.txt w]
 puts $handle "corner $corner"
 puts $handle "volts $volts"
-foreach group {total sequential combinational clock macro pad} {values} [lmap {a b c d} [sta::design_power $scene] {list $a $b $c $d}] {
-    puts $handle [format "group %s %.6e" $group [lindex $values 3]]
+foreach group {total macro pad} {
+    puts $handle [format "group %s %.6e" $group [dict get $sums $group]]
 }
-set pads 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isPad]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power 0.0
-        incr pads
-    } elseif {[$master isBlock]} {
-        set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
-        puts $handle [format "sram %s %s %.6e" [$master getName] [$inst getName] $watts]
-    }
+foreach {master name watts} $srams {
+    puts $handle [format "sram %s %s %.6e" $master $name $watts]
 }
 puts $handle "pads_left_out $pads"
 close $handle
