@@ -817,6 +817,49 @@ timed-selftest: $(call timed_sdf,typ)
 	    --sdf $(call timed_sdf,typ) --netlist $(TIMED_NETLIST) --work $(TIMED_DIR)/selftest \
 	    --result $(TIMED_DIR)/selftest/result.json
 
+# Paths from the reset sources through clear and preset arcs, on the final netlist, outside CI.
+# Each session reads one corner's parasitics with one grade's functional constraints, so
+# RESET_JOBS sessions of one thread each go side by side. The check fails on a class B endpoint
+# (one that the path's reset does not hold in reset) with negative slack or reached from another
+# clock domain.
+RESET_DIR      := $(BUILD)/targets/reset_paths
+RESET_SESSIONS := slow_150 slow_120 fast_150 fast_120
+RESET_JOBS     ?= 2
+RESET_REPORT   := $(BUILD)/targets/reset_paths.txt
+
+reset_sdc = $(if $(filter 150,$(1)),$(SDC_FUNC),$(SDC_FUNC_120))
+
+# $(call reset_session,SESSION,ROWS,CLEAR_ARCS)
+define reset_session
+	@mkdir -p $(dir $(2))
+	@echo "== reset-paths: $(PART), $(1)"
+	env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) RESET_CORNER=$(word 1,$(subst _, ,$(1))) RESET_MACROS="$(MACROS)" \
+	    RESET_NETLIST=$(FINAL_NETLIST) RESET_SDC=$(call reset_sdc,$(word 2,$(subst _, ,$(1)))) \
+	    RESET_SPEF=$(FINAL_DIR)/final_$(word 1,$(subst _, ,$(1))).spef RESET_CLEAR_ARCS=$(3) RESET_ROWS=$(2) \
+	    sta -no_splash -threads 1 -exit scripts/reset_paths.tcl > $(basename $(2)).log 2>&1 || \
+	    { tail -n 5 $(basename $(2)).log; echo "reset-paths: $(1) FAILED, see $(basename $(2)).log"; exit 1; }
+	@grep '^reset paths: wrote' $(basename $(2)).log
+endef
+
+$(RESET_DIR)/%.tsv: $(FINAL_NETLIST) scripts/reset_paths.tcl $(SDC_FILES) $(SDC_FUNC_120)
+	$(call reset_session,$*,$@,1)
+
+.PHONY: reset-paths reset-paths-sessions reset-paths-selftest
+
+reset-paths-sessions:
+	$(MAKE) -j $(RESET_JOBS) $(foreach session,$(RESET_SESSIONS),$(RESET_DIR)/$(session).tsv)
+
+reset-paths: reset-paths-sessions
+	python3 scripts/reset_paths.py $(foreach session,$(RESET_SESSIONS),$(RESET_DIR)/$(session).tsv) \
+	    --out $(RESET_REPORT) --title "Paths through clear and preset arcs, $(PART), final netlist"
+
+# A session with the clear arcs left off must give no paths, and a relabelled endpoint, a cut file,
+# an unparsed slack and a missing session must each fail
+reset-paths-selftest: $(RESET_DIR)/slow_150.tsv
+	$(call reset_session,slow_150,$(RESET_DIR)/selftest/no_arcs.tsv,0)
+	python3 scripts/reset_paths.py $(RESET_DIR)/slow_150.tsv --self-test --no-arcs $(RESET_DIR)/selftest/no_arcs.tsv \
+	    --work $(RESET_DIR)/selftest
+
 # Each own check must fail on its bad input
 check-selftests:
 	@echo "== check-selftests"
