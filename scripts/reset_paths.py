@@ -175,7 +175,8 @@ def report(sessions, title):
 
     classes = ("A", "B", "B sync", "scan", "output")
     groups = sorted({row["group"] for row in rows})
-    lines.append(f"{'Class':<7} {'Source':<10} {'Endpoints':>9}  {'Worst setup (ns)':<24} {'Worst hold (ns)':<24}")
+    lines.append(f"{'Class':<7} {'Source':<10} {'Endpoints':>9} {'Failing':>7}  {'Worst setup (ns)':<24} "
+                 f"{'Worst hold (ns)':<24}")
     for kind in classes:
         for group in groups:
             selected = [row for row in rows if row["class"] == kind and row["group"] == group]
@@ -184,7 +185,8 @@ def report(sessions, title):
             setup = worst_by_endpoint([row for row in selected if row["delay"] == "max"])
             hold = worst_by_endpoint([row for row in selected if row["delay"] == "min"])
             count = len({row["endpoint"] for row in selected})
-            lines.append(f"{kind:<7} {group:<10} {count:>9}  {slack_text(setup[0] if setup else None):<24} "
+            failed = len({row["endpoint"] for row in selected if failing(row)})
+            lines.append(f"{kind:<7} {group:<10} {count:>9} {failed:>7}  {slack_text(setup[0] if setup else None):<24} "
                          f"{slack_text(hold[0] if hold else None):<24}")
     lines.append("")
 
