@@ -818,19 +818,19 @@ timed-selftest: $(call timed_sdf,typ)
 	    --result $(TIMED_DIR)/selftest/result.json
 
 # Paths from the reset sources through clear and preset arcs, on the final netlist, outside CI.
-# Each session reads one corner's parasitics with one grade's functional constraints, so
-# RESET_JOBS sessions of one thread each go side by side. The check fails on a class B endpoint
+# Each run reads one corner's parasitics with one grade's functional constraints, so
+# RESET_JOBS runs of one thread each go side by side. The check fails on a class B endpoint
 # (one that the path's reset does not hold in reset) with negative slack or reached from another
 # clock domain.
 RESET_DIR      := $(BUILD)/targets/reset_paths
-RESET_SESSIONS := slow_150 slow_120 fast_150 fast_120
+RESET_RUNS     := slow_150 slow_120 fast_150 fast_120
 RESET_JOBS     ?= 2
 RESET_REPORT   := $(BUILD)/targets/reset_paths.txt
 
 reset_sdc = $(if $(filter 150,$(1)),$(SDC_FUNC),$(SDC_FUNC_120))
 
-# $(call reset_session,SESSION,ROWS,CLEAR_ARCS)
-define reset_session
+# $(call reset_run,CORNER_GRADE,ROWS,CLEAR_ARCS)
+define reset_run
 	@mkdir -p $(dir $(2))
 	@echo "== reset-paths: $(PART), $(1)"
 	env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) RESET_CORNER=$(word 1,$(subst _, ,$(1))) RESET_MACROS="$(MACROS)" \
@@ -842,21 +842,21 @@ define reset_session
 endef
 
 $(RESET_DIR)/%.tsv: $(FINAL_NETLIST) scripts/reset_paths.tcl $(SDC_FILES) $(SDC_FUNC_120)
-	$(call reset_session,$*,$@,1)
+	$(call reset_run,$*,$@,1)
 
-.PHONY: reset-paths reset-paths-sessions reset-paths-selftest
+.PHONY: reset-paths reset-paths-runs reset-paths-selftest
 
-reset-paths-sessions:
-	$(MAKE) -j $(RESET_JOBS) $(foreach session,$(RESET_SESSIONS),$(RESET_DIR)/$(session).tsv)
+reset-paths-runs:
+	$(MAKE) -j $(RESET_JOBS) $(foreach run,$(RESET_RUNS),$(RESET_DIR)/$(run).tsv)
 
-reset-paths: reset-paths-sessions
-	python3 scripts/reset_paths.py $(foreach session,$(RESET_SESSIONS),$(RESET_DIR)/$(session).tsv) \
+reset-paths: reset-paths-runs
+	python3 scripts/reset_paths.py $(foreach run,$(RESET_RUNS),$(RESET_DIR)/$(run).tsv) \
 	    --out $(RESET_REPORT) --title "Paths through clear and preset arcs, $(PART), final netlist"
 
-# A session with the clear arcs left off must give no paths, and a relabelled endpoint, a cut file,
-# an unparsed slack and a missing session must each fail
+# A run with the clear arcs left off must give no paths, and a relabelled endpoint, a cut file,
+# an unparsed slack and a missing run must each fail
 reset-paths-selftest: $(RESET_DIR)/slow_150.tsv
-	$(call reset_session,slow_150,$(RESET_DIR)/selftest/no_arcs.tsv,0)
+	$(call reset_run,slow_150,$(RESET_DIR)/selftest/no_arcs.tsv,0)
 	python3 scripts/reset_paths.py $(RESET_DIR)/slow_150.tsv --self-test --no-arcs $(RESET_DIR)/selftest/no_arcs.tsv \
 	    --work $(RESET_DIR)/selftest
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Classify the timing paths through clear and preset arcs that reset_paths.tcl finds."""
+# Classes of the paths through clear arcs
 
 import argparse
 import sys
@@ -126,15 +126,15 @@ def session_name(path):
 
 
 def load(paths):
-    sessions = {}
+    runs = {}
     for path in paths:
         session, rows = read_rows(path)
         if session["clear_arcs"] != "1":
             raise CheckError(f"{path} was run with the clear arcs off")
         for row in rows:
             row["session"] = session_name(path)
-        sessions[session_name(path)] = (session, rows)
-    return sessions
+        runs[session_name(path)] = (session, rows)
+    return runs
 
 
 def worst_by_endpoint(rows):
@@ -160,17 +160,17 @@ def failing(row):
     return row["class"] == "B" and (row["slack"] < 0 or crossing(row))
 
 
-def failures(sessions):
-    rows = [row for _, session_rows in sessions.values() for row in session_rows if failing(row)]
+def failures(runs):
+    rows = [row for _, run_rows in runs.values() for row in run_rows if failing(row)]
     return worst_by_endpoint(rows)
 
 
-def report(sessions, title):
-    rows = [row for _, session_rows in sessions.values() for row in session_rows]
+def report(runs, title):
+    rows = [row for _, run_rows in runs.values() for row in run_rows]
     lines = [title, "", *LEGEND, ""]
     lines.append("Session     Constraints                          Rows")
-    for name, (session, session_rows) in sorted(sessions.items()):
-        lines.append(f"{name:<11} {session['sdc']:<36} {len(session_rows)}")
+    for name, (session, run_rows) in sorted(runs.items()):
+        lines.append(f"{name:<11} {session['sdc']:<36} {len(run_rows)}")
     lines.append("")
 
     classes = ("A", "B", "B sync", "scan", "output")
@@ -205,7 +205,7 @@ def report(sessions, title):
                                  f"of {row['clear_flop']}")
                 lines.append("")
 
-    failed = failures(sessions)
+    failed = failures(runs)
     lines.append(f"Class B endpoints with negative slack or a clock domain crossing: {len(failed)}")
     for row in failed:
         lines.append(f"  {row['slack']:8.3f} {row['delay']} {row['session']:<9} {row['group']:<10} {row['endpoint']} "
@@ -215,8 +215,8 @@ def report(sessions, title):
 
 
 def run_check(paths, out, title):
-    sessions = load(paths)
-    text, failed = report(sessions, title)
+    runs = load(paths)
+    text, failed = report(runs, title)
     if out:
         Path(out).parent.mkdir(parents=True, exist_ok=True)
         Path(out).write_text(text)
@@ -288,13 +288,13 @@ def self_test(paths, no_arcs, work):
     broken.write_text("".join(lines))
     expect_failure("the unparsed slack", lambda: run_check([broken], None, ""))
 
-    # Leave one session out
-    expect_failure("a missing session", lambda: run_check([*paths, work / "missing.tsv"], None, ""))
+    # Leave one run out
+    expect_failure("a missing run", lambda: run_check([*paths, work / "missing.tsv"], None, ""))
     print("reset paths self-test: passed, every bad input failed")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Classify the paths through clear and preset arcs that reset_paths.tcl writes")
     parser.add_argument("rows", nargs="+", help="rows files of reset_paths.tcl, one per corner and grade")
     parser.add_argument("--out", help="report file")
     parser.add_argument("--title", default="Paths through clear and preset arcs")
