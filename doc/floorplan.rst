@@ -526,9 +526,12 @@ corner and the 150 MHz grade, are expected to draw the most power.
 
 ``make em-vcd`` simulates the final netlist in the full-load workload and dumps its
 activity over the bench's measurement window (``scripts/full_load_vcd.py``). ``make
-check-em`` then runs ``scripts/em_grid.tcl`` in the router, because plain OpenROAD cannot
-read the final database. The script reads the corner's Liberty and SPEF, the grade's
-constraints and the dump, and solves VDD and VSS with the static solver. Each net is fed
+check-em`` then reports each instance's power from that dump in the timer, with the
+corner's Liberty and SPEF and the grade's constraints, as the power analyses do
+(``scripts/em_power.py``), and runs ``scripts/em_grid.tcl`` in the router, because plain
+OpenROAD cannot read the final database. The script gives every instance its power from
+that report, checks that every cell with signal pins has one, and solves VDD and VSS
+with the static solver. Each net is fed
 at the pins of its five pad straps, as in the IR drop estimate, and the script stops if
 a net has fewer feeds than supply pads. SRAM power counts. The pad cells are left off the
 core grid, because the power analysis gives one figure per cell and a pad's figure is
@@ -551,32 +554,36 @@ file and without the VSS current file, and passes on the unchanged run.
 Results
 ~~~~~~~
 
-In the electromigration run on release 2.1, both layouts were checked at the fast corner
-with the 150 MHz constraints and the full-load activity. Every layer is far within its
-limit:
+Run 26 checked both layouts of release 2.1 at the fast corner with the 150 MHz
+constraints and the full-load activity, the corner and grade of the highest total power
+(the power and IR document, Power at every corner). Every layer is far within its limit:
 
 ===================================  =====================  =====================
 Figure                               ``dpp_chip``           ``dpp_chip_s``
 ===================================  =====================  =====================
-Power on the core grid               37.29 mW (28.25 mA)    36.11 mW (27.35 mA)
+Power on the core grid               44.21 mW (33.49 mA)    43.01 mW (32.59 mA)
 Of which the ten SRAMs               3.39 mW                3.13 mW
-Worst ratio, TopMetal2               0.043                  0.051
-Worst ratio, TopMetal1               0.029                  0.038
-Worst ratio, Metal1 to Metal5        0.030                  0.030
-Worst ratio, any via layer           0.037 (TopVia1)        0.025 (TopVia1, TopVia2)
-VDD drop, worst and average          5.53 mV, 1.43 mV       8.56 mV, 1.29 mV
-VSS drop, worst and average          4.50 mV, 1.18 mV       4.65 mV, 1.28 mV
+Worst ratio, TopMetal2               0.051                  0.062
+Worst ratio, TopMetal1               0.035                  0.046
+Worst ratio, Metal1 to Metal5        0.035 (Metal5)         0.031 (Metal5)
+Worst ratio, any via layer           0.044 (TopVia1)        0.030 (TopVia2)
+VDD drop, worst and average          5.84 mV, 1.70 mV       8.84 mV, 1.55 mV
+VSS drop, worst and average          4.86 mV, 1.41 mV       4.81 mV, 1.54 mV
 ===================================  =====================  =====================
 
 The most heavily loaded piece on both parts is the TopMetal2 strap of the south VDD pad
-(``gen_core_supply[1].u_vdd``), 10 um wide, which carries 6.80 mA on ``dpp_chip`` and
-8.17 mA on the derivative. The full tables are in ``build/targets/em.txt``.
+(``gen_core_supply[1].u_vdd``), 10 um wide, which carries 8.18 mA on ``dpp_chip`` and
+9.87 mA on the derivative. The tables of every layer are ``runs/power/em_*_fast_150.txt``.
+Each instance's power comes from the timer's report, as in the power analyses; the
+router's own power engine gave 28% less sequential power on the same inputs, and a first
+run with it gave ratios of 0.043 and 0.051 (run 26).
 
-The derivative's worst VDD drop, 0.65% of 1.32 V, lies in a strip about 20 um wide along
+The derivative's worst VDD drop, 0.67% of 1.32 V, lies in a strip about 20 um wide along
 the west halo of the event FIFO's ``u_sram_high`` (x from 1,213 to 1,232 um, y from 941
-to 1,017 um), and 49 pins there lose more than 6 mV. It is well under the 1.6% limit.
-These drops are larger than those of the sign-off ``ir`` check (0.193% on the derivative's
-VDD at 150 MHz), which solves at the typical corner with its own activity and solver.
+to 1,017 um). It is well under the 1.6% limit. These drops are larger than those of the
+sign-off ``ir`` check (0.193% on the derivative's VDD at 150 MHz), which solves at the
+typical corner with its own activity and solver and feeds each rail at more shapes; the
+two were not reconciled.
 
 I/O supplies
 ~~~~~~~~~~~~
@@ -599,7 +606,7 @@ Supply pad                     Position              Full load (mA)        Worst
 ``gen_io_supply[8].u_iovss``   North 20              0.52                  1.49
 =============================  ====================  ====================  =====================
 
-The figures are those of ``dpp_chip`` in the same run. The other 14 I/O supply pads
+The figures are those of ``dpp_chip`` in run 26. The other 14 I/O supply pads
 carry no output current in this model. All outputs together draw 2.56 mA in the workload and
 6.48 mA in the worst case. The kit's I/O documentation gives the output drivers' DC
 strength (30 mA nominal, up to 47.8 mA at the fast corner for the 30 mA pad) but no

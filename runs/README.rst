@@ -81,9 +81,11 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      commit bd432d1, Henfield-DPP
      S at 150 MHz (2.491 ns at 120
      MHz); dpp_chip as run 23
-26   Density deck and seal ring on   GDS         n/a        n/a       n/a        n/a       n/a    n/a
-     release 2.1's GDS of both
-     parts, no violation
+26   Release 2.1's layouts: power    analysis    n/a        n/a       n/a        n/a       n/a    n/a
+     at every corner and with
+     glitches, grid current
+     density, timed simulation,
+     reset paths, densities
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
@@ -92,6 +94,11 @@ for Henfield-DPP S, each at both grades) are in ``signoff.csv``, and the verdict
 check of the latest clean run (run 25, recorded in run 24's file) in
 ``signoff_excerpt.txt``. The power tables of runs
 06 to 09, 11, 12 to 16, 18, 20, 22 and 24 (at each grade) are in ``power/``, each written
-by ``scripts/power_ratios.py``. Runs 12, 13, 15, 17, 20, 22 and 24 are series of trials
+by ``scripts/power_ratios.py``, with run 26's tables at every corner (``corners_*``), with
+glitches (``glitch_*``), of the grid's current density (``em_*``) and of the I/O supply
+pads (``io_supply_*``). Run 26's figures are also in ``signoff.csv``, under names of the
+project's own. Run 26's record is ``26_signoff_record.rst``, with the notes of each
+analysis beside it (``26_power_corners.rst``, ``26_current_density.txt``,
+``26_timed_simulation.txt``, ``26_reset_paths.txt``). Runs 12, 13, 15, 17, 20, 22 and 24 are series of trials
 or builds, and their records give each one's figures. The 150 MHz rows are at 6.667 ns,
 the others at 8.333 ns.

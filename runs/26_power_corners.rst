@@ -63,7 +63,7 @@ Results at 120 MHz
 All figures are in mW. The ratio is standard-cell power over full load at the same
 corner. Internal, switching and leakage split the standard-cell power, and so do the
 sequential, combinational and clock groups. Each table is from the named target in the
-corner build (``/var/cache/henfield/corners_build``), and every pin of every report took
+copy of the release build, and every pin of every report took
 its activity from the dump (100.0%).
 
 Henfield-DPP, ``make PART=dpp_chip power-corners``:
@@ -224,7 +224,7 @@ Glitch activity
 The timed simulation runs the final netlist with the typical corner's delays from its
 SDF and dumps the same windows as the zero-delay runs (the bench logs of both give
 30094 to 280100 ns at full load, 30081 to 280106 ns two-channel and 6292 to 92967 ns
-idle). Its gzipped dumps of 120 MHz, written at 12:10 to 12:19 UTC in the timed build,
+idle). Its gzipped dumps of 120 MHz, written at 12:10 to 12:19 UTC by ``make timed`` in another copy of the release build,
 were copied unchanged (compared byte for byte) into ``build/timed/typ_120`` and
 ``build/dpp_chip_s/timed/typ_120`` of this build, where ``power-glitch`` looks by
 default, because the timed simulation was rewriting them while they were first read.
