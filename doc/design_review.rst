@@ -687,3 +687,80 @@ These figures of the plan were recomputed and hold:
 * Single-cycle slack 0.40 ns and two-cycle slack 7.07 ns at the table's first entry
   (0.35 ns and 7.01 ns at release 2.0's entry, D6).
 * Enable duty 1/16 + 128/8,192 = 7.81% at full load, none idle.
+
+Sign-off record of release 2.1
+------------------------------
+
+Run 26 analysed the released layouts of both parts beyond sign-off: power at every corner
+and with glitches, the grid's current density, simulation with extracted delays, and the
+paths that the domain resets take through the flops' clear pins. These faults were found
+there. None was fixed in the layouts of release 2.1, because each fix changes the RTL and
+so both layouts; each is listed with its case and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A front-end reset falls at any phase of ``clk_adc``, because the pulse of
+       ``dpp_regs`` (a ``clk_core`` register) reaches ``u_frontend_reset_sync`` on its
+       asynchronous clear. The ADC receiver's registers clear while the input FIFO, reset
+       by ``rst_n`` alone, writes an entry: the entry can keep a mixed sample, slot or
+       first bit, and the sequencer issues it. On ``dpp_chip`` at the slow corner and 150
+       MHz, ``lane_value[10]`` of entry 4 saw its data change 30 ps inside its setup
+       window.
+     - high
+     - Not fixed in release 2.1. Fix: take the pulse into the synchronizer as data, with
+       only ``rst_n`` on its clear, so that the front-end reset asserts on a ``clk_adc``
+       edge (+8.630 ns on the worst of these paths in a hand run of the timer).
+       Workaround: ``CHAN_EN = 0`` before the reset, restored after it (integration
+       notes, Known faults).
+     - The timed simulation's ``resets`` case on ``dpp_chip`` at the slow corner and 150
+       MHz fails (``make timed``); ``make reset-paths`` fails on 333 front-end class B
+       endpoints on each part (run 26).
+   * - S2
+     - A datapath reset's clear of ``evt_valid`` reaches the event FIFO's ``write_binary``
+       more than a period after the pulse at the slow corner (-2.731 ns on ``dpp_chip``,
+       -1.324 ns on the derivative at 150 MHz) and within it at the fast corner, so at a
+       supply and temperature between them it meets a ``clk_core`` edge while an event is
+       written. The binary write count can then take a value that is neither the old nor
+       the new pointer, and the event link sends corrupted, repeated or lost events until
+       the next ``rst_n``.
+     - high
+     - Not fixed in release 2.1. Fix: give the event FIFO ``evt_valid`` masked by the
+       datapath reset pulse, a short path ahead of the clear. Workaround: ``CHAN_EN = 0``
+       and a wait before the datapath reset; the wait is not stated in the documents and
+       was not measured.
+     - ``make reset-paths`` fails on 77 (``dpp_chip``) and 43 (derivative) datapath class B
+       endpoints with negative slack (run 26). No simulation shows it: the timed runs
+       met no event in that cycle.
+   * - S3
+     - The same datapath reset can cut a frame error or missing pair flagged in the cycle
+       in which the pulse rises, giving that 16-bit status counter's gate a runt clock
+       and a mixed count that the host reads.
+     - medium
+     - Not fixed in release 2.1. Fix: the same mask on ``frame_error_a``,
+       ``frame_error_b`` and ``missing_pair``. The ``CHAN_EN`` workaround covers it.
+     - ``make reset-paths``, datapath class B endpoints in ``dpp_regs`` (run 26).
+   * - S4
+     - Glitches add 23% to full-load standard-cell power at the typical corner and
+       120 MHz (27.227 to 33.495 mW on ``dpp_chip``), 73% of it in the shaper, whose
+       pole sums drive the data pins of all eight channel banks.
+     - low
+     - None in release 2.1: the specification's limits are ratios and hold with glitches
+       (two-channel 27.8%, idle 5.0%). Holding the unclocked banks' data pins still
+       would cut it; not tried.
+     - ``make power-glitch`` on both parts (run 26).
+   * - S5
+     - The router's own power engine gave 28% less sequential power than the timer on the
+       same netlist, parasitics and activity, so a grid analysis that took its power
+       understated the current (0.043 against 0.051 worst ratio on ``dpp_chip``).
+     - low
+     - The grid check takes each instance's power from the timer, as the power analyses
+       do.
+     - ``make check-em`` on both parts (run 26).
