@@ -35,11 +35,18 @@ Release  Commit       How to build it
 =======  ===========  ==================================================================
 
 Each commit's ``tools/README.rst`` names the tool versions that it was built with. The
-records of releases 2.1, 2.0, 1.5, 1.4.1, 1.4, 1.3, 1.2, 1.1 and 1.0 are runs 24 and 25,
+records of releases 2.1, 2.0, 1.5, 1.4.1, 1.4, 1.3, 1.2, 1.1 and 1.0 are runs 24 to 26,
 22 and 23, 20 and 21, 19, 18, 16, 14, 11 and 10.
 
 Release 2.1
 -----------
+
+Run 26 analysed release 2.1's layouts beyond its sign-off, without changing them: power
+at every corner and with glitches, the grid's current density, simulation of both final
+netlists with SDF, the domain resets' paths through clear pins, and the densities of both
+GDS files. It found two reset faults in both parts that need an RTL change (design review,
+"Sign-off record of release 2.1", S1 to S3); release 2.1 stands with them listed and an
+operating workaround (integration notes, Known faults).
 
 Release 2.1 adds Henfield-DPP S (``PART=dpp_chip_s``), a cost-reduced derivative of
 release 2.0 with the same function, pinout, pads, grades, scan chains and I/O budgets.
