@@ -403,6 +403,21 @@ def self_test(run, lef, work):
     return failures
 
 
+def finish_table(label, table, out, misses, fail_text="", pass_text=""):
+    """Print and write the table, then end on its misses."""
+    print(table, end="")
+    if out:
+        Path(out).parent.mkdir(parents=True, exist_ok=True)
+        Path(out).write_text(table)
+        print(f"{label}: table written to {out}")
+    for miss in misses:
+        print(f"{label}: over: {miss}")
+    if misses:
+        print(f"{label}: FAIL{fail_text}")
+        sys.exit(1)
+    print(f"{label}: PASS{pass_text}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judge the core grid's currents against the LEF's DC limits.")
     parser.add_argument("--run", required=True, help="folder written by scripts/em_grid.tcl")
@@ -432,17 +447,8 @@ def main():
         sys.exit(1)
     if args.title:
         table = args.title + "\n" + table
-    print(table, end="")
-    if args.out:
-        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.out).write_text(table)
-        print(f"{LABEL}: table written to {args.out}")
-    for miss in misses:
-        print(f"{LABEL}: over: {miss}")
-    if misses:
-        print(f"{LABEL}: FAIL, {len(misses)} layers over their limit")
-        sys.exit(1)
-    print(f"{LABEL}: PASS, every layer and via layer within its limit")
+    finish_table(LABEL, table, args.out, misses, f", {len(misses)} layers over their limit",
+                 ", every layer and via layer within its limit")
 
 
 if __name__ == "__main__":

@@ -40,17 +40,7 @@ def main():
                                 timeout=args.timeout)
 
         # Check that the dump covers the bench window
-        figures = bench_probe.figures(lines)
-        dump = {key: bench_probe.probe_values(lines, key) for key in ("dump_start", "dump_end")}
-        if "window_start_ns" not in figures or "window_end_ns" not in figures:
-            raise CheckError("the bench printed no measurement window")
-        if any(len(value) != 1 for value in dump.values()) or not vcd.is_file():
-            raise CheckError("the probe did not dump the window")
-        start, end = (float(dump[key][0][0]) for key in ("dump_start", "dump_end"))
-        if abs(start - figures["window_start_ns"]) > 1 or abs(end - figures["window_end_ns"]) > 1:
-            raise CheckError(f"dump {start}-{end} ns against window "
-                             f"{figures['window_start_ns']}-{figures['window_end_ns']} ns")
-        power_ratios.trim_vcd(vcd)
+        start, end = power_ratios.window_dump(lines, vcd, power_ratios.FULL_LOAD)
     except CheckError as error:
         print(f"{LABEL}: FAIL, {error}")
         sys.exit(1)

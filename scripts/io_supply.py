@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 import em_report
-from em_report import CheckError
+from em_report import CheckError, finish_table
 
 LABEL = "io-supply"
 SCOPE = ("probe_top", "bench", "dut")
@@ -362,17 +362,7 @@ def main():
     except CheckError as error:
         print(f"{LABEL}: FAIL, cannot run: {error}")
         sys.exit(1)
-    print(table, end="")
-    if args.out:
-        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.out).write_text(table)
-        print(f"{LABEL}: table written to {args.out}")
-    for miss in misses:
-        print(f"{LABEL}: over: {miss}")
-    if misses:
-        print(f"{LABEL}: FAIL")
-        sys.exit(1)
-    print(f"{LABEL}: PASS")
+    finish_table(LABEL, table, args.out, misses)
 
 
 if __name__ == "__main__":

@@ -90,6 +90,22 @@ def trim_vcd(path):
     os.truncate(path, size - chunk + position)
 
 
+def window_dump(lines, vcd, name):
+    """Check that the probe dumped the bench's measurement window, cut the dump there, return the window."""
+    figures = bench_probe.figures(lines)
+    dump = {key: bench_probe.probe_values(lines, key) for key in ("dump_start", "dump_end")}
+    if "window_start_ns" not in figures or "window_end_ns" not in figures:
+        raise CheckError(f"{name}: the bench printed no measurement window")
+    if any(len(value) != 1 for value in dump.values()) or not vcd.is_file():
+        raise CheckError(f"{name}: the probe did not dump the window")
+    start, end = (float(dump[key][0][0]) for key in ("dump_start", "dump_end"))
+    if abs(start - figures["window_start_ns"]) > 1 or abs(end - figures["window_end_ns"]) > 1:
+        raise CheckError(f"{name}: dump {start}-{end} ns against window "
+                         f"{figures['window_start_ns']}-{figures['window_end_ns']} ns")
+    trim_vcd(vcd)
+    return start, end
+
+
 def read_report(text, name):
     """Return each group's internal, switching, leakage and total power in mW, and the share of annotated pins."""
     power = {}
@@ -203,19 +219,7 @@ def simulate(args, work, name, test):
     lines = bench_probe.run(args.simulator, work, name, sources, PROBE_BODY,
                             [f"+test={test}", f"+vcd_file={vcd}"], LABEL)
 
-    # Match the dump to the window that the bench reports
-    figures = bench_probe.figures(lines)
-    dump = {key: bench_probe.probe_values(lines, key) for key in ("dump_start", "dump_end")}
-    if "window_start_ns" not in figures or "window_end_ns" not in figures:
-        raise CheckError(f"{name}: the bench printed no measurement window")
-    if any(len(value) != 1 for value in dump.values()) or not vcd.is_file():
-        raise CheckError(f"{name}: the probe did not dump the window")
-    start, end = (float(dump[key][0][0]) for key in ("dump_start", "dump_end"))
-    if abs(start - figures["window_start_ns"]) > 1 or abs(end - figures["window_end_ns"]) > 1:
-        raise CheckError(f"{name}: dump {start}-{end} ns against window "
-                         f"{figures['window_start_ns']}-{figures['window_end_ns']} ns")
-    trim_vcd(vcd)
-    return vcd, (start, end), True
+    return vcd, window_dump(lines, vcd, name), True
 
 
 def report(args, work, name, vcd, corner, tag):

@@ -1,28 +1,9 @@
 # Paths through clear arcs from reset sources
 
-# Corner Liberty: cells, pads and the SRAM suffix
+# Read one corner only: cells, pads and SRAMs
 set corner $::env(RESET_CORNER)
-set corner_libraries {
-    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-    typ  {sg13g2_stdcell_typ_1p20V_25C   sg13g2_io_typ_1p2V_3p3V_25C    typ_1p20V_25C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
-if {![dict exists $corner_libraries $corner]} {
-    error "reset paths: no corner $corner, choose one of [dict keys $corner_libraries]"
-}
-lassign [dict get $corner_libraries $corner] cells pads sram_suffix
-
-# Read one corner only
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set libraries [list $platform/$cells.lib $platform/$pads.lib]
-foreach macro $::env(RESET_MACROS) {
-    lappend libraries $sram_dir/${macro}_$sram_suffix.lib
-}
-foreach liberty $libraries {
-    puts "reset paths: $corner reads $liberty"
-    read_liberty $liberty
-}
+source [file join [file dirname [file normalize [info script]]] corner_libraries.tcl]
+read_corner_libraries $corner $::env(RESET_MACROS) {reset paths}
 
 foreach input [list $::env(RESET_NETLIST) $::env(RESET_SDC) $::env(RESET_SPEF)] {
     if {![file exists $input]} {

@@ -502,16 +502,7 @@ def run_bench(args):
 
 def dump_window(lines, vcd):
     # The dump must cover the bench's measurement window, as the power check takes it
-    figures = bench_probe.figures(lines)
-    dump = {key: bench_probe.probe_values(lines, key) for key in ("dump_start", "dump_end")}
-    if "window_start_ns" not in figures or "window_end_ns" not in figures:
-        raise CheckError("the bench printed no measurement window")
-    if any(len(value) != 1 for value in dump.values()) or not vcd.is_file():
-        raise CheckError("the probe did not dump the window")
-    start, end = (float(dump[key][0][0]) for key in ("dump_start", "dump_end"))
-    if abs(start - figures["window_start_ns"]) > 1 or abs(end - figures["window_end_ns"]) > 1:
-        raise CheckError(f"dump {start}-{end} ns against window {figures['window_start_ns']}-{figures['window_end_ns']} ns")
-    power_ratios.trim_vcd(vcd)
+    start, end = power_ratios.window_dump(lines, vcd, vcd.stem)
     size = vcd.stat().st_size
     print(f"{LABEL}: window {start:.3f} to {end:.3f} ns dumped to {vcd}, {size >> 20} MB", flush=True)
 
