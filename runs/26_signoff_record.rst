@@ -297,6 +297,17 @@ The deck checks every 800 um window but prints only the global densities, so no 
 figure was recorded. The fill's own share of each layer and the density of the GDS of
 releases 1.0 to 1.5 were not measured.
 
+Timing views
+------------
+
+The notes on this machine's flows now say that a block's timing view must be written for
+each corner in a run of its own, since with several corners loaded the fast view gets the
+slow delays. The finish stage already writes each corner's Liberty view in its own run
+(``flow/views.tcl`` once a corner). The released views confirm it: the first clock-to-output
+entry of ``host_evt_data[0]`` is 5.322 ns in ``dpp_chip_slow.lib``, 3.212 ns in the
+typical view and 2.192 ns in the fast view. The pending list has no row that the sign-off
+command's own fault caused, so none was tried again.
+
 What was not run, and weaknesses
 --------------------------------
 
