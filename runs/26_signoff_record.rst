@@ -338,3 +338,10 @@ What was not run, and weaknesses
   150 MHz); the grid analysis takes the timer's instance power, and the difference was not
   traced further.
 * Densities: the deck prints global densities only, so no window figure was recorded.
+* Repeated code: the duplicate scan of this run's changes (against ``7e3b527``) found the
+  corner Liberty reader, the dump window check and the table ending written twice; each is
+  now one function. Eight pairs remain: the pad feed points of the grid check and of the
+  pre-layout drop estimate (``scripts/ir_estimate.tcl``, which no target runs, so a shared
+  procedure could not be tested on it), the argument parsing and self-test shapes of the
+  new Python checks, two lines of the Tcl scripts' preambles, the two simulation hooks'
+  argument handling, and a report loop of the timed hook.
