@@ -321,6 +321,26 @@ VDD drop, worst and average          5.835 mV, 1.704 mV     8.835 mV, 1.545 mV
 VSS drop, worst and average          4.856 mV, 1.405 mV     4.810 mV, 1.538 mV
 ===================================  =====================  =====================
 
+Worst ratio of current to the DC limit on each layer, with its net and place (x, y in um):
+
+=========  ================================  ================================
+Layer      ``dpp_chip``                      Henfield-DPP S
+=========  ================================  ================================
+Metal1     0.023 VDD (827.88, 933.66)        0.030 VDD (1247.88, 1417.50)
+Via1       0.018 VDD (1307.88, 1168.02)      0.019 VDD (947.88, 835.38)
+Metal2     0.013 VDD (827.88, 933.66)        0.016 VDD (1247.88, 1417.50)
+Via2       0.018 VDD (1307.88, 1168.02)      0.019 VDD (947.88, 835.38)
+Metal3     0.008 VDD (827.88, 933.66)        0.011 VDD (1247.88, 1417.50)
+Via3       0.018 VDD (1307.88, 1168.02)      0.019 VDD (947.88, 835.38)
+Metal4     0.015 VDD (1185.86, 2043.63)      0.009 VDD (1129.65, 1919.49)
+Via4       0.018 VDD (1307.88, 1168.02)      0.019 VDD (947.88, 835.38)
+Metal5     0.035 VDD (1186.93, 2066.13)      0.031 VDD (948.81, 835.38)
+TopVia1    0.044 VDD (1187.88, 2066.13)      0.029 VDD (1127.88, 1941.99)
+TopMetal1  0.035 VSS (1277.88, 356.36)       0.046 VSS (1217.88, 356.36)
+TopVia2    0.029 VDD (2116.56, 815.88)       0.030 VDD (332.88, 959.88)
+TopMetal2  0.051 VDD (1182.00, 316.81)       0.062 VDD (1124.00, 316.81)
+=========  ================================  ================================
+
 The worst piece on both parts is the 10 um TopMetal2 strap of the south VDD pad
 (``gen_core_supply[1].u_vdd``, at x 1,182 um on ``dpp_chip`` and 1,124 um on the
 derivative): 8.18 mA and 9.87 mA against 160 mA. No segment is over its limit, so the grid
