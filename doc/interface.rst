@@ -165,7 +165,7 @@ Address  Name             Access  Reset      Content
 0x14     ``CMD_ERR``      ro      0          Command packets dropped
 0x18     ``ID``           ro      0x4450     Device code
 0x19     ``POLES``        ro      0x0005     Number of shaper poles
-0x1A     ``REVISION``     ro      0x0100     Revision of the design
+0x1A     ``REVISION``     ro      0x0200     Revision of the design
 0x20+c   ``SLOPE[c]``     ro      0          Bits 31:16 of channel *c*'s slope
 =======  ===============  ======  =========  ================================================
 
@@ -208,12 +208,13 @@ read from a counter and its count at the end is the number of its events since t
 of that function on new base layers since release 1.4, and bits 7:0 the changes in metal on
 those base layers. A design without the register reads 0 at 0x1A, like any unused address.
 Release 2.0 is new base layers with release 1.5's function, so it also reads 0x0100.
+Release 2.2 changes the peak capture on new base layers and reads 0x0200.
 ``REVISION`` does not tell the speed grades apart, because both grades are the same die
 and the same function: a part's grade is the clock at which it was tested, which its
 marking states, and a system running at 120 MHz can use parts of either grade.
 
-Nor does ``REVISION`` tell Henfield-DPP S from Henfield-DPP. Both parts of release 2.1
-read 0x0100, because what you see at the pins and registers is the same on both. The
+Nor does ``REVISION`` tell Henfield-DPP S from Henfield-DPP. Both parts of release 2.2
+read 0x0200, because what you see at the pins and registers is the same on both. The
 smaller part keeps 512 samples of history per channel where Henfield-DPP keeps 1,024,
 but a refit reads back at most 256 samples, so no event, slope or counter differs. The
 part is told by its marking, which names the part and its grade, and by its smaller die,
@@ -228,6 +229,9 @@ not by a register.
                           counter cleared, so the count is lost
 0x0100        1.5 to 2.1  As 1.4.1, but a read taken while a link reset lasts is dropped
                           and counted in ``CMD_ERR``, and its counter keeps its count
+0x0200        2.2         As 0x0100, but peak capture makes one event for each pulse: after
+                          an event a channel triggers again only once ``v`` has fallen to
+                          ``TRIG``, or on a step on the pulse's tail (Sample processing)
 ============  ==========  ===============================================================
 
 ``SLOPE[c]`` is sampled at an unspecified cycle while the read is served.
@@ -283,16 +287,30 @@ when the reset sample arrives, or later values written within 64 samples of it: 
 change them while a refit runs. A reset sample while ``blank > 0`` is not possible (step 2),
 so refits of one channel never overlap.
 
-Peak capture. ``tracking`` is cleared by a blanked sample, which ends any peak without an
-event. Otherwise:
+Peak capture makes one event for each pulse. Besides ``tracking``, ``peak``, ``pile`` and
+``trigger_ts``, each channel keeps ``armed``, which a priming sample sets to 1. After an
+event the channel is not armed, and it stays so on the pulse's tail until ``v`` falls to
+``TRIG`` or below. While it is not armed and not tracking, ``peak`` holds the ``v`` of the
+last sample and ``pile`` a step seen on the tail. A blanked sample ends any peak without an
+event: ``tracking = 0``, ``armed = (v <= TRIG)``, ``pile = 0``, ``peak = v``. For every
+other sample, with *step* meaning ``(e >>> 16) > S``:
 
-* If ``tracking == 0`` and ``v > TRIG``: ``tracking = 1``, ``peak = v``, ``pile = 0``,
-  ``trigger_ts`` = this sample's timestamp.
-* If ``tracking == 1`` and ``v >= peak``: ``peak = v``; and if ``(e >>> 16) > S``,
-  ``pile = 1``.
-* If ``tracking == 1`` and ``v < peak``: a pulse event {channel, ``pile``, ``peak``,
-  ``trigger_ts``} is made and ``tracking = 0``. (The step test of the previous item also
-  applies to this sample before the event is made.)
+* ``tracking == 0``, ``armed == 1`` and ``v > TRIG``: ``tracking = 1``, ``peak = v``,
+  ``pile = 0``, ``trigger_ts`` = this sample's timestamp.
+* ``tracking == 0`` and ``armed == 0``: if ``v <= TRIG``, ``armed = 1``. Otherwise, if
+  ``pile`` or *step*, and ``v > peak``, a step on the tail has made ``v`` rise:
+  ``tracking = 1``, ``pile = 1``, ``trigger_ts`` = this sample's timestamp. Otherwise
+  ``pile = 1`` on *step*. In each case ``peak = v``.
+* ``tracking == 1`` and ``v >= peak``: ``peak = v``, and ``pile = 1`` on *step*.
+* ``tracking == 1`` and ``v < peak``: a pulse event {channel, ``pile``, ``peak``,
+  ``trigger_ts``} is made, where ``pile`` includes this sample's *step*. Then
+  ``tracking = 0``, ``armed = (v <= TRIG)``, ``pile`` = *step* and ``peak = v``.
+
+So an isolated step gives one event, with the height of its pulse and the timestamp of the
+first sample over ``TRIG``. A second step on the tail gives its own event, marked pileup,
+with the timestamp of the first sample at which ``v`` rises again and the height that the
+two pulses reach together. A step whose pulse never lifts ``v`` above the falling tail
+gives no event of its own.
 
 The timestamp is a 27-bit counter of ``clk_core`` cycles. A sample's timestamp is the
 count in the cycle in which the sequencer issued it, so successive samples of one
