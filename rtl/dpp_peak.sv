@@ -27,15 +27,18 @@ module dpp_peak (
     logic [7:0]  bank_enable;
     logic [7:0]  bank_clk;
     logic        tracking  [8];
+    logic        armed     [8];
     logic [15:0] peak      [8];
     logic        pileup    [8];
     logic [26:0] trigger   [8];
     logic        tracking_now;
+    logic        armed_now;
     logic [15:0] peak_now;
     logic        pileup_now;
     logic [26:0] trigger_now;
     logic [15:0] height;
     logic        tracking_next;
+    logic        armed_next;
     logic [15:0] peak_next;
     logic        pileup_next;
     logic [26:0] trigger_next;
@@ -93,8 +96,11 @@ module dpp_peak (
         end
     end
 
-    // Track the peak
+    // Track the peak. After an event the channel waits on the pulse's tail, with peak holding
+    // the last sample's height and pileup a step seen there, until the height falls to the
+    // trigger level or a step makes it rise again.
     assign tracking_now = tracking[in_channel];
+    assign armed_now    = armed[in_channel];
     assign peak_now     = peak[in_channel];
     assign pileup_now   = pileup[in_channel];
     assign trigger_now  = trigger[in_channel];
@@ -102,24 +108,45 @@ module dpp_peak (
 
     always_comb begin
         tracking_next = tracking_now;
+        armed_next    = armed_now;
         peak_next     = peak_now;
         pileup_next   = pileup_now;
         trigger_next  = trigger_now;
         finish        = 1'b0;
-        if (in_prime || in_blanked) begin
+        if (in_prime) begin
             tracking_next = 1'b0;
-        end else if (!tracking_now) begin
+            armed_next    = 1'b1;
+        end else if (in_blanked) begin
+            tracking_next = 1'b0;
+            armed_next    = height <= cfg_trig;
+            peak_next     = height;
+            pileup_next   = 1'b0;
+        end else if (!tracking_now && armed_now) begin
             if (height > cfg_trig) begin
                 tracking_next = 1'b1;
                 peak_next     = height;
                 pileup_next   = 1'b0;
                 trigger_next  = in_timestamp;
             end
+        end else if (!tracking_now) begin
+            peak_next = height;
+            if (height <= cfg_trig) begin
+                armed_next = 1'b1;
+            end else if (pileup_seen && height > peak_now) begin
+                tracking_next = 1'b1;
+                pileup_next   = 1'b1;
+                trigger_next  = in_timestamp;
+            end else begin
+                pileup_next = pileup_seen;
+            end
         end else if (height >= peak_now) begin
             peak_next   = height;
             pileup_next = pileup_seen;
         end else begin
             tracking_next = 1'b0;
+            armed_next    = height <= cfg_trig;
+            peak_next     = height;
+            pileup_next   = in_step;
             finish        = 1'b1;
         end
     end
@@ -133,6 +160,7 @@ module dpp_peak (
         );
 
         logic        entry_tracking;
+        logic        entry_armed;
         logic [15:0] entry_peak;
         logic        entry_pileup;
         logic [26:0] entry_trigger;
@@ -140,11 +168,13 @@ module dpp_peak (
         always_ff @(posedge bank_clk[c] or negedge rst_n) begin
             if (!rst_n) begin
                 entry_tracking <= 1'b0;
+                entry_armed    <= 1'b1;
                 entry_peak     <= '0;
                 entry_pileup   <= 1'b0;
                 entry_trigger  <= '0;
             end else begin
                 entry_tracking <= tracking_next;
+                entry_armed    <= armed_next;
                 entry_peak     <= peak_next;
                 entry_pileup   <= pileup_next;
                 entry_trigger  <= trigger_next;
@@ -152,6 +182,7 @@ module dpp_peak (
         end
 
         assign tracking[c] = entry_tracking;
+        assign armed[c]    = entry_armed;
         assign peak[c]     = entry_peak;
         assign pileup[c]   = entry_pileup;
         assign trigger[c]  = entry_trigger;

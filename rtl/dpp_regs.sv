@@ -52,7 +52,7 @@ module dpp_regs #(
     localparam logic [15:0] DEVICE_ID = 16'h4450;
     // Bits 15:8 count the design's base layers after release 1.4's, bits 7:0 its changes
     // in metal on those base layers
-    localparam logic [15:0] REVISION  = 16'h0100;
+    localparam logic [15:0] REVISION  = 16'h0200;
 
     // Read wait, long enough for the slope read of the datapath
     localparam logic [2:0] READ_WAIT = 3'd7;
