@@ -78,6 +78,10 @@ module dpp_core #(
     logic        frame_error_a;
     logic        frame_error_b;
     logic        missing_pair;
+    logic        evt_write;
+    logic        frame_count_a;
+    logic        frame_count_b;
+    logic        missing_count;
     logic        drop_event;
     logic        record_valid;
     logic [47:0] record_data;
@@ -108,6 +112,7 @@ module dpp_core #(
     dpp_reset_sync u_core_reset_sync (
         .clk      (clk_core),
         .rst_n    (rst_n),
+        .request  (1'b0),
         .test_mode(test_mode),
         .rst_n_out(core_rst_n)
     );
@@ -115,6 +120,7 @@ module dpp_core #(
     dpp_reset_sync u_adc_reset_sync (
         .clk      (adc_clock),
         .rst_n    (rst_n),
+        .request  (1'b0),
         .test_mode(test_mode),
         .rst_n_out(adc_rst_n)
     );
@@ -122,29 +128,34 @@ module dpp_core #(
     dpp_reset_sync u_host_reset_sync (
         .clk      (host_clock),
         .rst_n    (rst_n),
+        .request  (1'b0),
         .test_mode(test_mode),
         .rst_n_out(host_rst_n)
     );
 
-    // Domain resets. The pulses come from scan flops, so test mode masks them to keep
-    // the chains out of reset while they shift.
+    // Domain resets. Each pulse of dpp_regs enters its synchronizer as data, so the domain
+    // reset asserts and releases on its own clock's edges; only rst_n clears at once. In test
+    // mode the synchronizers pass rst_n, so the pulses' scan flops can shift freely.
     dpp_reset_sync u_datapath_reset_sync (
         .clk      (clk_core),
-        .rst_n    (rst_n && !(datapath_reset && !test_mode)),
+        .rst_n    (rst_n),
+        .request  (datapath_reset),
         .test_mode(test_mode),
         .rst_n_out(datapath_rst_n)
     );
 
     dpp_reset_sync u_frontend_reset_sync (
         .clk      (adc_clock),
-        .rst_n    (rst_n && !(frontend_reset && !test_mode)),
+        .rst_n    (rst_n),
+        .request  (frontend_reset),
         .test_mode(test_mode),
         .rst_n_out(frontend_rst_n)
     );
 
     dpp_reset_sync u_link_reset_sync (
         .clk      (host_clock),
-        .rst_n    (rst_n && !(link_reset && !test_mode)),
+        .rst_n    (rst_n),
+        .request  (link_reset),
         .test_mode(test_mode),
         .rst_n_out(link_rst_n)
     );
@@ -247,6 +258,15 @@ module dpp_core #(
         .evt_data        (evt_data)
     );
 
+    // The datapath reset clears the datapath's outputs through its reset tree, more than a
+    // cycle after the synchronizer's edge at the slow corner. The pulse, a short path that
+    // rises two edges ahead of that edge and stays high for 30 edges after it, keeps the event
+    // FIFO's writer and the status counters from taking them (the reset path exceptions).
+    assign evt_write     = evt_valid && !datapath_reset;
+    assign frame_count_a = frame_error_a && !datapath_reset;
+    assign frame_count_b = frame_error_b && !datapath_reset;
+    assign missing_count = missing_pair && !datapath_reset;
+
     // Commands and registers
     dpp_cmd_rx u_cmd_rx (
         .clk          (host_clock),
@@ -299,9 +319,9 @@ module dpp_core #(
         .preset_write    (preset_write),
         .preset_value    (preset_value),
         .drop_event      (drop_event),
-        .frame_error_a   (frame_error_a),
-        .frame_error_b   (frame_error_b),
-        .missing_pair    (missing_pair),
+        .frame_error_a   (frame_count_a),
+        .frame_error_b   (frame_count_b),
+        .missing_pair    (missing_count),
         .slope_rd_channel(slope_rd_channel),
         .slope_rd_enable (slope_rd_enable),
         .slope_rd_data   (slope_rd_data),
@@ -318,7 +338,7 @@ module dpp_core #(
     dpp_event_fifo u_event_fifo (
         .write_clk     (clk_core),
         .write_rst_n   (core_rst_n),
-        .event_valid   (evt_valid),
+        .event_valid   (evt_write),
         .event_data    (evt_data),
         .record_valid  (record_valid),
         .record_data   (record_data),

@@ -1,8 +1,11 @@
 // Reset synchronizer
 
+// rst_n asserts the output at once. A domain reset's request, a pulse from dpp_regs, enters the
+// first stage as data, so that it asserts and releases the output on this clock's edges.
 module dpp_reset_sync (
     input  logic clk,
     input  logic rst_n,
+    input  logic request,
     input  logic test_mode,
     output logic rst_n_out
 );
@@ -10,13 +13,12 @@ module dpp_reset_sync (
     logic stage1;
     logic stage2;
 
-    // Assert at once, release on the second edge
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1 <= 1'b0;
             stage2 <= 1'b0;
         end else begin
-            stage1 <= 1'b1;
+            stage1 <= !request;
             stage2 <= stage1;
         end
     end

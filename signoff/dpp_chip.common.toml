@@ -47,10 +47,10 @@ reason = "rst_n is asserted at once and released through a reset synchronizer in
 
 # Domain resets from the run-control counter
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core.u_regs.pulse"]
 modes = ["func"]
-reason = "front-end and link reset pulses reach their domains only through reset synchronizers"
+reason = "the front-end and link reset pulses enter their reset synchronizers' first stage as data and last 32 core cycles, at least two stages of clk_adc and clk_host"
 
 # Outside pin and control bits
 [[crossing]]
