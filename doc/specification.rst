@@ -383,9 +383,11 @@ pins, and the derate grows with it, so release 2.0 reads in two cycles instead:
 * The SRAM has no access at the edge in between. A refit reader issues a read at most every
   other cycle, and never in the cycle before or at its channel's write, which it sees one
   cycle ahead. Writes keep their slot. In ``dpp_sram_history`` the assertion ``read_gap``
-  fails if a history SRAM is enabled in the cycle after a read, and ``read_capture`` and
-  ``capture_read`` fail if its read data loads at any edge but the second after a read. In
-  ``dpp_history``, ``trunk_cover`` fails if the trunk gate is shut in a cycle in which a
+  fails if a history SRAM is enabled in the cycle after a read. In ``dpp_history``,
+  ``read_capture`` and ``capture_read`` fail if its read data loads at any edge but the
+  second after a read; they sample on the free-running ``clk_core``, which runs on through a
+  reset while the history clock stops, so a reset that cuts a read restarts them. And
+  ``trunk_cover`` fails if the trunk gate is shut in a cycle in which a
   gate or SRAM below it needs an edge. The refit and resets runs pass 1,011 and 2,057
   reads through them at 8.333 ns, and 1,010 and 2,053 at 6.667 ns.
 * A reader then takes at most 7 reads in 16 cycles (8 at half rate, less the one lost to

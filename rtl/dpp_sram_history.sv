@@ -80,9 +80,8 @@ module dpp_sram_history #(
         end
     end
 
-    // Check the two-cycle read, on which the multicycle exception from the macro rests
+    // Check that the macro stays idle between a read and its capture, on which the multicycle
+    // exception from the macro rests. dpp_history checks the capture itself.
     read_gap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_pending |-> !enable);
-    read_capture: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(read, 2) |-> capture_due);
-    capture_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) capture_due |-> $past(read, 2));
 
 endmodule
