@@ -267,6 +267,14 @@ module dpp_core #(
     assign frame_count_b = frame_error_b && !datapath_reset;
     assign missing_count = missing_pair && !datapath_reset;
 
+    // The reset path check gives the clear two cycles into the event FIFO's writer on the
+    // strength of these: the masks hold while the pulse lasts, and the pulse is high at the 30
+    // edges after the synchronizer asserts the datapath reset.
+    datapath_reset_mask: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+        datapath_reset |-> !evt_write && !frame_count_a && !frame_count_b && !missing_count);
+    datapath_reset_hold: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+        $fell(datapath_rst_n) |-> datapath_reset [*30]);
+
     // Commands and registers
     dpp_cmd_rx u_cmd_rx (
         .clk          (host_clock),
