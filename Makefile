@@ -862,7 +862,8 @@ timed-selftest: $(call timed_sdf,typ)
 # Each run reads one corner's parasitics with one grade's functional constraints, so
 # RESET_JOBS runs of one thread each go side by side. The check fails on a class B endpoint
 # (one that the path's reset does not hold in reset) with negative slack or reached from another
-# clock domain.
+# clock domain. constraints/reset_paths.toml gives the SRAMs' rules and the multicycle exceptions,
+# each with the assertions that prove it.
 RESET_DIR      := $(BUILD)/targets/reset_paths
 RESET_RUNS     := slow_150 slow_120 fast_150 fast_120
 RESET_JOBS     ?= 2

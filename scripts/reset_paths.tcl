@@ -127,6 +127,11 @@ proc gated_flops {instance} {
     return $flops
 }
 
+set sram_cells [dict create]
+foreach instance [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    dict set sram_cells [get_full_name $instance] 1
+}
+
 # Reset sources that must all assert for an endpoint cell to be held in reset: its own reset, the
 # resets of the flops behind a clock gate, or those of the flops in an SRAM's input cone
 set cell_resets [dict create]
@@ -151,7 +156,14 @@ proc endpoint_resets {instance} {
     }
     set sources {}
     foreach flop [lsort -unique $flops] {
-        lappend sources [expr {[dict exists $::source_of $flop] ? [dict get $::source_of $flop] : "none"}]
+        if {[dict exists $::source_of $flop]} {
+            lappend sources [dict get $::source_of $flop]
+        } elseif {[dict exists $::sram_cells $flop]} {
+            # An SRAM has no reset: the check looks up which resets discard its words
+            lappend sources "sram=$flop"
+        } else {
+            lappend sources none
+        }
     }
     if {[llength $flops] == 0} {
         set sources none
@@ -277,7 +289,11 @@ puts "reset paths: rst_n max from the pad, [llength $ends] endpoints, $kept thro
 
 # Write the rows with a closing count, so that a cut file can be told apart
 set file [open $::env(RESET_ROWS).part w]
-puts $file "# corner $corner constraints $::env(RESET_SDC) clear_arcs $::env(RESET_CLEAR_ARCS)"
+set periods {}
+foreach clock [lsort [all_clocks]] {
+    lappend periods "[get_name $clock]=[format %.3f [get_property $clock period]]"
+}
+puts $file "# corner $corner constraints $::env(RESET_SDC) clear_arcs $::env(RESET_CLEAR_ARCS) clocks [join $periods ,]"
 puts $file [join {launch source delay slack startpoint clear_flop endpoint kind endpoint_resets startpoint_clock \
     endpoint_clock} \t]
 foreach row $rows {
