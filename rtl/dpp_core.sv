@@ -273,7 +273,12 @@ module dpp_core #(
     datapath_reset_mask: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
         datapath_reset |-> !evt_write && !frame_count_a && !frame_count_b && !missing_count);
     datapath_reset_hold: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-        $fell(datapath_rst_n) |-> datapath_reset [*30]);
+        $past(datapath_rst_n) && !datapath_rst_n && rst_n |-> datapath_reset);
+    for (genvar edges = 2; edges <= 30; edges++) begin : gen_reset_hold
+        datapath_reset_hold: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+            $past(datapath_rst_n, edges) && !$past(datapath_rst_n, edges - 1) && $past(rst_n, edges - 1)
+                |-> datapath_reset);
+    end
 
     // Commands and registers
     dpp_cmd_rx u_cmd_rx (
