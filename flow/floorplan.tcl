@@ -88,11 +88,26 @@ if {$history_count != 8} {
 }
 
 # Event FIFO pair
-# The low half faces south over the shared channel and the high half faces north.
+# The low half faces south over the shared channel and the high half faces north. Where the
+# pair's west edge comes within a pin channel of the history block's east edge, the band
+# between them is the only way from the block's east side to the south and west, so it opens
+# to a pin channel's width.
 set fifo_width [ord::dbu_to_microns [[[ord::get_db] findMaster $fifo_master] getWidth]]
 set fifo_height [ord::dbu_to_microns [[[ord::get_db] findMaster $fifo_master] getHeight]]
 set fifo_x [snap [expr {$core_top - $fifo_edge_clearance - $fifo_width}] 0.48 floor]
-set fifo_upper [snap [expr {[dict get $row_bottom 4] - $fifo_band_gap - $fifo_height}] 3.78 floor]
+set history_east 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $history_master} {
+        set history_east [expr {max($history_east, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+    }
+}
+set band_gap $fifo_band_gap
+if {$fifo_x - $history_east < $pin_channel_width} {
+    set band_gap [expr {max($fifo_band_gap, $pin_channel_width)}]
+}
+puts [format "floorplan: FIFO %.2f um east of the history block, band of %.1f um above it" \
+    [expr {$fifo_x - $history_east}] $band_gap]
+set fifo_upper [snap [expr {[dict get $row_bottom 4] - $band_gap - $fifo_height}] 3.78 floor]
 set fifo_lower [snap [expr {$fifo_upper - $pin_channel_width - $fifo_height}] 3.78 round]
 set fifo_count 0
 foreach inst [$block getInsts] {
