@@ -22,6 +22,10 @@ DELAYS = {"slow": "max", "typ": "typ", "fast": "min"}
 
 TIMEOUT_S = 4 * 3600
 
+# The event outputs may change up to the time at which they must be valid after their clock
+# edge at the pads (integration notes, Pin timing). The bench allows no delay unless told.
+OUTPUT_VALID_NS = 12.0
+
 # Cells without a timing arc, which the SDF leaves out
 ARCLESS = re.compile(r"^sg13g2_(tiehi|tielo|antennanp|fill_\d+|decap_\d+|Filler\d+|Corner|IOPad(Vdd|Vss|IOVdd|IOVss))$")
 
@@ -469,7 +473,7 @@ def run_bench(args):
     report = work / f"{args.case}.violations.tsv"
     scope = f"{bench_probe.PROBE_TOP}.bench.dut"
     simulator_environment(args.sdf, scope, args.corner, report)
-    plusargs = bench_plusargs(design, args.case)
+    plusargs = bench_plusargs(design, args.case) + [f"+output_delay_ns={OUTPUT_VALID_NS}"]
     result["plusargs"] = " ".join(plusargs)
     connectivity = Connectivity(args.netlist)
     body = reset_probe(connectivity, "bench.dut")
