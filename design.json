@@ -74,7 +74,8 @@
       "+test=single",
       "+test=backpressure +then=counter_cycle",
       "+test=adc_stop +then=counter_missing",
-      "+test=extremes +then=counter_saturation"
+      "+test=extremes +then=counter_saturation",
+      "+test=peak"
     ]
   },
   "spec": "doc/interface.rst",
