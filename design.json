@@ -75,7 +75,8 @@
       "+test=backpressure +then=counter_cycle",
       "+test=adc_stop +then=counter_missing",
       "+test=extremes +then=counter_saturation",
-      "+test=peak"
+      "+test=peak",
+      "+test=link_reset"
     ]
   },
   "spec": "doc/interface.rst",
