@@ -76,7 +76,8 @@
       "+test=adc_stop +then=counter_missing",
       "+test=extremes +then=counter_saturation",
       "+test=peak",
-      "+test=link_reset"
+      "+test=link_reset",
+      "+test=refit_reset"
     ]
   },
   "spec": "doc/interface.rst",
