@@ -74,7 +74,10 @@
       "+test=single",
       "+test=backpressure +then=counter_cycle",
       "+test=adc_stop +then=counter_missing",
-      "+test=extremes +then=counter_saturation"
+      "+test=extremes +then=counter_saturation",
+      "+test=peak",
+      "+test=link_reset",
+      "+test=refit_reset"
     ]
   },
   "spec": "doc/interface.rst",
