@@ -54,7 +54,7 @@ set history_read_data [get_cells -hierarchical -filter "full_name =~ *u_history*
 
 # Give each history SRAM's read data two cycles to its capture register. The reader issues a read
 # at most every other cycle and never beside a write, and the register loads only at the second
-# edge after the read. The assertion read_gap in dpp_sram_history and read_capture and
-# capture_read in dpp_history check both in every bench run.
+# edge after the read. The assertions read_gap, read_capture and capture_read in dpp_sram_history
+# check both in every bench run.
 set_multicycle_path -setup 2 -from $history_srams -to $history_read_data
 set_multicycle_path -hold 1 -from $history_srams -to $history_read_data

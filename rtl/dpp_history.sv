@@ -260,6 +260,7 @@ module dpp_history #(
             .WORDS(WORDS)
         ) u_sram (
             .clk        (history_clk),
+            .check_clk  (clk),
             .rst_n      (rst_n),
             .enable     (sram_enable),
             .write      (write_onehot[i]),
@@ -270,14 +271,6 @@ module dpp_history #(
             .settling   (sram_settling[i]),
             .read_data  (read_data)
         );
-
-        // Check that every read is captured at the second edge after it, and nothing else, on
-        // the free-running clock. The history clock stops while a reset lasts, so checks on it
-        // would compare a read from before the reset with a capture that the reset has cleared.
-        read_capture: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-            $past(u_sram.read, 2) |-> u_sram.capture_due);
-        capture_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-            u_sram.capture_due |-> $past(u_sram.read, 2));
 
         // Form the differences inside the word and from the previous word
         assign word_first  = read_data[27:14];

@@ -4,6 +4,8 @@ module dpp_sram_history #(
     parameter int WORDS = 512
 ) (
     input  logic        clk,
+    // Free-running clock of the checks, which runs on while a reset stops clk
+    input  logic        check_clk,
     input  logic        rst_n,
     input  logic        enable,
     input  logic        write,
@@ -80,8 +82,11 @@ module dpp_sram_history #(
         end
     end
 
-    // Check that the macro stays idle between a read and its capture, on which the multicycle
-    // exception from the macro rests. dpp_history checks the capture itself.
+    // Check the two-cycle read, on which the multicycle exception from the macro rests. The
+    // capture checks sample on the free-running clock: clk stops while a reset lasts, so on it
+    // they would compare a read from before the reset with a capture that the reset cleared.
     read_gap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_pending |-> !enable);
+    read_capture: assert property (@(posedge check_clk) disable iff (rst_n !== 1'b1) $past(read, 2) |-> capture_due);
+    capture_read: assert property (@(posedge check_clk) disable iff (rst_n !== 1'b1) capture_due |-> $past(read, 2));
 
 endmodule
