@@ -69,15 +69,12 @@
       "+test=registers +then=counter_traffic",
       "+test=commands +power_up=test +then=counter_clear",
       "+test=resets +then=counter_resets",
-      "+test=alignment",
-      "+test=refit +then=counter_queue",
-      "+test=single",
+      "+test=alignment +then=link_reset",
+      "+test=refit +then=counter_queue,refit_reset",
+      "+test=single +then=peak",
       "+test=backpressure +then=counter_cycle",
       "+test=adc_stop +then=counter_missing",
-      "+test=extremes +then=counter_saturation",
-      "+test=peak",
-      "+test=link_reset",
-      "+test=refit_reset"
+      "+test=extremes +then=counter_saturation"
     ]
   },
   "spec": "doc/interface.rst",
