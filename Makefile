@@ -753,7 +753,7 @@ TIMED_RESULTS := $(TIMED_DIR)/results
 TIMED_RUN     := python3 scripts/timed_sim.py
 TIMED_SIM     := --simulator "sh $(CURDIR)/$(SIM_TIMED)"
 TIMED_JOBS    ?= 6
-TIMED_CASES   := workload resets refit registers backpressure link_reset refit_reset
+TIMED_CASES   := workload resets refit registers backpressure alignment
 TIMED_POWER   := workload two_channel idle
 TIMED_CORNERS := typ_120 slow_120 slow_150 fast_150
 
