@@ -31,7 +31,9 @@ ARCLESS = re.compile(r"^sg13g2_(tiehi|tielo|antennanp|fill_\d+|decap_\d+|Filler\
 
 # Violations that the design expects, each with the reason that it is harmless. A violation that
 # matches none of these fails the run.
-SYNCHRONIZER = re.compile(r"(?<!reset)_sync\.stage1(\[\d+\])?\$")
+# The front-end and link reset synchronizers take the clk_core pulse into their first stage as
+# data, so that stage samples another clock domain too; the datapath's, on clk_core, does not.
+SYNCHRONIZER = re.compile(r"((?<!reset)_sync|\.u_core\.u_(frontend|link)_reset_sync)\.stage1(\[\d+\])?\$")
 RESET_SYNCHRONIZER = re.compile(r"_reset_sync\.stage[12]\$")
 EXPECTED = {
     "synchronizer": "first stage of a two-flop synchronizer, which samples another clock domain at any phase",
