@@ -426,8 +426,10 @@ def classify(design, synthesized):
                     found = category
                     break
             if found is None and "tie" in roles:
+                # named after its load, or after an added cell that a later repair took out
                 match = TIE_NAME.fullmatch(name)
-                if match and match.group(1) in design.components:
+                if match and (match.group(1) in design.components
+                              or any(pattern.fullmatch(match.group(1)) for _, pattern, _ in ADDED)):
                     found = "tie"
             if found is None:
                 unclassified.append(f"{name} ({master})")
