@@ -399,16 +399,27 @@ def self_test(paths, no_arcs, work, rules):
     # Leave one run out
     expect_failure("a missing run", lambda: run_check([*paths, work / "missing.tsv"], None, ""))
 
-    # Without the multicycle exceptions, the rows must fail wherever an exception gave cycles
+    # An excepted path whose slack lies past its extra cycles must fail
     saved = RULES["multicycle"]
-    excepted = [row for row in rows if row["class"] == "B multicycle"]
+    excepted = [row for row in rows if row["class"] == "B multicycle" and row["delay"] == "max"]
     if not excepted:
         raise CheckError("no path takes a multicycle exception to test")
-    RULES["multicycle"] = []
-    try:
-        expect_failure("the rows without the multicycle exceptions", lambda: run_check(paths[:1], None, ""))
-    finally:
-        RULES["multicycle"] = saved
+    target = min(excepted, key=lambda row: row["slack"])
+    beyond = [dict(row, slack=-row["allowance"] - 0.001) if row is target else row for row in rows]
+    path = work / "beyond_allowance.tsv"
+    write_rows(path, session, beyond)
+    expect_failure(f"{target['endpoint']} past its extra cycles", lambda: run_check([path], None, ""))
+
+    # Without the multicycle exceptions, the rows must fail where an excepted path misses one cycle
+    if target["slack"] < 0:
+        RULES["multicycle"] = []
+        try:
+            expect_failure("the rows without the multicycle exceptions", lambda: run_check(paths[:1], None, ""))
+        finally:
+            RULES["multicycle"] = saved
+    else:
+        print(f"reset paths self-test: every excepted path meets one cycle here (worst {target['slack']:.3f} ns), "
+              f"so the run without the exceptions is not a bad input on this layout")
 
     # Without the SRAM rules, a clock gate that feeds only SRAMs and flops of its reset must fail
     saved_srams = RULES["sram"]
