@@ -565,8 +565,9 @@ and the floorplan stage's rules.
        block's bottom halo.
      - ``make PART=dpp_chip_s check-floorplan-selftest`` in CI: the check fails
        ("FIFO south of the history band") on the pair placed below an 833 x 480 um block
-       and passes the derivative's floorplan (run 24). The FIFO's top stands 40.69 um
-       below the block, ``doc/layout_s.png``.
+       and passes the derivative's floorplan (run 24). The FIFO's top stood 40.69 um
+       below the block in release 2.1 and stands 70.93 um below it in release 2.2
+       (floorplan document, Henfield-DPP S).
    * - D2
      - The 512x32 master is named in the constraints, which find the history SRAMs by
        ``ref_name``, and in the flow's settings, the GDS merge, the sign-off macro list,
@@ -616,8 +617,9 @@ and the floorplan stage's rules.
        block, its halo 2.96 um into the block's, where the plan meant the halos to meet.
      - low
      - The specification gives the rows and the block as the stage places them, and the
-       FIFO's limit as core y 925.00 um. The stage's 40 um band gap puts the FIFO's top
-       at 904.31 um.
+       FIFO's limit as core y 925.00 um. The stage's 40 um band gap put the FIFO's top
+       at 904.31 um in release 2.1; release 2.2 opens the band to 70 um there and puts it
+       at 874.07 um.
      - The floorplan check on the derivative holds every macro clear of the other
        macros' halos and passes; the rows and the FIFO stand as given (the floorplan
        document, Henfield-DPP S, Macros; run 24).
@@ -694,8 +696,8 @@ Sign-off record of release 2.1
 Run 26 analysed the released layouts of both parts beyond sign-off: power at every corner
 and with glitches, the grid's current density, simulation with extracted delays, and the
 paths that the domain resets take through the flops' clear pins. These faults were found
-there. None was fixed in the layouts of release 2.1, because each fix changes the RTL and
-so both layouts; each is listed with its case and fix.
+there. Each fix of S1 to S3 changes the RTL, so none is in release 2.1's layouts; release
+2.2 has them (Release 2.2 change, below). S4 and S5 stand.
 
 .. list-table::
    :header-rows: 1
@@ -715,14 +717,11 @@ so both layouts; each is listed with its case and fix.
        MHz, ``lane_value[10]`` of entry 4 saw its data change 30 ps inside its setup
        window.
      - high
-     - Not fixed in release 2.1. Fix: take the pulse into the synchronizer as data, with
-       only ``rst_n`` on its clear, so that the front-end reset asserts on a ``clk_adc``
-       edge (+8.630 ns on the worst of these paths in a hand run of the timer).
-       Workaround: ``CHAN_EN = 0`` before the reset, restored after it (integration
-       notes, Known faults).
-     - The timed simulation's ``resets`` case on ``dpp_chip`` at the slow corner and 150
-       MHz fails (``make timed``); ``make reset-paths`` fails on 333 front-end class B
-       endpoints on each part (run 26).
+     - Fixed in release 2.2: each domain reset synchronizer takes its pulse as data, with
+       only ``rst_n`` on its clear, so the front-end reset asserts on a ``clk_adc`` edge.
+     - Release 2.1 failed the timed simulation's ``resets`` case on ``dpp_chip`` at the
+       slow corner and 150 MHz and ``make reset-paths`` on 333 front-end class B endpoints
+       on each part (run 26). Release 2.2 passes both (run 27).
    * - S2
      - A datapath reset's clear of ``evt_valid`` reaches the event FIFO's ``write_binary``
        more than a period after the pulse at the slow corner (-2.731 ns on ``dpp_chip``,
@@ -732,21 +731,24 @@ so both layouts; each is listed with its case and fix.
        the new pointer, and the event link sends corrupted, repeated or lost events until
        the next ``rst_n``.
      - high
-     - Not fixed in release 2.1. Fix: give the event FIFO ``evt_valid`` masked by the
-       datapath reset pulse, a short path ahead of the clear. Workaround: ``CHAN_EN = 0``
-       and a wait before the datapath reset; the wait is not stated in the documents and
-       was not measured.
-     - ``make reset-paths`` fails on 77 (``dpp_chip``) and 43 (derivative) datapath class B
-       endpoints with negative slack (run 26). No simulation shows it: the timed runs
-       met no event in that cycle.
+     - Fixed in release 2.2: ``dpp_core`` gives the event FIFO ``evt_valid`` masked by the
+       datapath reset pulse, a short path that is high from two edges before the
+       synchronizer asserts the reset to 30 edges after it. The reset path check takes
+       the clear's paths into the FIFO's writer as two-cycle paths on the assertions
+       ``datapath_reset_mask`` and ``datapath_reset_hold``.
+     - Release 2.1 failed ``make reset-paths`` on 77 (``dpp_chip``) and 43 (derivative)
+       datapath class B endpoints with negative slack (run 26); release 2.2 passes it
+       (run 27). No simulation shows the fault: the timed runs met no event in that
+       cycle.
    * - S3
      - The same datapath reset can cut a frame error or missing pair flagged in the cycle
        in which the pulse rises, giving that 16-bit status counter's gate a runt clock
        and a mixed count that the host reads.
      - medium
-     - Not fixed in release 2.1. Fix: the same mask on ``frame_error_a``,
-       ``frame_error_b`` and ``missing_pair``. The ``CHAN_EN`` workaround covers it.
-     - ``make reset-paths``, datapath class B endpoints in ``dpp_regs`` (run 26).
+     - Fixed in release 2.2: the same mask on ``frame_error_a``, ``frame_error_b`` and
+       ``missing_pair``, under the same assertions.
+     - ``make reset-paths``: release 2.1 failed on datapath class B endpoints in
+       ``dpp_regs`` (run 26), release 2.2 passes (run 27).
    * - S4
      - Glitches add 23% to full-load standard-cell power at the typical corner and
        120 MHz (27.227 to 33.495 mW on ``dpp_chip``), 73% of it in the shaper, whose
@@ -764,3 +766,96 @@ so both layouts; each is listed with its case and fix.
      - The grid check takes each instance's power from the timer, as the power analyses
        do.
      - ``make check-em`` on both parts (run 26).
+
+Release 2.2 change
+------------------
+
+Release 2.2 mends S1 to S3 above and three more faults of release 2.1, all in both parts
+and all in the RTL, in one new layout of each part. Each has a bench case or check that
+fails on release 2.1's RTL and passes on release 2.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Peak capture, as the interface document gave it, triggered again on the falling
+       tail of its own pulse: after an event ``tracking`` was 0, and the next sample over
+       ``TRIG`` started a new peak. An isolated step of 2,000 counts at the reset values
+       gave six events (450, 425, 379, 322, 263 and 208) where the event's energy field,
+       the peak height, asks for one, so
+       every pulse added false, lower energies to the spectrum and about six times the
+       link load.
+     - high
+     - The interface document's rule (Sample processing) and ``dpp_peak`` keep an armed
+       bit per channel: after an event a channel triggers again only once ``v`` falls to
+       ``TRIG``, or when a step on the tail makes ``v`` rise, which is marked pileup. The
+       model follows the rule. ``REVISION`` reads 0x0200.
+     - The bench's ``peak`` case: one event of 450 at sample 305 for the step, a pileup
+       event of its own for a second step 15 samples into the tail, none for a small
+       step on a tail. The other cases' expected events are the model's under the rule.
+   * - F2
+     - A link reset cleared ``host_evt_valid`` and ``host_evt_data`` about a clear-to-output
+       delay after a ``clk_core`` edge, at any phase of ``clk_host``, because the link
+       pulse reached ``u_link_reset_sync`` on its asynchronous clear. The host could
+       sample a valid that was still moving, or a half-cleared byte.
+     - high
+     - As S1: the link reset asserts on a ``clk_host`` edge.
+     - The bench checks at every change of the event outputs that it comes with the last
+       rising ``clk_host`` edge (within ``+output_delay_ns``, 12 ns in the timed runs), and
+       that a link reset holds ``host_evt_valid`` at 0 once it falls; the ``link_reset``
+       case sends link resets while bytes move.
+   * - F3
+     - ``read_capture`` and ``capture_read`` in ``dpp_sram_history`` failed after a
+       datapath reset or ``rst_n`` that cut a refit's reads, on every such run, and at the
+       first ``CHAN_EN`` write after some unknown power-up states. They sampled on the
+       history clock, which stops while the datapath is in reset, so ``$past(read, 2)``
+       still held a read from before the reset whose capture the reset had cleared.
+     - low
+     - The two checks sample on the free-running ``clk_core``, which the wrapper now takes
+       as ``check_clk`` beside the history clock. No other
+       assertion samples history on a gated clock: ``seed_written``,
+       ``refit_in_blanking``, ``trunk_cover`` and the sequencer's check run on the
+       free-running clock and look back one edge at most, and every reset lasts at least
+       24 core cycles.
+     - The bench's ``refit_reset`` case: a datapath reset and later ``rst_n`` while every
+       refit reader reads its history SRAM, with assertions on.
+
+F4 and F5 were found when release 2.2's power was measured (run 27). Neither is fixed in
+release 2.2, whose scope was the five faults above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F4
+     - Two-channel standard-cell power at 120 MHz is 33.02% of full load on ``dpp_chip`` and
+       33.24% on Henfield-DPP S, over the specification's 33.0% for that grade (the
+       requirement's 35% holds, and at 150 MHz both parts give 33.0% and 33.2% against 35%).
+       At one event per pulse the full-load run needs a step every 16 samples on each
+       channel, 2.6 times release 2.1's rate, to keep the link full; the two-channel run
+       keeps the full-load channel rate, and its shaper power rose from 1.883 to 2.405 mW
+       on the derivative while the full load's shaper, already busy with eight channels,
+       did not.
+     - low
+     - None in release 2.2. S4's remedy, holding the unclocked banks' data pins still,
+       would cut it; it changes the RTL and was not tried.
+     - ``make check-power`` on both parts (run 27, ``runs/power/27_*``).
+   * - F5
+     - Henfield-DPP S's idle power at 120 MHz is 1.835 mW, over the specification's 1.75
+       mW (release 2.1: 1.690 mW). Its new layout's clock root buffers take 0.085 mW more
+       and the clock tree outside the units 0.052 mW more, in every workload; ``dpp_chip``
+       gives 1.733 mW.
+     - low
+     - None in release 2.2; the clock root was not rebalanced for power.
+     - ``make PART=dpp_chip_s check-power`` (run 27).

@@ -766,10 +766,18 @@ Row             Orientation  Lower edge (um)  West column     East column
 The columns stand at 20.16 um and 456.96 um. The block is 853.44 x 636.64 um, or
 873.6 x 657.72 um from the core's northwest corner, with pin channels of 70.22 um and
 rows 2 and 3 back to back 21.08 um apart. The event FIFO pair keeps the east edge
-(x = 879.84 um), with ``u_sram_low`` (R0) at 767.34 um and ``u_sram_high`` (MX) at
-559.44 um around a 70.93 um channel. Its top edge, 904.31 um, lies 40.69 um below the
-history block's bottom, so the two 10 um halos are 20.69 um apart (the design review,
-Derivative plan, D1). Beside the block in one band, the pair would need 1,616.48 um
+(x = 879.84 um), with ``u_sram_low`` (R0) at 737.10 um and ``u_sram_high`` (MX) at
+529.20 um around a 70.93 um channel. Its west edge lies only 6.24 um east of the history
+block's, so the band between the pair's top and the block's bottom is the only way from the
+block's east side to the south and west. The floorplan stage opens that band to a pin
+channel wherever the pair comes within one of the block: the top edge, 874.07 um, lies
+70.93 um below the history block's bottom, and the two 10 um halos are 50.93 um apart
+(the design review, Derivative plan, D1). With release 2.1's 40 um band, global route on
+release 2.2's netlist left 178 gcell edges there with more wires than free tracks, and
+detailed routing ended with a short at the pair's northwest corner and 134 antenna
+violations; with the wider band 4 such edges are left after the repairs and detailed
+routing ends clean (run 27). ``dpp_chip``'s pair lies 127.20 um east of its block and
+keeps the 40 um band. Beside the block in one band, the pair would need 1,616.48 um
 against the 1,602.72 um core; the check's self-test places it below an 833 x 480 um
 block, the figure of the first plan, and sees the check fail.
 

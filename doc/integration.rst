@@ -110,31 +110,10 @@ After a run-control packet             Hold ``host_cmd[4]`` low for 1 us
 ``rst_n`` asserts at once in every domain and is released through a synchronizer in each.
 ``rst_n`` and ``sync`` are asynchronous at the pins, and the constraints bound their
 paths inside the chip to one core period. The domain resets of a run-control packet are
-described in the Henfield-DPP interface document (Resets).
-
-Known faults
-~~~~~~~~~~~~
-
-Two faults of release 2.1, in both parts, concern the domain resets of a run-control
-packet (design review, "Sign-off record of release 2.1", S1 to S3). Neither shows in
-operation without such a reset, and ``rst_n`` is not affected.
-
-* A front-end reset (run-control bit 0) can cut an input FIFO write, so that one sample of
-  a channel enters the datapath with a wrong value or slot, while events are being made.
-* A datapath reset (bit 1) sent while an event is written can corrupt the event FIFO's
-  write pointer, so that the event link sends corrupted, repeated or lost events until the
-  next ``rst_n``; a frame error or missing pair flagged in the same cycle can corrupt that
-  status counter.
-
-Until a release fixes them, send these resets only with the capture stopped: write
-``CHAN_EN = 0``, wait, send the run-control packet, and write ``CHAN_EN`` back. For the
-front-end reset a wait of 1 us is expected to suffice, since a register write reaches the
-core about 10 ``clk_host`` cycles after its packet and the enable then stops the capture
-within a few ``clk_adc`` cycles; this follows from the interface document and was not
-simulated. The wait before a datapath reset must also let the datapath finish
-the events of samples already taken; the documents do not state that time and it was not
-measured, so it is not given here. Enabling a channel again starts it with a priming
-sample and clears its slope, as the interface document describes (Sample processing).
+described in the Henfield-DPP interface document (Resets). Each asserts and releases on
+an edge of its own domain's clock, two edges after its pulse, so a front-end reset lands
+between input FIFO writes, and a link reset moves ``host_evt_valid`` and
+``host_evt_data`` only just after a ``clk_host`` edge, as the pin timing below asks.
 
 Pin timing
 ----------
@@ -272,7 +251,7 @@ views to ``build/dpp_chip_s/handoff/``, named ``dpp_chip_s.gds``, ``dpp_chip_s.l
 same constraint files. The top cell and module are still ``dpp_chip``, and the pins,
 pad order, supplies, clocks, resets, pin timing and scan chains are ``dpp_chip``'s, so a
 board or tester written for ``dpp_chip`` serves the derivative once the bond pad
-positions are changed. ``REVISION`` reads 0x0100 on both parts (interface document,
+positions are changed. ``REVISION`` reads 0x0200 on both parts (interface document,
 Registers).
 
 ==========================  ===============================================  ===============================================

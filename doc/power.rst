@@ -2,15 +2,15 @@ Power, IR drop and current density
 ==================================
 
 The core of both parts runs from VDD at 1.2 V and the pad ring from IOVDD at 3.3 V. This
-document reports release 2.1 (commit ``bd432d1``): Henfield-DPP (``dpp_chip``), whose
-layout is release 2.0's, and Henfield-DPP S (``dpp_chip_s``), each at both grades
-(``clk_core`` at 120 and 150 MHz) on its one layout. It gives the three workloads at the
-slow, typical and fast corners, the same workloads with glitches at the typical corner,
-the sign-off power and static IR drop, the current density of the core grid at the
-highest power, and the output current of the I/O supply pads. Every figure names the run
-that made it. Run 26 ("Run 26: power, current density, timed simulation and densities of
-release 2.1") holds the commands and report excerpts; the sign-off figures are those of
-runs 22 and 24, whose layouts release 2.1 signs off unchanged (run 25).
+document reports Henfield-DPP (``dpp_chip``) and Henfield-DPP S (``dpp_chip_s``), each at
+both grades (``clk_core`` at 120 and 150 MHz) on its one layout. The sign-off power and
+static IR drop and the three workloads at the typical corner are those of release 2.2
+(commit ``fa1fce8``, run 27), whose full-load run loads the link at one event per pulse.
+The workloads at the slow and fast corners, with glitches, the current density of the core
+grid at the highest power and the output current of the I/O supply pads were measured on
+release 2.1's layouts (commit ``bd432d1``, run 26, "Run 26: power, current density, timed
+simulation and densities of release 2.1") and not again on release 2.2's; their sections
+say so. Every figure names the run that made it.
 
 How the figures are made
 ------------------------
@@ -53,7 +53,8 @@ Workload       Activity                                  Bench run             W
 =============  ========================================  ====================  ===================  ===================
 Full load      Eight channels at the rate the link       ``test=workload``     30,094 to 280,100    24,750 to 224,798
                drains, fastest resets, refit bursts,
-               ``host_evt_ready`` high
+               ``host_evt_ready`` high; in release 2.2
+               a step every 16 samples on each channel
 Two-channel    Channels 0 and 4 at the full-load count   ``test=two_channel``  30,081 to 280,106    24,770 to 224,806
                and reset rates
 Idle           All channels disabled by configuration,   ``test=idle``         6,292 to 92,967      5,633 to 74,967
@@ -77,6 +78,8 @@ none of the three.
 
 Power at every corner
 ---------------------
+
+Measured on release 2.1's layouts (run 26), not on release 2.2's.
 
 All figures are in mW, from run 26 (M3; SRAMs and pads E1). The ratio is standard-cell
 power over full load at the same corner. Internal, switching and leakage split the
@@ -185,6 +188,8 @@ and corner comes next at 57.730 mW.
 Power with glitches
 -------------------
 
+Measured on release 2.1's layouts (run 26), not on release 2.2's.
+
 The power analyses above take their activity from simulations without cell delays, in
 which no glitch can occur. The timed simulation of run 26 runs the same bench on the final
 netlist with the typical corner's cell and wire delays from its SDF and dumps the same
@@ -289,11 +294,36 @@ load against 2% / 1.25 = 1.6%, which the sign-off limits hold as ``ir_drop_pct``
 Part            Grade  Full-load power, sign-off    Worst drop, VDD / VSS  Limit  Run
                        (mW, M2)                     (M2)
 ==============  =====  ===========================  =====================  =====  ===
-``dpp_chip``    120    38.246                       0.169% / 0.195%        1.6%   22
-``dpp_chip``    150    44.487                       0.208% / 0.240%        1.6%   22
-Henfield-DPP S  120    37.573                       0.157% / 0.230%        1.6%   24
-Henfield-DPP S  150    43.656                       0.193% / 0.283%        1.6%   24
+``dpp_chip``    120    38.298                       0.189% / 0.198%        1.6%   27
+``dpp_chip``    150    44.079                       0.231% / 0.240%        1.6%   27
+Henfield-DPP S  120    38.082                       0.159% / 0.233%        1.6%   27
+Henfield-DPP S  150    43.836                       0.192% / 0.282%        1.6%   27
 ==============  =====  ===========================  =====================  =====  ===
+
+Release 2.2's three workloads at the typical corner (M1, E1; ``runs/power/27_*``):
+
+==============  =====  =========  ==========  ===========  ===========  ==============================
+Part            Grade  Workload   Cells (mW)  SRAMs (mW)   Pads (mW)    Share of full load, limit
+==============  =====  =========  ==========  ===========  ===========  ==============================
+``dpp_chip``    120    full load  27.258      1.525        11.947       plan 26.8 mW, missed
+``dpp_chip``    120    two-chan.  9.000       0.330        3.247        33.02%, 33.0% missed (35%)
+``dpp_chip``    120    idle       1.733       0.002        0.046        6.4%, 15% and 1.75 mW
+``dpp_chip``    150    full load  33.899      1.884        11.820       plan 33.5 mW, missed
+``dpp_chip``    150    two-chan.  11.179      0.412        4.024        33.0%, 35%
+``dpp_chip``    150    idle       2.097       0.002        0.057        6.2%, 15%
+Henfield-DPP S  120    full load  27.085      1.470        11.943       ceiling 27.227 mW
+Henfield-DPP S  120    two-chan.  9.003       0.321        3.246        33.24%, 33.0% missed (35%)
+Henfield-DPP S  120    idle       1.835       0.001        0.043        6.8%, 15%; 1.75 mW missed
+Henfield-DPP S  150    full load  33.693      1.816        11.816       ceiling 33.876 mW
+Henfield-DPP S  150    two-chan.  11.197      0.403        4.022        33.2%, 35%
+Henfield-DPP S  150    idle       2.236       0.001        0.053        6.6%, 15%
+==============  =====  =========  ==========  ===========  ===========  ==============================
+
+Against release 2.1 the full-load run gives each channel 2.6 times as many steps, so that
+the link stays full at one event per pulse; the two-channel run keeps that channel rate,
+and its shaper power rose by about 0.5 mW, which lifts its share above the 120 MHz target
+of 33.0% on both parts (design review, Release 2.2 change, F4). Henfield-DPP S's idle power
+rose by 0.145 mW with its new layout's clock root and trunk (F5).
 
 The sign-off power check and M1 differ in their time window, their extraction and their
 simulator (for ``dpp_chip`` at 120 MHz M1 gives 40.939 mW in total), and the difference
@@ -302,6 +332,8 @@ plan's expectation; the design review's "Derivative plan" (D8) gives the cause.
 
 Current density of the core grid
 --------------------------------
+
+Measured on release 2.1's layouts (run 26), not on release 2.2's.
 
 The floorplan document's "Current density" section gives the limits, the method and
 the check (``make check-em``, M5). Run 26 solved both parts' grids at the highest power
@@ -353,6 +385,8 @@ reconciled.
 
 I/O supplies
 ------------
+
+Measured on release 2.1's layouts (run 26), not on release 2.2's.
 
 Both parts have the same pad order. ``make io-supply`` (run 26) counts each host
 output's edges in the full-load dump, takes the average current into the 10 pF board load

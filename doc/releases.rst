@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Henfield-DPP has had nine releases. Each is one commit that ``make signoff`` builds and
+Henfield-DPP has had ten releases. Each is one commit that ``make signoff`` builds and
 signs off from a clean checkout. This history keeps what every release changed and the figures that it was measured
 at against the targets of its time, newest first, with the run of each figure. The README
 gives the current status and the targets of both parts.
@@ -12,6 +12,8 @@ Building a release
 =======  ===========  ==================================================================
 Release  Commit       How to build it
 =======  ===========  ==================================================================
+2.2      ``fa1fce8``  ``make signoff`` from a checkout of the commit: both parts' new
+                      layouts, each signed off at both grades
 2.1      ``bd432d1``  ``make signoff`` from a checkout of the commit: ``dpp_chip``'s
                       layout (release 2.0's, byte for byte) and Henfield-DPP S's, each
                       signed off at both grades
@@ -35,8 +37,59 @@ Release  Commit       How to build it
 =======  ===========  ==================================================================
 
 Each commit's ``tools/README.rst`` names the tool versions that it was built with. The
-records of releases 2.1, 2.0, 1.5, 1.4.1, 1.4, 1.3, 1.2, 1.1 and 1.0 are runs 24 to 26,
-22 and 23, 20 and 21, 19, 18, 16, 14, 11 and 10.
+records of releases 2.2, 2.1, 2.0, 1.5, 1.4.1, 1.4, 1.3, 1.2, 1.1 and 1.0 are runs 27
+and 28, 24 to 26, 22 and 23, 20 and 21, 19, 18, 16, 14, 11 and 10.
+
+Release 2.2
+-----------
+
+Release 2.2 mends five faults of release 2.1 in both parts, in one new layout of each
+(design review, Release 2.2 change, and S1 to S3). Peak capture makes one event per pulse:
+each channel keeps an armed bit, and after an event it triggers again only once the
+height falls to ``TRIG``, or when a step on the pulse's tail makes the height rise, which
+is marked pileup (the interface document, Sample processing). ``REVISION`` reads 0x0200.
+Each domain reset synchronizer takes its pulse as data, so the front-end reset no longer
+cuts an input FIFO write and a link reset moves the event outputs only just after a
+``clk_host`` edge. The datapath reset pulse masks the event FIFO's writer and the frame
+error and missing pair counts ahead of the reset tree's clear. The history SRAMs' capture
+checks sample on the free-running core clock, so a reset that cuts a refit's reads no
+longer fails them. No feature was added.
+
+The bench gained a pin-timing check of the event outputs at every change, a link-reset
+check, and three cases (``peak``, ``link_reset``, ``refit_reset``), each of which fails on
+release 2.1's RTL; ``+then=`` takes a list so that the design files keep the sign-off's 12
+bench runs. The model follows the new rule, and its cases' expected events were
+regenerated. At one event per pulse the old full-load stimulus filled only 36% of the link,
+so the full-load and two-channel runs now give each channel a step every 13 samples, the
+highest rate that the link drains: 100% link use at both grades. The reset path check
+reads a rules file with the history SRAMs' discard rule and a two-cycle exception into the
+event FIFO's writer on the mask's assertions, and passes on both parts; so does the
+simulation of both final netlists with SDF (run 27).
+
+On Henfield-DPP S the event FIFO pair stands 6.24 um east of the history block, and with
+release 2.2's netlist the 40 um band between them left 178 gcell edges with more wires than
+free tracks and a detailed route with a short and 134 antenna violations. The floorplan
+stage now opens that band to a pin channel, 70 um, wherever the pair comes within one of
+the block; ``dpp_chip``'s pair, 127 um away, keeps 40 um (floorplan document, Henfield-DPP
+S).
+
+Figures of the recording builds (run 27), which the release run rebuilt (run 28):
+
+==================================  ======================  ======================  ======================  ======================
+Figure                              ``dpp_chip`` 150 MHz    ``dpp_chip`` 120 MHz    Henfield-DPP S 150 MHz  Henfield-DPP S 120 MHz
+==================================  ======================  ======================  ======================  ======================
+Setup / hold slack                  0.672 / 0.062 ns        2.288 / 0.062 ns        0.627 / 0.035 ns        2.243 / 0.035 ns
+Full-load standard-cell power       33.899 mW (plan 33.5)   27.258 mW (plan 26.8)   33.693 mW               27.085 mW
+Two-channel / idle share            33.0% / 6.2%            33.02% / 6.4%           33.2% / 6.6%            33.24% / 6.8%
+Idle standard-cell power            2.097 mW                1.733 mW                2.236 mW                1.835 mW
+Static IR drop, VDD / VSS           0.231 / 0.240%          0.189 / 0.198%          0.192 / 0.282%          0.159 / 0.233%
+Core / ADC / host skew, slow        0.276 / 0.157 / 0.130   as at 150 MHz           0.264 / 0.140 / 0.125   as at 150 MHz
+Hold cells; spares; utilization     872; 1.97%; 54.14%      as at 150 MHz           588; 1.84%; 52.40%      as at 150 MHz
+==================================  ======================  ======================  ======================  ======================
+
+The two-channel share at 120 MHz misses the specification's 33.0% on both parts, and
+Henfield-DPP S's idle power its 1.75 mW (design review, F4 and F5); ``dpp_chip``'s
+full-load power misses release 2.0's plan budgets, as before. Every other target holds.
 
 Release 2.1
 -----------
@@ -46,7 +99,7 @@ at every corner and with glitches, the grid's current density, simulation of bot
 netlists with SDF, the domain resets' paths through clear pins, and the densities of both
 GDS files. It found two reset faults in both parts that need an RTL change (design review,
 "Sign-off record of release 2.1", S1 to S3); release 2.1 stands with them listed and an
-operating workaround (integration notes, Known faults).
+operating workaround, ``CHAN_EN = 0`` around those resets, in its integration notes.
 
 Release 2.1 adds Henfield-DPP S (``PART=dpp_chip_s``), a cost-reduced derivative of
 release 2.0 with the same function, pinout, pads, grades, scan chains and I/O budgets.

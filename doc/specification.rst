@@ -172,7 +172,9 @@ Resets
 ``rst_n`` asserts asynchronously in every domain and is released through one reset
 synchronizer per domain. The three domain resets of the run-control packet are pulses
 of 32 core cycles, timed in ``dpp_regs`` by a counter that only ``rst_n`` clears, and
-passed to their domains through reset synchronizers. The FIFOs' pointers, pointer
+passed to their domains through reset synchronizers, whose first stage takes the pulse as
+data: each domain reset asserts and releases on an edge of its own clock, two edges after
+its pulse, and only ``rst_n`` clears at once. The FIFOs' pointers, pointer
 synchronizers and storage are cleared by ``rst_n`` alone, so a Gray pointer never jumps.
 A domain reset stops its side's writer, and a reader in reset drains. No domain reset
 waits on another clock.
@@ -383,11 +385,11 @@ pins, and the derate grows with it, so release 2.0 reads in two cycles instead:
 * The SRAM has no access at the edge in between. A refit reader issues a read at most every
   other cycle, and never in the cycle before or at its channel's write, which it sees one
   cycle ahead. Writes keep their slot. In ``dpp_sram_history`` the assertion ``read_gap``
-  fails if a history SRAM is enabled in the cycle after a read. In ``dpp_history``,
-  ``read_capture`` and ``capture_read`` fail if its read data loads at any edge but the
-  second after a read; they sample on the free-running ``clk_core``, which runs on through a
-  reset while the history clock stops, so a reset that cuts a read restarts them. And
-  ``trunk_cover`` fails if the trunk gate is shut in a cycle in which a
+  fails if a history SRAM is enabled in the cycle after a read, and ``read_capture`` and
+  ``capture_read`` fail if its read data loads at any edge but the second after a read.
+  These two sample on the free-running ``clk_core``, which runs on through a reset while
+  the history clock stops, so a reset that cuts a read restarts them. In
+  ``dpp_history``, ``trunk_cover`` fails if the trunk gate is shut in a cycle in which a
   gate or SRAM below it needs an edge. The refit and resets runs pass 1,011 and 2,057
   reads through them at 8.333 ns, and 1,010 and 2,053 at 6.667 ns.
 * A reader then takes at most 7 reads in 16 cycles (8 at half rate, less the one lost to
@@ -707,9 +709,10 @@ or 873.6 x 657.72 um from the core's northwest corner.
 The event FIFO pair stays against the east edge at 879.84 um (20.05 um clear). Beside the
 block it would need 873.6 + 10 + 10 + 702.83 + 20.05 = 1,616.48 um against a core of
 1,602.72 um, so it stands south of the block, its top edge at most at
-945.00 - 10 - 10 = 925.00 um to keep both halos clear. The stage's 40 um band gap puts
-``u_sram_low`` (R0) at 767.34 um, with its top at 904.31 um, and ``u_sram_high`` (MX) at
-559.44 um, around a channel of 70.93 um.
+945.00 - 10 - 10 = 925.00 um to keep both halos clear. Its west edge then lies 6.24 um east
+of the block's, so the stage opens the band above it from 40 um to a pin channel of 70 um
+(release 2.2): ``u_sram_low`` (R0) stands at 737.10 um, with its top at 874.07 um, and
+``u_sram_high`` (MX) at 529.20 um, around a channel of 70.93 um.
 
 The keep-out starts at 1,202.04 um, which leaves a strip of 318.44 um between the block's
 halo and the keep-out (409.16 um on ``dpp_chip``). With slots of 84.65 um the north pads
@@ -805,3 +808,16 @@ Locked bench, model and cases               Every run passes          Every run 
 Power comes from the bench's runs at each grade's period in the same three workloads. As
 for release 2.0, a 150 MHz target that three different, well-founded attempts miss is
 listed with its best figure and cause, and no target may be missed at 120 MHz.
+
+Release 2.2 targets
+-------------------
+
+Release 2.2 mends five faults of release 2.1 in both parts, on new base layers of each:
+peak capture makes one event per pulse, each domain reset asserts on an edge of its own
+clock, the datapath reset pulse masks the event FIFO's writer and the status counters,
+and the history SRAMs' read checks hold across a reset (the design review, Release 2.2
+change). ``REVISION`` reads 0x0200. No feature is added. Both parts keep every target
+above at both grades, the derivative's full-load power ceilings included; and the
+reset path check (``make reset-paths``) and the simulation of both final netlists with
+SDF (``make timed``) pass. One event per pulse lowers the link load, so power is measured
+again in the three workloads.
