@@ -86,19 +86,31 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      glitches, grid current
      density, timed simulation,
      reset paths, densities
+27   Release 2.2, Henfield-DPP S     groute      0.505      0         0.024      145       n/a    n/a
+     first layout, 40 um FIFO band
+     (detailed route: 1 short)
+27   Release 2.2 recording build,    sign-off    0.672      0         0.062      0         0      1,507,967
+     dpp_chip, 150 MHz (2.288 ns at
+     120 MHz)
+27   Release 2.2 recording build,    sign-off    0.627      0         0.035      4         0      1,261,787
+     Henfield-DPP S, 70 um FIFO
+     band, 150 MHz (2.243 ns at 120
+     MHz)
+28   Clean rebuild and release 2.2,  sign-off    running
+     commit fa1fce8, both parts
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
-The sign-off figures of the latest recording builds (run 22 for ``dpp_chip`` and run 24
-for Henfield-DPP S, each at both grades) are in ``signoff.csv``, and the verdict of each
-check of the latest clean run (run 25, recorded in run 24's file) in
-``signoff_excerpt.txt``. The power tables of runs
-06 to 09, 11, 12 to 16, 18, 20, 22 and 24 (at each grade) are in ``power/``, each written
-by ``scripts/power_ratios.py``, with run 26's tables at every corner (``corners_*``), with
-glitches (``glitch_*``), of the grid's current density (``em_*``) and of the I/O supply
-pads (``io_supply_*``). Run 26's figures are also in ``signoff.csv``, under names of the
-project's own. Run 26's record is ``26_signoff_record.rst``, with the notes of each
-analysis beside it (``26_power_corners.rst``, ``26_current_density.txt``,
-``26_timed_simulation.txt``, ``26_reset_paths.txt``). Runs 12, 13, 15, 17, 20, 22 and 24 are series of trials
-or builds, and their records give each one's figures. The 150 MHz rows are at 6.667 ns,
-the others at 8.333 ns.
+The sign-off figures of the latest recording builds (run 27, both parts at both grades)
+are in ``signoff.csv``; recording replaced each configuration's rows, run 26's own figure
+names among them, whose values stay in run 26's record. The verdict of each check of the
+latest ended clean run (run 25, of release 2.1) is in ``signoff_excerpt.txt``. The power tables of runs 06 to
+09, 11, 12 to 16, 18, 20, 22, 24 and 27 (at each grade) are in ``power/``, each written by
+``scripts/power_ratios.py``, with run 26's tables of release 2.1 at every corner
+(``corners_*``), with glitches (``glitch_*``), of the grid's current density (``em_*``)
+and of the I/O supply pads (``io_supply_*``). Run 27's record is ``27_release_2_2.rst``
+and run 26's ``26_signoff_record.rst``, with the notes of each analysis beside it
+(``26_power_corners.rst``, ``26_current_density.txt``, ``26_timed_simulation.txt``,
+``26_reset_paths.txt``). Runs 12, 13, 15, 17, 20, 22 and 24 are series of trials or
+builds, and their records give each one's figures. The 150 MHz rows are at 6.667 ns, the
+others at 8.333 ns.
