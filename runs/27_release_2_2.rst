@@ -6,7 +6,8 @@ change, and S1 to S3) in one new layout of each. This run records the RTL, bench
 changes, the two layouts, their recording builds at both grades, the reset path check and
 the timing-annotated simulation on them, and power in the three workloads. Everything ran
 on 2026-12-27 and 2026-12-28 in the project's tree, from commit ``79b5f6a`` to the release
-commit ``fa1fce8``, with 8 layout threads. The clean release run is run 28.
+commit ``fa1fce8``, with 8 layout threads. The clean release run, run 28, is recorded at
+the end.
 
 Changes
 -------
@@ -146,11 +147,41 @@ Duplicate scan
 monitor's declarations in the bench against the event FIFO bench's. The square-wave set-up
 that ``counter_cycle`` and ``link_reset`` shared was made one function.
 
+Analyses of run 26 on the new layouts
+-------------------------------------
+
+Beside the release run, at a lowered priority: ``make POWER_JOBS=2 power-corners
+power-corners-150 power-glitch em-vcd check-em io-supply`` on each part. The tables are in
+``runs/power/corners_*``, ``glitch_*``, ``em_*`` and ``io_supply_*`` and the figures in the
+power and IR document. The highest total is ``dpp_chip`` at 150 MHz, full load, fast corner,
+58.595 mW (release 2.1: 58.958 mW); no ratio moves more than 0.2 points between corners;
+glitches add 24.3% and 24.7% at full load; the grid's worst current ratio is 0.052 and
+0.063 of the DC limit, both on the south VDD pad's TopMetal2 strap, and the check passes
+on both parts; the I/O supply pads carry at most 1.99 mA at full load (4.99 mA worst case)
+on ``dpp_chip``.
+
 Not run
 -------
 
-* Power at the slow and fast corners, with glitches, the grid's current density and the
-  I/O supply pads were not measured on release 2.2's layouts (their figures are run 26's).
 * The kit's extra DRC rules: both runs were stopped after 45 minutes to free memory for
   the sign-off runs, and were not started again.
-* ``make timed-selftest`` and ``timed-checks-selftest`` on the new layouts.
+* ``make timed-selftest``, ``timed-checks-selftest``, ``power-corners-selftest`` and
+  ``check-em-selftest`` on the new layouts.
+* The glitch report's breakdown by unit.
+
+Clean run (run 28)
+------------------
+
+A clean clone of ``fa1fce8`` with ``build/`` empty ran ``make signoff
+SIGNOFF_FLAGS=--release`` at the pinned 8 layout threads, from 01:09 to 02:47 UTC on
+2026-12-28, with the analyses above beside it. Both layouts were built once, side by side;
+each final netlist was proved equal to the RTL. ``signoff/dpp_chip.toml``,
+``dpp_chip_150.toml``, ``dpp_chip_s.toml`` and ``dpp_chip_s_150.toml`` each gave ``SIGNOFF
+PASS`` under the release bars with 29 checks passed, the record among them (frozen,
+rebuilt, levels and faults not applicable, and the lock check, which had nothing to
+compare in the clone; the recording builds in the project's checkout passed it), and
+``make checks`` passed on both parts. Both parts' final DEF and GDS equal the recording
+builds' byte for byte (``91442bdc...`` and ``783175273...`` for the DEF files), so the
+figures above are the release's. ``runs/signoff_excerpt.txt`` holds the verdicts. CI
+(``.ci/run`` with an empty HOME, 23 steps) passed on a clean clone of ``0b8b5b4`` in 12
+minutes, from 02:39 to 02:51 UTC.

@@ -96,15 +96,17 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      Henfield-DPP S, 70 um FIFO
      band, 150 MHz (2.243 ns at 120
      MHz)
-28   Clean rebuild and release 2.2,  sign-off    running
-     commit fa1fce8, both parts
+28   Clean rebuild and release 2.2,  sign-off    0.672      0         0.062      0         0      1,507,967
+     commit fa1fce8; dpp_chip at
+     150 MHz, Henfield-DPP S as run
+     27
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
 The sign-off figures of the latest recording builds (run 27, both parts at both grades)
 are in ``signoff.csv``; recording replaced each configuration's rows, run 26's own figure
 names among them, whose values stay in run 26's record. The verdict of each check of the
-latest ended clean run (run 25, of release 2.1) is in ``signoff_excerpt.txt``. The power tables of runs 06 to
+latest clean run (run 28) is in ``signoff_excerpt.txt``. The power tables of runs 06 to
 09, 11, 12 to 16, 18, 20, 22, 24 and 27 (at each grade) are in ``power/``, each written by
 ``scripts/power_ratios.py``, with run 26's tables of release 2.1 at every corner
 (``corners_*``), with glitches (``glitch_*``), of the grid's current density (``em_*``)
