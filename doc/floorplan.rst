@@ -554,6 +554,11 @@ file and without the VSS current file, and passes on the unchanged run.
 Results
 ~~~~~~~
 
+Run 27 repeated the check on release 2.2's layouts: worst ratios 0.052 (``dpp_chip``)
+and 0.063 (Henfield-DPP S), again on the south VDD pad's TopMetal2 strap, and worst drops
+of 8.84 and 5.70 mV on VDD and 4.81 and 4.48 mV on VSS (the power and IR document,
+Current density of the core grid). The figures below are release 2.1's.
+
 Run 26 checked both layouts of release 2.1 at the fast corner with the 150 MHz
 constraints and the full-load activity, the corner and grade of the highest total power
 (the power and IR document, Power at every corner). Every layer is far within its limit:

@@ -11,6 +11,11 @@ PART=dpp_chip_s gds`` runs the same script on the derivative's layout and writes
 history SRAM named by the part's settings, so both parts get the same seal ring, fill
 patterns and keep-out margins. It prints each step as it goes and takes a few minutes.
 
+The seal ring and density figures below were read from release 2.1's GDS files (run 26).
+Release 2.2's files were made by the same script from the new layouts, and the sign-off's
+DRC with the density rules passed on both (run 28), but the per-layer densities were not
+read again.
+
 Steps
 -----
 

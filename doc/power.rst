@@ -398,8 +398,9 @@ Both parts have the same pad order. ``make io-supply`` (run 27) counts each host
 output's edges in the full-load dump, takes the average current into the 10 pF board load
 at IOVDD (3.6 V at the fast corner) as C x V x f, and shares each output among the nearest
 supply pads of the net on either side along the ring. The worst case toggles every
-output on every ``clk_host`` edge. Currents in mA, ``dpp_chip`` (release 2.1's full-load
-figures, run 26, were 1.45, 1.11, 2.05 and 0.52 mA):
+output on every ``clk_host`` edge. Currents in mA, ``dpp_chip`` (the derivative's differ
+by less than 0.05 mA; release 2.1's full-load figures, run 26, were 1.45, 1.11, 2.05 and
+0.52 mA):
 
 =============================  ==========  =========  ==========
 Supply pad                     Position    Full load  Worst case
