@@ -315,11 +315,9 @@ extracted parasitics with activity from the final netlist's simulation, so they 
 estimates. The IR limit of 2% at 1.25 times full load is checked as 1.6% at full load,
 because static drop is linear in current.
 
-The locked limits give ``cells = 64000``. The sign-off command takes that key as the
-planned count and allows 1.5 times it, so it serves as the base of the size check's
-ceiling, set on purpose at twice the planned size because synthesis settings alone move
-the count by half. The planned size stays about 32,000 placed cells, and the layout
-holds 31,619: 21,761 cells from synthesis, 2,853 rebuffers, 1,800 buffers of the scan
+The planned size is 32,000 placed cells (``cells = 32000`` in the locked limits); the
+sign-off command allows 1.5 times it in the synthesized netlist. The layout holds
+31,619: 21,761 cells from synthesis, 2,853 rebuffers, 1,800 buffers of the scan
 enable and reset trees, 467 hold cells, 1,444 tie cells, 1,974 clock-tree buffers and
 gates, 617 spare gates and their 190 tie cells, and 513 others (slew and fanout buffers,
 lockup latches and their ties, antenna diodes). The floorplan document (Placed cells) has
