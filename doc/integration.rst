@@ -101,10 +101,11 @@ Event                                  Requirement
 =====================================  ==================================================================
 ``rst_n`` low                          At least 200 ns, with all three clocks running
 First command after ``rst_n`` rises    At least 16 ``clk_host`` cycles later
-After a run-control packet             Hold ``host_cmd[4]`` low for 1 us
-``sync``                               A rising edge loads the timestamp 2 to 3 core cycles later. No
-                                       minimum width is specified, and the testbench holds it high for
-                                       five core cycles.
+After a run-control packet             Hold ``host_cmd[4]`` low for 1 us, and until 1 us after the
+                                       records of earlier reads have arrived (Henfield-DPP interface,
+                                       Resets)
+``sync``                               A rising edge loads the timestamp 2 to 3 core cycles later. Hold
+                                       ``sync`` high and then low for at least two core cycles each.
 =====================================  ==================================================================
 
 ``rst_n`` asserts at once in every domain and is released through a synchronizer in each.
@@ -286,6 +287,6 @@ the hand-off in particular:
   four states from unknown values, not at transistor level.
 * No scan test patterns exist, capture has not been simulated, and the shift check has
   run on the placed netlist only.
-* No minimum width is specified for ``sync``.
-* Power is known at the typical corner only, and the I/O ring's IR drop and the grid's
-  current density are not analysed (power and IR drop document).
+* Power is estimated from simulated activity at every corner, glitches at the typical
+  corner only, and the I/O ring's IR drop is not analysed (power and IR drop document,
+  What these analyses leave out).

@@ -56,8 +56,8 @@ Each bus keeps its own slot counter.
   of them becomes slot 0. That sample and the next three samples of the bus are
   discarded, and the first sample of each of the bus's channels after them is a
   priming sample (see below). The count of three restarts on a frame bit of 1 in slot 0,
-  on a 1 at a different wrong position, or on a 0 at the position being counted. A 0 in
-  slot 0 does not restart it. The sample that realigns the bus also counts as a frame
+  on a 1 at a different wrong position, which then counts as the first at that position,
+  or on a 0 at the position being counted. A 0 in slot 0 does not restart it. The sample that realigns the bus also counts as a frame
   error, because the bus is still aligned on the old count when it arrives.
 
 The capture logic of both buses stops while no channel is enabled (``CHAN_EN`` = 0), and
@@ -85,8 +85,9 @@ Opcode  Nibbles    Content after the opcode
 Run-control flags: bit 0 front-end reset, bit 1 datapath reset, bit 2 link reset,
 bit 3 clear status counters. Several flags may be set in one packet.
 
-A register write, preset or read reaches the core about 10 ``clk_host`` cycles after
-bit 4 falls. Packets take effect in the order sent.
+The core takes a packet at most 4 ``clk_host`` cycles after the first ``clk_host`` edge
+that samples bit 4 low, unless earlier packets wait in the queue. Packets take effect in
+the order sent.
 
 Event link
 ----------
@@ -138,7 +139,8 @@ arriving, a read therefore stops the queue. The next four packets wait behind th
 order once its record has been written. A packet that finds the queue full is dropped
 whole. All packets dropped before the queue has room again count once in ``CMD_ERR``, which
 then tells you that packets were lost but not how many. To lose none, send at most four
-packets after a read while the link is stalled.
+packets after a read while the link is stalled. A malformed or rejected packet takes a
+place in the queue like any other and counts in ``CMD_ERR`` when the core takes it.
 
 Registers
 ---------
@@ -317,7 +319,8 @@ count in the cycle in which the sequencer issued it, so successive samples of on
 channel are exactly 8 apart, and the eight channels of one frame take eight successive
 counts. The counter wraps. On a rising edge of ``sync`` (synchronized, so 2 to 3 core
 cycles late) it loads the preset value. A preset packet only writes the preset value;
-a ``sync`` edge in the same cycle loads the value held before that write.
+a ``sync`` edge in the same cycle loads the value held before that write. ``rst_n`` sets
+the preset value to 0.
 
 Events leave in the order of the samples that end their peaks.
 
@@ -331,7 +334,8 @@ exactly every 8 core cycles. After ``rst_n``, a datapath reset, or a missing pai
 reader waits until the FIFO holds three entries before it reads again. A read cycle that
 finds the FIFO empty is a missing pair: it counts in ``MISSING`` and primes all
 channels. An entry is read in every second core cycle whatever channels are enabled, and
-its frame errors are counted then. The capture logic stores no sample of a disabled
+its frame errors are counted then. While ``CHAN_EN`` is 0 the reader only drains the FIFO
+and counts no missing pair. The capture logic stores no sample of a disabled
 channel in the FIFO: the entry carries that lane's slot and frame bits with its valid bit
 clear, and the reader drops it as it drops discarded samples.
 
@@ -378,7 +382,9 @@ reset, and ADC samples that arrive during a front-end or datapath reset are drop
 Command packets are served by logic on ``rst_n`` alone, but a packet whose first nibble
 arrives while a domain reset is in progress, or within 1 µs after the run-control packet
 that started it, is dropped whole and counted in ``CMD_ERR``. Hold ``host_cmd[4]`` low
-for 1 µs after a run-control packet.
+for 1 µs after a run-control packet. A run-control packet that waits behind a read starts
+its resets only once that read's record is in the event FIFO, so also hold
+``host_cmd[4]`` low until 1 µs after the records of earlier reads have arrived.
 
 Values after reset
 ------------------
@@ -439,7 +445,9 @@ synchronizers pass ``rst_n`` straight through, and every clock gate is opened by
 on bit *i*), one bit per ``clk_core`` cycle while ``scan_en`` = 1, at up to 20 MHz.
 Keep ``test_mode`` and ``scan_en`` at 0 in operation.
 
-With ``test_mode`` = 1 and ``scan_en`` = 0 the chip works as in operation, with ``clk_core``
-in place of all three clocks, and every response is cycle-exact. With the event FIFO empty
+With ``test_mode`` = 1 and ``scan_en`` = 0 the command, register and record logic works as
+in operation, with ``clk_core`` in place of all three clocks, and every response is
+cycle-exact. ``host_evt_data`` carries the chains' outputs whenever ``test_mode`` is 1, so
+only ``host_evt_valid`` shows a record. Keep ``CHAN_EN`` at 0 in test mode. With the event FIFO empty
 and ``host_evt_ready`` = 1, the record of a register read starts (``host_evt_valid`` rises) at the 21st rising edge of ``clk_core``
 after the first edge that samples ``host_cmd[4]`` = 0 at the end of the read packet.
