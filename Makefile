@@ -407,7 +407,8 @@ power-glitch: timed-typ
 	$(POWER_CORNERS) --corners typ --sdc $(SDC_FUNC_120) --vcd-dir $(TIMED_VCD_DIR) --timeout 7200 \
 	    --against $(BUILD)/targets/power_corners --work $(BUILD)/targets/power_glitch --out $(BUILD)/targets/power_glitch.txt
 
-# Unreadable report rows, a missing Liberty or SPEF and a dump that annotates half the pins must fail
+# Unreadable report rows, a missing Liberty or SPEF, a dump that annotates half the pins and an SRAM
+# without its Liberty view must fail
 power-corners-selftest:
 	@echo "== power-corners-selftest: bad inputs to the corner reports must fail, $(PART)"
 	$(call need,$(POWER_VIEWS))

@@ -222,13 +222,13 @@ def simulate(args, work, name, test):
     return vcd, window_dump(lines, vcd, name), True
 
 
-def report(args, work, name, vcd, corner, tag):
-    """Report the power of one dump at one corner."""
+def report(args, work, name, vcd, corner, tag, libraries=None):
+    """Report the power of one dump at one corner, from the corner's views or the LIBRARIES given."""
     title = f"{name} at {corner}" if tag else name
     say(f"{LABEL}: {title}: reading {vcd.stat().st_size >> 20} MB of activity")
     spef = corner_spef(args, corner)
     environment = dict(os.environ,
-                       POWER_LIBS=" ".join(str(path) for path in corner_libraries(corner)),
+                       POWER_LIBS=" ".join(str(path) for path in libraries or corner_libraries(corner)),
                        POWER_NETLIST=str(Path(args.netlist).resolve()),
                        POWER_TOP=bench_probe.design()["top"],
                        POWER_SDC=str(Path(args.sdc).resolve()),
@@ -251,6 +251,12 @@ def report(args, work, name, vcd, corner, tag):
     text = log_path.read_text(errors="replace")
     if result.returncode != 0 or re.search(r"^Error", text, re.M):
         raise CheckError(f"{title}: the power report failed (exit {result.returncode}), see {log_path}")
+    # An instance whose cell has no Liberty view is linked as a black box and adds no power
+    black_boxes = re.findall(r"module (\S+) not found\. Creating black box for (.+?)\s*\.?\s*$", text, re.M)
+    if black_boxes:
+        masters = sorted({master for master, _ in black_boxes})
+        raise CheckError(f"{title}: {len(black_boxes)} instances have no Liberty view ({', '.join(masters)}; "
+                         f"first {black_boxes[0][1]}), see {log_path}")
     power, share = read_report(text, f"{title} ({log_path})")
     standard = sum(power[group]["total"] for group in STANDARD_GROUPS)
     say(f"{LABEL}: {title}: standard cells {standard:.3f} mW, {share:.1f}% of pins annotated")
@@ -554,6 +560,12 @@ def input_self_test(args):
     expect_refusal("half the nets missing from the dump",
                    lambda: report(args, work, "idle_half", broken, JUDGED_CORNER, f".{JUDGED_CORNER}"))
     broken.unlink()
+
+    # The same dump with one SRAM's Liberty view left out, so that its instances are black boxes
+    libraries = corner_libraries(JUDGED_CORNER)
+    expect_refusal("an SRAM without its Liberty view",
+                   lambda: report(args, work, "idle_no_sram", vcd, JUDGED_CORNER, f".{JUDGED_CORNER}",
+                                  libraries=[path for path in libraries if path != libraries[-1]]))
 
     failed = results.count(False)
     print(f"{LABEL}: input self-test: {len(results) - failed} passed, {failed} failed")
