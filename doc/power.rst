@@ -8,8 +8,9 @@ its one layout, whose full-load run loads the link at one event per pulse. It gi
 three workloads at the slow, typical and fast corners, the same workloads with glitches at
 the typical corner, the sign-off power and static IR drop, the current density of the core
 grid at the highest power, and the output current of the I/O supply pads, all from run 27
-("Run 27: release 2.2, layouts and recording builds of both parts"). Release 2.1's figures
-(run 26) are kept where a section says so. Every figure names the run that made it.
+("Run 27: release 2.2, layouts and recording builds of both parts"), except the glitch
+breakdown by unit, which is from run 29 on the same layouts. Release 2.1's figures
+(run 26) are named where a section compares with them. Every figure names the run that made it.
 
 How the figures are made
 ------------------------
@@ -197,96 +198,90 @@ Henfield-DPP S  idle         1.835       1.837   +0.1%   6.8% / 5.4%
 ==============  ===========  ==========  ======  ======  =========================
 
 Glitches add about 24% at full load on both parts, and the two-channel shares fall under
-33.0% with them. The rest of this section gives release 2.1's figures (run 26), with the
-breakdown by group and unit; release 2.2's was not broken down.
+33.0% with them. No ratio exceeds its limit with glitches.
 
 The power analyses above take their activity from simulations without cell delays, in
-which no glitch can occur. The timed simulation of run 26 runs the same bench on the final
+which no glitch can occur. The timed simulation of run 27 runs the same bench on the final
 netlist with the typical corner's cell and wire delays from its SDF and dumps the same
-windows (M4). At the typical corner and 120 MHz, in mW:
+windows (M4). By group, at the typical corner and 120 MHz, in mW:
 
 ===========  =========================  ===============  ==========  ======  =================  ============  ======
 Workload     Group                      DPP, zero-delay  DPP, timed  Change  DPP S, zero-delay  DPP S, timed  Change
 ===========  =========================  ===============  ==========  ======  =================  ============  ======
-full load    Sequential                 16.341           20.467      +25.2%  16.314             20.497        +25.6%
-             Combinational              4.826            6.956       +44.1%  4.478              6.530         +45.8%
-             Clock                      6.060            6.072       +0.2%   5.821              5.826         +0.1%
-             Standard cells, internal   19.278           24.178      +25.4%  19.036             23.973        +25.9%
-             Standard cells, switching  7.940            9.308       +17.2%  7.569              8.872         +17.2%
+full load    Sequential                 16.188           20.678      +27.7%  16.225             20.832        +28.4%
+             Combinational              4.996            7.136       +42.8%  4.556              6.643         +45.8%
+             Clock                      6.074            6.075       +0.0%   6.304              6.305         +0.0%
+             Standard cells, internal   19.230           24.477      +27.3%  19.243             24.578        +27.7%
+             Standard cells, switching  8.019            9.404       +17.3%  7.833              9.194         +17.4%
+             Standard cells, leakage    0.009            0.009       0.0%    0.009              0.009         0.0%
+             Standard cells             27.258           33.890      +24.3%  27.085             33.780        +24.7%
+             SRAM                       1.525            1.522       -0.2%   1.470              1.466         -0.2%
+             Pads                       11.947           11.947      0.0%    11.943             11.943        0.0%
+             Total                      40.729           47.358      +16.3%  40.497             47.189        +16.5%
+two-channel  Sequential                 4.732            5.672       +19.9%  4.742              5.830         +23.0%
+             Combinational              1.260            1.703       +35.2%  1.151              1.599         +38.9%
+             Clock                      3.009            3.009       0.0%    3.110              3.110         0.0%
+             Standard cells, internal   6.254            7.369       +17.8%  6.292              7.541         +19.9%
+             Standard cells, switching  2.738            3.006       +9.8%   2.702              2.989         +10.6%
              Standard cells, leakage    0.009            0.009       0.0%    0.008              0.008         0.0%
-             Standard cells             27.227           33.495      +23.0%  26.613             32.853        +23.4%
-             SRAM                       1.528            1.523       -0.3%   1.473              1.468         -0.3%
-             Pads                       12.184           12.184      0.0%    12.161             12.161        0.0%
-             Total                      40.939           47.201      +15.3%  40.247             46.482        +15.5%
-two-channel  Sequential                 4.402            5.021       +14.1%  4.406              5.088         +15.5%
-             Combinational              1.029            1.342       +30.4%  0.948              1.251         +31.9%
-             Clock                      2.958            2.959       0.0%    2.876              2.876         0.0%
-             Standard cells, internal   5.813            6.560       +12.8%  5.739              6.538         +13.9%
-             Standard cells, switching  2.567            2.754       +7.3%   2.483              2.669         +7.5%
+             Standard cells             9.000            10.383      +15.4%  9.003              10.539        +17.1%
+             SRAM                       0.330            0.331       +0.3%   0.321              0.322         +0.2%
+             Pads                       3.247            3.247       0.0%    3.246              3.262         +0.5%
+             Total                      12.577           13.961      +11.0%  12.570             14.123        +12.3%
+idle         Sequential                 0.570            0.571       +0.2%   0.569              0.570         +0.2%
+             Combinational              0.039            0.040       +1.8%   0.029              0.030         +2.1%
+             Clock                      1.124            1.124       0.0%    1.236              1.236         0.0%
+             Standard cells, internal   1.151            1.153       +0.1%   1.204              1.205         +0.1%
+             Standard cells, switching  0.573            0.574       +0.1%   0.623              0.623         0.0%
              Standard cells, leakage    0.008            0.008       0.0%    0.008              0.008         0.0%
-             Standard cells             8.389            9.323       +11.1%  8.231              9.215         +12.0%
-             SRAM                       0.343            0.343       0.0%    0.335              0.335         +0.1%
-             Pads                       3.551            3.551       0.0%    3.539              3.546         +0.2%
-             Total                      12.283           13.217      +7.6%   12.105             13.096        +8.2%
-idle         Sequential                 0.566            0.566       0.0%    0.568              0.568         0.0%
-             Combinational              0.032            0.032       0.0%    0.022              0.022         +0.7%
-             Clock                      1.068            1.068       0.0%    1.100              1.100         0.0%
-             Standard cells, internal   1.092            1.092       0.0%    1.104              1.104         0.0%
-             Standard cells, switching  0.566            0.566       0.0%    0.578              0.578         0.0%
-             Standard cells, leakage    0.008            0.008       0.0%    0.008              0.008         0.0%
-             Standard cells             1.666            1.667       0.0%    1.690              1.690         0.0%
+             Standard cells             1.733            1.734       +0.1%   1.835              1.837         +0.1%
              SRAM                       0.002            0.002       0.0%    0.001              0.001         0.0%
-             Pads                       0.062            0.062       0.0%    0.044              0.044         0.0%
-             Total                      1.731            1.731       0.0%    1.735              1.735         0.0%
+             Pads                       0.046            0.046       0.0%    0.043              0.043         0.0%
+             Total                      1.781            1.782       +0.1%   1.879              1.881         +0.1%
 ===========  =========================  ===============  ==========  ======  =================  ============  ======
 
-Glitches add 23% to full-load standard-cell power (6.27 mW on ``dpp_chip``, 6.24 mW on
-the derivative) and 11% to 12% to two-channel; idle does not change, since no data moves
-through the datapath. The combinational group rises by 44% at full load and the
-sequential group by 25%, which is internal power of the flops whose data pins see the
-glitches. The clock group, the SRAMs and the pads stay within 0.3%, since the clock trees
-do not glitch and the pad outputs and SRAM inputs come from flops. The ratios fall with
-glitches, because glitches add most where the datapath works hardest:
+The combinational group rises by 43% and 46% at full load and the sequential group by 28%,
+which is internal power of the flops whose data pins see the glitches. Idle does not
+change, since no data moves through the datapath. The clock group, the SRAMs and the pads
+stay within 0.5%, since the clock trees do not glitch and the pad outputs and SRAM inputs
+come from flops. The ratios fall with glitches, because glitches add most where the
+datapath works hardest.
 
-==============  ===========  ==========  =====  =====
-Part            Workload     Zero-delay  Timed  Limit
-==============  ===========  ==========  =====  =====
-dpp_chip        two-channel  30.8%       27.8%  35%
-dpp_chip        idle         6.1%        5.0%   15%
-dpp_chip_s      two-channel  30.9%       28.0%  35%
-dpp_chip_s      idle         6.4%        5.1%   15%
-==============  ===========  ==========  =====  =====
+By unit, at full load (run 29: the command of ``power-glitch`` with ``--breakdown`` added,
+on each part, against the unit tables of run 27's ``check-power``,
+``runs/power/27_release_2_2_120.txt`` and ``27_release_2_2_s_120.txt``; the timed tables
+are ``runs/power/glitch_units_*``), in mW:
 
-No ratio exceeds its limit with glitches. By unit, on ``dpp_chip`` at full load (the same
-report with the unit breakdown, against the unit table of ``check-power``):
+===============  ===============  ==========  ======  =================  ============  ======
+Unit             DPP, zero-delay  DPP, timed  Change  DPP S, zero-delay  DPP S, timed  Change
+===============  ===============  ==========  ======  =================  ============  ======
+shaper           9.809            14.284      +4.475  9.656              14.401        +4.745
+history          1.649            2.373       +0.724  1.768              2.245         +0.477
+repair cells     2.155            2.690       +0.535  1.876              2.454         +0.578
+peak             1.196            1.486       +0.290  1.190              1.495         +0.305
+differentiator   1.017            1.292       +0.275  0.987              1.226         +0.239
+baseline         2.550            2.731       +0.181  2.477              2.689         +0.212
+sequencer        0.834            0.901       +0.067  0.891              0.958         +0.067
+all others       8.048            8.133       +0.085  8.240              8.312         +0.072
+Standard cells   27.258           33.890      +6.632  27.085             33.780        +6.695
+===============  ===============  ==========  ======  =================  ============  ======
 
-===============  ================  ===========  ===========
-Unit             Zero-delay (mW)   Timed (mW)   Change (mW)
-===============  ================  ===========  ===========
-shaper           9.890             14.442       +4.552
-repair cells     2.048             2.577        +0.529
-peak             1.213             1.574        +0.361
-differentiator   1.001             1.261        +0.260
-baseline         2.515             2.734        +0.219
-history          1.725             1.909        +0.184
-sequencer        0.803             0.888        +0.085
-all others       8.032             8.110        +0.078
-Standard cells   27.227            33.495       +6.268
-===============  ================  ===========  ===========
-
-The shaper gives 73% of the rise. Each pole subtracts a shifted copy of its state, adds
+The shaper gives 67% and 71% of the rise. Each pole subtracts a shifted copy of its state, adds
 the shifted input over a 33-bit carry chain and saturates the result, and that result
 drives the data pins of all eight channel banks, 256 flops a pole, of which one bank is
 clocked. Every glitch of the sum thus reaches 256 flop data pins, which is the likely
 reason why the sequential group rises with the combinational one; it was not confirmed
-cell by cell. Holding the unclocked banks' data pins still (operand isolation) or registering the
-sum ahead of the banks would cut this, at the cost of gates or a pipeline stage; neither
-was tried, the layout stays as released, and the figure is listed. How many glitches survive depends on how the simulator filters a pulse shorter
-than a cell's delay, and the timer counts every transition of the dump as a full swing,
-so the glitch figures carry an error that was not estimated. Timed dumps exist only at
-the typical corner and 120 MHz. If glitches added the same 23% at the fast corner and
-150 MHz, the highest total would be about 68.4 mW (standard cells about 50.2 mW); that
-figure is an estimate.
+cell by cell. Holding the unclocked banks' data pins still (operand isolation) or
+registering the sum ahead of the banks would cut this, at the cost of gates or a pipeline
+stage; neither was tried, the layout stays as released, and the figure is listed. The
+history's rise is three to four times release 2.1's (+0.184 mW on ``dpp_chip``, run 26),
+under the full-load stimulus that now steps every channel every 16 samples; its cause was
+not analysed. How many glitches survive depends on how the
+simulator filters a pulse shorter than a cell's delay, and the timer counts every
+transition of the dump as a full swing, so the glitch figures carry an error that was not
+estimated. Timed dumps exist only at the typical corner and 120 MHz. If glitches added
+the same 24.3% at the fast corner and 150 MHz, the highest total would be about 68.5 mW
+(standard cells about 50.7 mW); that figure is an estimate.
 
 Sign-off power and IR drop
 --------------------------
@@ -426,8 +421,7 @@ What these analyses leave out
 * Corners: the fast-process corner at 125 C has no Liberty in the kit. Each corner reports
   the same zero-delay activity, so the corners differ in their power tables and
   parasitics, not in glitches or in activity that changes with slew.
-* Glitches: measured at the typical corner and 120 MHz only, and broken down by group and
-  unit on release 2.1's layouts only.
+* Glitches: measured at the typical corner and 120 MHz only.
 * Pads: their power is not split between VDD and IOVDD, and bond pads, pad fillers and
   corner cells have no power model. The grid analyses leave the pads' small VDD share
   out.
