@@ -11,10 +11,9 @@ PART=dpp_chip_s gds`` runs the same script on the derivative's layout and writes
 history SRAM named by the part's settings, so both parts get the same seal ring, fill
 patterns and keep-out margins. It prints each step as it goes and takes a few minutes.
 
-The seal ring and density figures below were read from release 2.1's GDS files (run 26).
-Release 2.2's files were made by the same script from the new layouts, and the sign-off's
-DRC with the density rules passed on both (run 28), but the per-layer densities were not
-read again.
+The seal ring figures below were read from release 2.1's GDS files (run 26), and release
+2.2's files were made by the same script from the new layouts on the same dies. The
+density figures were read from release 2.2's GDS files (run 29).
 
 Steps
 -----
@@ -102,34 +101,34 @@ Density
 -------
 
 The table gives the global density of each part's released GDS, drawn shapes and fill
-together, against the kit's limits. Both files are those of release 2.1 (commit
-``bd432d1``), and ``dpp_chip``'s is release 2.0's byte for byte. The figures come from the
-kit's density deck, run on both files as shown under Checks (run 26). The deck takes the
-die as the chip area (6,022,116 um2 and 5,442,889 um2) and found no violation on either
+together, against the kit's limits. Both files are those of release 2.2 (commit
+``fa1fce8``), byte for byte the clean run's (run 28). The figures come from the kit's
+density deck, run on both files as shown under Checks (run 29). The deck takes the die
+as the chip area (6,022,116 um2 and 5,442,889 um2) and found no violation on either
 part, so every 800 um window also meets the local limits of Activ (25% to 65%) and of
 Metal1 to Metal5 (25% to 75%).
 
 ==========  ============  ==============  ============
 Layer       ``dpp_chip``  Henfield-DPP S  Limit
 ==========  ============  ==============  ============
-Activ       38.94%        39.08%          35% to 55%
-GatPoly     20.99%        20.70%          15% or more
-Metal1      45.58%        44.80%          35% to 60%
-Metal2      37.70%        37.37%          35% to 60%
-Metal3      53.74%        53.97%          35% to 60%
-Metal4      56.18%        56.14%          35% to 60%
-Metal5      53.01%        53.71%          35% to 60%
+Activ       38.95%        39.11%          35% to 55%
+GatPoly     20.97%        20.69%          15% or more
+Metal1      45.44%        44.80%          35% to 60%
+Metal2      37.60%        37.47%          35% to 60%
+Metal3      53.71%        53.81%          35% to 60%
+Metal4      55.89%        56.24%          35% to 60%
+Metal5      53.12%        53.63%          35% to 60%
 TopMetal1   34.54%        35.80%          25% to 70%
 TopMetal2   28.39%        29.44%          25% to 70%
 ==========  ============  ==============  ============
 
-The least margin is Metal2 on the derivative, 2.37 points above its minimum. The deck
+The least margin is Metal2 on the derivative, 2.47 points above its minimum. The deck
 checks every 800 um window but prints only the global figures, so the window densities
 are not tabulated, and the share of the fill in each figure was not measured apart. The
-table replaces figures taken on run 09's layout, and the GDS of releases 1.0 to 1.5 were
-not measured. The sign-off DRC, which includes the density rules, passed on both
-files in the release run (run 25). Timing is signed off on the routed DEF, which holds
-no fill, so the fill's capacitance is not in the timing figures.
+GDS of releases 1.0 to 1.5 were not measured. The sign-off DRC, which includes the
+density rules, passed on both files in the release run (run 28). Timing is signed off on
+the routed DEF, which holds no fill, so the fill's capacitance is not in the timing
+figures.
 
 Checks
 ------
