@@ -97,6 +97,10 @@ LAYOUT_INPUTS = $(wildcard $(FLOW_DIR)/*settings*.tcl $(FLOW_DIR)/layout_setup.t
 stage_env  = $(LAYOUT_ENV) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports
 run_layout = env $(call stage_env,$(1)) $(2) $(PNR_RUN) -log $(BUILD)/$(1)/$(notdir $(basename $(3))).log $(3)
 need       = @for file in $(1); do test -f $$file || { echo "$@: $$file does not exist yet" >&2; exit 1; }; done
+# The timer links a cell without a Liberty view as a black box, with a warning only. Bond pads,
+# pad fillers and corners have no logic and no view.
+black_boxes = @! grep 'Creating black box' $(1) | grep -v -E 'module (bondpad_[0-9a-z_]+|sg13g2_Filler[0-9]+|sg13g2_Corner) not found' \
+                | grep -m 1 . || { echo "$@: $(1) links an instance as a black box" >&2; exit 1; }
 
 # $(call layout_stage,STAGE,INPUTS,OUTPUTS,COMMANDS)
 define layout_stage
@@ -774,6 +778,7 @@ $(TIMED_DIR)/sdf/%.raw.sdf: $(TIMED_NETLIST) $(FINAL_DIR)/final_%.spef scripts/w
 	env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) SDF_CORNER=$* SDF_MACROS="$(MACROS)" SDF_NETLIST=$(TIMED_NETLIST) \
 	    SDF_SDC=$(SDC_FUNC_120) SDF_SPEF=$(FINAL_DIR)/final_$*.spef SDF_FILE=$@.part \
 	    sta -no_splash -threads 1 -exit scripts/write_sdf.tcl > $(TIMED_DIR)/sdf/$*.log 2>&1
+	$(call black_boxes,$(TIMED_DIR)/sdf/$*.log)
 	@grep '^sdf: \|unannotated' $(TIMED_DIR)/sdf/$*.log
 	@mv $@.part $@
 
@@ -881,6 +886,7 @@ define reset_run
 	    RESET_SPEF=$(FINAL_DIR)/final_$(word 1,$(subst _, ,$(1))).spef RESET_CLEAR_ARCS=$(3) RESET_ROWS=$(2) \
 	    sta -no_splash -threads 1 -exit scripts/reset_paths.tcl > $(basename $(2)).log 2>&1 || \
 	    { tail -n 5 $(basename $(2)).log; echo "reset-paths: $(1) FAILED, see $(basename $(2)).log"; exit 1; }
+	$(call black_boxes,$(basename $(2)).log)
 	@grep '^reset paths: wrote' $(basename $(2)).log
 endef
 

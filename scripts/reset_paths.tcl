@@ -290,9 +290,11 @@ puts "reset paths: rst_n max from the pad, [llength $ends] endpoints, $kept thro
 # Write the rows with a closing count, so that a cut file can be told apart
 set file [open $::env(RESET_ROWS).part w]
 set periods {}
-foreach clock [lsort [all_clocks]] {
+foreach clock [all_clocks] {
     lappend periods "[get_name $clock]=[format %.3f [get_property $clock period]]"
 }
+# Sort by name, so that the line does not follow the order of the clocks in memory
+set periods [lsort $periods]
 puts $file "# corner $corner constraints $::env(RESET_SDC) clear_arcs $::env(RESET_CLEAR_ARCS) clocks [join $periods ,]"
 puts $file [join {launch source delay slack startpoint clear_flop endpoint kind endpoint_resets startpoint_clock \
     endpoint_clock} \t]
