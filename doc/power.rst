@@ -274,9 +274,9 @@ reason why the sequential group rises with the combinational one; it was not con
 cell by cell. Holding the unclocked banks' data pins still (operand isolation) or
 registering the sum ahead of the banks would cut this, at the cost of gates or a pipeline
 stage; neither was tried, the layout stays as released, and the figure is listed. The
-history's rise is three to four times release 2.1's (+0.184 mW on ``dpp_chip``, run 26),
-under the full-load stimulus that now steps every channel every 16 samples; its cause was
-not analysed. How many glitches survive depends on how the
+history rises by 0.724 and 0.477 mW, against 0.184 mW on release 2.1's ``dpp_chip`` (run
+26), under the full-load stimulus that now steps every channel every 16 samples; its cause
+was not analysed. How many glitches survive depends on how the
 simulator filters a pulse shorter than a cell's delay, and the timer counts every
 transition of the dump as a full swing, so the glitch figures carry an error that was not
 estimated. Timed dumps exist only at the typical corner and 120 MHz. If glitches added

@@ -60,8 +60,9 @@ check, and three cases (``peak``, ``link_reset``, ``refit_reset``), each of whic
 release 2.1's RTL; ``+then=`` takes a list so that the design files keep the sign-off's 12
 bench runs. The model follows the new rule, and its cases' expected events were
 regenerated. At one event per pulse the old full-load stimulus filled only 36% of the link,
-so the full-load and two-channel runs now give each channel a step every 13 samples, the
-highest rate that the link drains: 100% link use at both grades. The reset path check
+so the full-load and two-channel runs now give each channel a step every 16 samples on
+average (8 at least, 190 to 260 counts), about the rate that the link drains: 100% link use
+at both grades. The reset path check
 reads a rules file with the history SRAMs' discard rule and a two-cycle exception into the
 event FIFO's writer on the mask's assertions, and passes on both parts; so does the
 simulation of both final netlists with SDF (run 27).
@@ -90,6 +91,12 @@ Hold cells; spares; utilization     872; 1.97%; 54.14%      as at 150 MHz       
 The two-channel share at 120 MHz misses the specification's 33.0% on both parts, and
 Henfield-DPP S's idle power its 1.75 mW (design review, F4 and F5); ``dpp_chip``'s
 full-load power misses release 2.0's plan budgets, as before. Every other target holds.
+
+Run 29 checked release 2.2's GDS files and layouts further, without changing them: the
+kit's extra DRC rules passed on both parts (outside the kit's black boxes), the density
+deck found no violation (stream-out document, Density), the self-tests of the timed,
+power, current density and I/O supply checks passed on the new layouts, and glitches were
+broken down by unit (power document, Power with glitches).
 
 Release 2.1
 -----------

@@ -100,6 +100,10 @@ Run  Change                          Stage       WNS (ns)   TNS (ns)  Hold (ns) 
      commit fa1fce8; dpp_chip at
      150 MHz, Henfield-DPP S as run
      27
+29   Release 2.2's layouts: the      analysis    n/a        n/a       n/a        n/a       0      n/a
+     kit's extra DRC rules,
+     densities, self-tests, glitch
+     breakdown by unit
 ===  ==============================  ==========  =========  ========  =========  ========  =====  ==========
 
 Overflow is the global router's count of edges over capacity with no free track left.
@@ -108,10 +112,12 @@ are in ``signoff.csv``; recording replaced each configuration's rows, run 26's o
 names among them, whose values stay in run 26's record. The verdict of each check of the
 latest clean run (run 28) is in ``signoff_excerpt.txt``. The power tables of runs 06 to
 09, 11, 12 to 16, 18, 20, 22, 24 and 27 (at each grade) are in ``power/``, each written by
-``scripts/power_ratios.py``, with run 26's tables of release 2.1 at every corner
+``scripts/power_ratios.py``, with run 27's tables of release 2.2 at every corner
 (``corners_*``), with glitches (``glitch_*``), of the grid's current density (``em_*``)
-and of the I/O supply pads (``io_supply_*``). Run 27's record is ``27_release_2_2.rst``
-and run 26's ``26_signoff_record.rst``, with the notes of each analysis beside it
+and of the I/O supply pads (``io_supply_*``), and run 29's glitch tables by unit
+(``glitch_units_*``). Those files held run 26's tables of release 2.1 before, and run
+26's records quote its figures. Run 29's record is ``29_release_2_2_checks.rst``, run 27's
+``27_release_2_2.rst`` and run 26's ``26_signoff_record.rst``, with the notes of each analysis beside it
 (``26_power_corners.rst``, ``26_current_density.txt``, ``26_timed_simulation.txt``,
 ``26_reset_paths.txt``). Runs 12, 13, 15, 17, 20, 22 and 24 are series of trials or
 builds, and their records give each one's figures. The 150 MHz rows are at 6.667 ns, the
